@@ -1,6 +1,13 @@
 // Lightship-JCE: JSON string unescape and type cast engine
+
+// The level's design description chooses the caster count: 1 for jce, 2 for
+// the derivative jce2
+`ifndef JCE_N_CASTERS
+`define JCE_N_CASTERS 1
+`endif
+
 module jce_top #(
-  parameter int N_CASTERS = 1
+  parameter int N_CASTERS = `JCE_N_CASTERS
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
