@@ -9,7 +9,7 @@ CHECK_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_TCL = openroad -no_init -no_splash -exit -threads 1
 
 # One poppy run; the scripts set FILES, TOP and PLUSARGS
-POPPY_RUN = poppy sim --threads $(THREADS) -f $$FILES --top $$TOP $$PLUSARGS
+POPPY_RUN = poppy sim --threads $(THREADS) $(addprefix -D,$(DEFINES)) -f $$FILES --top $$TOP $$PLUSARGS
 POPPY_GATES = $(POPPY_RUN) -nospecify
 POPPY_RANDOM = --two-state-module jce_top --two-state=random
 

@@ -13,7 +13,7 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # copied in as 1_2_yosys.v and 1_2_yosys.sdc, and -o keeps make from running
 # the flow's own synthesis over them.
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(PNR_THREADS) \

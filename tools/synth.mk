@@ -14,9 +14,9 @@ MACRO_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram_256x64.lib
 .PHONY: synth eq sim-4state
 
 synth:
-	@$(call keyed,$(SYNTH_DIR),$(RTL) design.json constraints/jce_func.sdc tools/synth.tcl tools/synth.mk,\
+	@$(call keyed,$(SYNTH_DIR),$(RTL) $(DESIGN_JSON) constraints/jce_func.sdc tools/synth.tcl tools/synth.mk,\
 	  echo "synthesis: $(SYNTH_DIR)/synth.log"; \
-	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(JCE_SDC_HELPER) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  SYNTH_DEFINES="$(DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(JCE_SDC_HELPER) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  if grep -E 'SDC-002' $(SYNTH_DIR)/synth.log; then exit 1; fi; \
 	  grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log)
@@ -27,14 +27,14 @@ EQ_NETLIST ?= $(PLACED_NETLIST)
 EQ_REAL = $(realpath $(BUILD))/eq
 
 eq:
-	@$(call keyed,$(EQ_DIR),$(EQ_NETLIST) $(RTL) $(SYNTH_DIR)/stages tools/eqcheck tools/synth.mk,\
+	@$(call keyed,$(EQ_DIR),$(EQ_NETLIST) $(RTL) $(DESIGN_JSON) $(SYNTH_DIR)/stages tools/eqcheck tools/synth.mk,\
 	  $(MAKE) eq-run)
 
 .PHONY: eq-run
 eq-run:
 	rm -rf $(EQ_REAL)/in
 	mkdir -p $(EQ_REAL)/in
-	gatesyn ref --top jce_top $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	gatesyn ref --top jce_top $(addprefix -D,$(DEFINES)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --threads $(THREADS) -o $(EQ_REAL)/in/ref.v $(RTL) > $(EQ_REAL)/ref.log 2>&1
 	$(PYTHON) tools/eqcheck/drop_port.py scan_out $(EQ_NETLIST) $(EQ_REAL)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages
@@ -48,5 +48,6 @@ eq-run:
 sim-4state:
 	mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(BENCH) $(MODELS) $(RTL) > $(FOUR_STATE_DIR)/files.f
-	poppy sim -f $(FOUR_STATE_DIR)/files.f --top jce_tb +test=$(TEST) +period_ns=0.943 | tee $(FOUR_STATE_DIR)/$(TEST).log
-	tail -n 1 $(FOUR_STATE_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+	poppy sim -f $(FOUR_STATE_DIR)/files.f $(addprefix -D,$(DEFINES)) --top jce_tb +test=$(TEST) +period_ns=0.943 \
+	  | tee $(FOUR_STATE_DIR)/$(TEST).log
+	$(PYTHON) scripts/bench_verdict.py $(FOUR_STATE_DIR)/$(TEST).log

@@ -1,4 +1,5 @@
 # Lightship-JCE synthesis with gatesyn: gatesyn tools/synth.tcl OUT THREADS SDC_HELPER RTL..
+# SYNTH_DEFINES holds the level's defines, NAME=VALUE separated by spaces
 lassign $argv out threads helper
 set sources [lrange $argv 3 end]
 set_thread_count $threads
@@ -38,7 +39,12 @@ set_design_rules -same_polarity
 # Cells stay grouped by unit for the counts, the netlist is written flat
 set_keep_hierarchy -all -across
 
-read_rtl -top jce_top -ignore_assertions $sources
+# Defines of the level's design description (the caster count), one flag each
+set defines {}
+foreach define [split [string trim $::env(SYNTH_DEFINES)]] {
+    if {$define ne ""} {lappend defines -define $define}
+}
+read_rtl -top jce_top -ignore_assertions {*}$defines $sources
 read_sdc -read_dir [file dirname $helper] constraints/jce_func.sdc
 
 # Port budgets count from the mean clock arrival at the registers, as sign-off
