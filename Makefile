@@ -9,13 +9,31 @@ PYTHON ?= python3
 THREADS ?= 8
 export NUM_CORES := $(THREADS)
 
+# The level: jce (release 1.0, one caster) or its derivative jce2 (two casters).
+# Each has its own design description, sign-off configuration, flow settings
+# and build folder; every step takes its files and defines from the description.
+LEVEL ?= jce
+ifeq ($(LEVEL),jce)
 BUILD := build
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+else ifeq ($(LEVEL),jce2)
+BUILD := build/jce2
+DESIGN_JSON := designs/jce2.json
+FLOW_CONFIG := flow/jce2.mk
+else
+$(error LEVEL is jce or jce2, not $(LEVEL))
+endif
+export DESIGN_JSON
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_DIR := $(BUILD)/ci
 SIM_DIR ?= $(BUILD)/sim
 TEST ?= workload
 
-RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
-BENCH := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+design_list = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))$(1))')
+RTL := $(call design_list,["files"])
+BENCH := $(call design_list,["bench"]["files"])
+DEFINES := $(call design_list,.get("defines") or [])
 MODELS := $(wildcard tb/models/*.sv)
 
 # The constraints source the port budget helper that comes with the sign-off command
@@ -46,26 +64,29 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # Testbench in Verilator, as sign-off builds it
+# Verilator ends a run with a summary of its own after the bench's last line, so
+# the verdict is the last line that starts with BENCH, and a run fails on any
+# BENCH FAIL, error or failed assertion, as sign-off judges it.
 sim:
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module jce_tb \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module jce_tb $(addprefix -D,$(DEFINES)) \
 	  --Mdir $(SIM_DIR)/obj -o jce_tb $(BENCH) $(MODELS) $(RTL)
 	$(SIM_DIR)/obj/jce_tb +test=$(TEST) +period_ns=0.943 | tee $(SIM_DIR)/$(TEST).log
-	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(TEST).log
 
 # Mutants and coverage repeat the bench many times, so they can be left out
 # while working (make bench BENCH_CHECKS=lock,design,bench)
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
-	signoff run signoff/jce.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(CI_DIR)/bench
 
 model-check:
 	$(PYTHON) -m unittest model.test_model
 
 early: place
-	$(call keyed,$(CI_DIR)/early-stamp,$(PLACED_DEF) constraints signoff design.json,\
-	  signoff run signoff/jce.toml -j $(THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early)
+	$(call keyed,$(CI_DIR)/early-stamp,$(PLACED_DEF) constraints signoff $(DESIGN_JSON),\
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early)
 
 # The whole level from a clean checkout: layout to GDS, sign-off, the own
 # checks, the hand-off views with the route trial, and the SRAM path report.
@@ -75,24 +96,48 @@ signoff:
 	$(MAKE) final
 	$(MAKE) eco
 	status=0; \
-	signoff run signoff/jce.toml -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks ROUTED_DEF=$(BUILD)/flow-eco/final.def SCAN_NETLIST=$(BUILD)/flow-eco/final.v || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) handoff handoff-trial HANDOFF_LAYOUT=$(BUILD)/flow-eco/final || status=1; \
 	$(MAKE) sram-timing HANDOFF_LAYOUT=$(BUILD)/flow-eco/final || status=1; \
 	exit $$status
 
-# Everything CI runs, in order
+# Everything CI runs. The bench checks of both levels and jce2's flow run side
+# by side, 4 + 4 + 8 threads.
+CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-flow
+
 ci:
 	$(MAKE) model-check
 	$(MAKE) cases
-	$(MAKE) bench
-	$(MAKE) reset-x
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) eq
-	$(MAKE) early
+	$(MAKE) -j 3 --output-sync=recurse $(CI_LEVELS)
+
+.PHONY: $(CI_LEVELS) synth-guard
+
+ci-jce:
+	$(MAKE) LEVEL=jce THREADS=4 bench
+	$(MAKE) LEVEL=jce THREADS=4 synth-guard
+
+ci-jce2-bench:
+	$(MAKE) LEVEL=jce2 THREADS=4 bench
+
+ci-jce2-flow:
+	$(MAKE) LEVEL=jce2 THREADS=8 reset-x
+	$(MAKE) LEVEL=jce2 THREADS=8 synth
+	$(MAKE) LEVEL=jce2 THREADS=8 place
+	$(MAKE) LEVEL=jce2 THREADS=8 check-floorplan
+	$(MAKE) LEVEL=jce2 THREADS=8 eq
+	$(MAKE) LEVEL=jce2 THREADS=8 early
+
+# jce is released, so its synthesized netlist must stay byte for byte that of
+# release 1.0 (run 7, commit 479be07)
+JCE_RELEASE_NETLIST_SHA256 := e7bbe7292974acd7c1aa88bff82945ace57550563ffc4552d1caf8be9a08149b
+
+synth-guard: synth
+	@test "$(LEVEL)" = jce || { echo "synth-guard: only the released level jce has a guard"; exit 1; }
+	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -c1-64); \
+	if [ "$$sum" = $(JCE_RELEASE_NETLIST_SHA256) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals release 1.0"; \
+	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from release 1.0 (sha256 $$sum)"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(CI_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(FLOW_WORK)

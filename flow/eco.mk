@@ -15,7 +15,7 @@ eco:
 	  $(PNR_SCRIPT) flow/eco_clock_trunks.tcl > $(ECO_WORK)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_WORK)/eco.log; exit 1; }
 	grep '^Clock trunk ECO' $(ECO_WORK)/eco.log
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(ECO_WORK)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_WORK)/final.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_WORK)/final.v

@@ -17,7 +17,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: place place-run picture check-floorplan
 
-PLACE_INPUTS = flow/config.mk flow/parasitics.tcl flow/rules.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+PLACE_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/parasitics.tcl flow/rules.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_vias.tcl flow/bumps.tcl flow/pins.tcl flow/scan_stitch.tcl \
   flow/report_global_place.tcl flow/repair_place.tcl flow/report_place.tcl
 
@@ -45,14 +45,18 @@ picture:
 CHECK_DEF ?= $(FLOW_WORK)/placed.def
 CHECK_CHAINS ?= $(FLOW_WORK)/scan_chains.txt
 
+# West and east pin centres to hold the layout to, none unless the level sets them
+CHECK_PIN_REFERENCE ?=
+
 check-floorplan:
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$(CHECK_CHAINS) \
+	  CHECK_FLOW_CONFIG=$(FLOW_CONFIG) CHECK_PIN_REFERENCE=$(CHECK_PIN_REFERENCE) \
 	  $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # From the placed database on, both corners are timed. Each stage reruns when
 # its inputs change and saves its own database, so a later stage restarts from it.
 ROUTE_FLOW = $(PNR_FLOW) CORNERS="slow fast"
-STAGE_INPUTS = flow/config.mk flow/parasitics.tcl flow/rules.tcl flow/stage_report.tcl tools/pnr.mk \
+STAGE_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/parasitics.tcl flow/rules.tcl flow/stage_report.tcl tools/pnr.mk \
   tools/pnr_trunks.tcl
 export TREE_SDC = $(abspath $(FLOW_WORK))/tree.sdc
 

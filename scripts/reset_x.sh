@@ -16,8 +16,8 @@ mkdir -p "$out/cells"
 # Sources
 : > "$out/files.f"
 if [ "$design" = rtl ]; then
-  python3 -c 'import json; print(*json.load(open("design.json"))["files"], sep="\n")' >> "$out/files.f" \
-    || fail "can't read design.json"
+  python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"], sep="\n")' \
+    "${DESIGN_JSON:-design.json}" >> "$out/files.f" || fail "can't read ${DESIGN_JSON:-design.json}"
   printf '%s\n' tb/models/*.sv >> "$out/files.f"
 else
   [ -f "$design" ] || fail "no netlist $design"

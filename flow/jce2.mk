@@ -1,0 +1,10 @@
+# Lightship-JCE layout settings of the derivative jce2 (two casters): jce's
+# settings, with its own outline
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# Frozen before the first placement: the core derived by jce's rule (56%, 1.3:1,
+# 15% growth, taps and macros, the same 2.16 um margin) from jce2's first
+# synthesis at this commit's RTL (70,043 cells, 9,678 um2 of cells in the LEF's
+# sizes). Die 179.982 x 234.090 um.
+export FROZEN_CORE = 175.662 229.770
