@@ -21,6 +21,7 @@ else ifeq ($(LEVEL),jce2)
 BUILD := build/jce2
 DESIGN_JSON := designs/jce2.json
 FLOW_CONFIG := flow/jce2.mk
+CHECK_PIN_REFERENCE := flow/pins_released.txt
 else
 $(error LEVEL is jce or jce2, not $(LEVEL))
 endif

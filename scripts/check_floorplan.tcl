@@ -1,4 +1,4 @@
-# Holds a placed layout to the floorplan and scan targets of flow/config.mk
+# Holds a placed layout to the floorplan and scan targets of its flow settings
 
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
@@ -10,15 +10,31 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Settings as the flow has them
-set settings [dict create]
-set file [open flow/config.mk]
-foreach line [split [read $file] \n] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+# Settings as the flow has them. A level's file includes the common settings
+# from its own folder and overrides some of them in the lines that follow.
+proc read_settings {path settings_name} {
+  upvar $settings_name settings
+  if {[catch {open $path} file]} {
+    puts "FAIL  flow settings $path unreadable: $file"
+    exit 1
   }
+  foreach line [split [read $file] \n] {
+    if {[regexp {^include\s+\$\(dir \$\(abspath \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)(\S+)\s*$} $line -> name]} {
+      read_settings [file join [file dirname $path] $name] settings
+    } elseif {[regexp {^\s*-?include\s} $line]} {
+      puts "FAIL  flow settings $path: cannot follow \"$line\""
+      exit 1
+    } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $file
 }
-close $file
+
+set flow_config [expr {[info exists ::env(CHECK_FLOW_CONFIG)] && $::env(CHECK_FLOW_CONFIG) ne ""
+  ? $::env(CHECK_FLOW_CONFIG) : "flow/config.mk"}]
+set settings [dict create]
+read_settings $flow_config settings
 
 set failures 0
 proc verdict {ok text} {
@@ -206,6 +222,84 @@ foreach group $plan {
     [expr {double($high) / $dbu}] [expr {double([dict get $group first]) / $dbu}] \
     [expr {double([dict get $group last]) / $dbu}] [expr {double($pitch) / $dbu}] [expr {$pitch / $step}] \
     [expr {[llength $problems] ? ": [join [lrange $problems 0 5] {, }]" : ""}]]
+}
+
+# West and east pins at their released centres, measured from the south edge
+# of the die. The plan above is recomputed from this layout's own macros, so
+# only this comparison notices a column that moved the pins with it.
+if {[info exists ::env(CHECK_PIN_REFERENCE)] && $::env(CHECK_PIN_REFERENCE) ne ""} {
+  set reference_path $::env(CHECK_PIN_REFERENCE)
+  set reference [dict create]
+  set unusable {}
+  if {[catch {open $reference_path} file]} {
+    set unusable [list $file]
+  } else {
+    set number 0
+    foreach line [split [read $file] \n] {
+      incr number
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(west|east)\s+(\S+)\s+(\d+\.\d+)\s*$} $line -> name edge layer centre]
+          || [dict exists $reference $name]} {
+        lappend unusable "line $number \"$line\""
+        continue
+      }
+      dict set reference $name [list $edge $layer [expr {round($centre * $dbu * 2)}]]
+    }
+    close $file
+    if {![llength $unusable] && ![dict size $reference]} {
+      set unusable [list "no pins in $reference_path"]
+    }
+  }
+
+  if {[llength $unusable]} {
+    verdict 0 "pin reference $reference_path unusable: [join [lrange $unusable 0 4] {, }][expr {
+      [llength $unusable] > 5 ? " and [expr {[llength $unusable] - 5}] more" : ""}]"
+  } else {
+    # Centres in half database units, so a pin of odd height stays exact
+    set tolerance [expr {2 * $dbu / 1000}]
+    set mismatches [dict create west {} east {}]
+    set count [dict create west 0 east 0]
+    dict for {name entry} $reference {
+      dict incr count [lindex $entry 0]
+    }
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$bterm getName]
+      set box [$bterm getBBox]
+      set edge [pin_edge $die $box]
+      set centre [expr {[$box yMin] + [$box yMax] - 2 * [$die yMin]}]
+      set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      if {![dict exists $reference $name]} {
+        if {$edge in {west east}} {
+          dict lappend mismatches $edge "$name not in the reference"
+        }
+        continue
+      }
+      lassign [dict get $reference $name] released_edge released_layer released_centre
+      if {$edge ne $released_edge} {
+        dict lappend mismatches $released_edge "$name on the $edge edge"
+      } elseif {abs($centre - $released_centre) > $tolerance} {
+        dict lappend mismatches $edge [format "%s at %.3f um, released %.3f um" $name \
+          [expr {$centre / 2.0 / $dbu}] [expr {$released_centre / 2.0 / $dbu}]]
+      } elseif {$layer ne $released_layer} {
+        dict lappend mismatches $edge "$name on $layer, released $released_layer"
+      }
+      dict unset reference $name
+    }
+    dict for {name entry} $reference {
+      dict lappend mismatches [lindex $entry 0] "$name missing"
+    }
+    foreach edge {west east} {
+      set problems [dict get $mismatches $edge]
+      verdict [expr {[llength $problems] == 0}] [format "%s pins against %s: %d released, %s" \
+        $edge $reference_path [dict get $count $edge] [expr {[llength $problems]
+          ? "[llength $problems] not as released: [join [lrange $problems 0 4] {, }]" : "all within 1 nm"}]]
+    }
+  }
 }
 
 # Routing layers for signals
