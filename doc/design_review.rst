@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave findings 1 to 20 and a second one findings 21
-to 26. Each finding that held changed the plan as shown here, and the
-specification states the fix. The last column names the testbench run
-(``+test=``) or the flow check that covers the finding.
+to 26. A third reading took the plan of the derivative jce2 (two casters)
+against the RTL and flow of release 1.0 and gave findings 29 to 33. Each
+finding that held changed the plan as shown here, and the specification
+states the fix. The last column names the testbench run (``+test=``), the
+flow check or the record that covers the finding.
 
 Serious
 -------
@@ -155,6 +157,37 @@ Serious
      - No padding between strings that follow directly, and one presentation
        carries the end of one string and the start of the next.
      - ``strings``, ``workload`` (string figure)
+   * - 30
+     - jce2's outline at 1.3:1 and 56% makes the core only about 8 um wider
+       and 10 um taller than jce's. The caster channel gains a few um, while
+       the second caster adds about 1,700 um2 of cells, so the channel's
+       density rises from about 55% to about 75% before padding. That is
+       where jce's two worst placed paths already run (the caster's digit
+       tree and the timestamp seconds sum).
+     - The extra height goes to the north band and the extra width to the
+       channels. The timestamp parser moves up into the north band if the
+       channel's density with padding would pass the placement density. The
+       channel and band densities are measured at the first placement.
+     - jce2's first placement record (channel and band densities)
+   * - 32
+     - The floorplan check derives the pin spans from the macros of the
+       layout it checks. If jce2 raised its macro columns, every west and
+       east pin would move and the check would still pass, although the chip
+       places jce2 against the same tokenizer and column writer as jce.
+     - The macro columns keep their heights from the south edge, and the
+       check compares jce2's west and east pin centres with those of release
+       1.0 and fails on any difference.
+     - a failing run of the floorplan check on a moved west pin
+   * - 33
+     - Synthesis, equivalence and the own checks' simulations took only the
+       file list from the design description, not its defines. A jce2 build
+       would have laid out a block with one caster, and only the late
+       throughput and area goals would have shown it.
+     - Every step takes its files and defines from the level's design
+       description. jce2 builds in its own folder with its own flow settings,
+       so nothing that jce reads changes.
+     - jce2's synthesized cell count, and the caster count the testbench
+       reads from the ID register
 
 Found later
 -----------
@@ -245,3 +278,22 @@ Minor
        late.
      - Fields are fetched as soon as their own bytes are written.
      - ``errors`` (back-to-back 4 KB records)
+   * - 29
+     - The plan for jce2 counted a lost table arbitration and a merge
+       collision between the two casters as waits, and asked the testbench
+       to show both. Neither can occur. The fetch deals at most one number a
+       cycle, in turn, and a caster is a fixed pipeline that asks for its
+       table entry three cycles after its input and delivers twelve cycles
+       after it. The table is written only while the engine is idle.
+     - The float budget is 21 cycles plus the window-port wait, 22 at most,
+       against the specification's limit of 24. The arbiter's refused
+       request, the caster's table bypass and the merge's held slots are
+       described as unused, and mutant survivors in them are listed in
+       ``signoff/pending`` with that reason instead of a test.
+     - mutant check at jce2, its rows in ``signoff/pending``
+   * - 31
+     - jce2's outline was to be frozen only before its layout closed, so it
+       could have grown below 56% utilization to ease finding 30.
+     - The outline is derived from jce2's synthesis by jce's rule and frozen
+       at once, and its die area joins jce2's locked limits.
+     - jce2's first full pass and its limits

@@ -11,10 +11,10 @@ Release run
 
 The release run is run 7 (``runs/r07_release.rst``): ``make signoff`` in a
 clean checkout of commit 479be07 with an empty build folder, then
-``signoff run signoff/jce.toml --release``. The release is tagged ``v1.0``.
-The commits between 479be07 and the tag change only documents, run records,
-the wording of the pending list and the project's own mutant proofs, which
-the build does not use.
+``signoff run signoff/jce.toml --release``. The release is commit 6704a4d.
+The commits from 479be07 to 6704a4d change only documents, run records, the
+wording of the pending list and the project's own mutant proofs, which the
+build does not use.
 
 ::
 

@@ -242,8 +242,12 @@ The reference model runs these steps and also checks every ok result against
 the correctly rounded double of the text.
 
 The table P0 to P2 holds entry q + 342 at P[(q + 342) / 256], address
-(q + 342) mod 256. Each bank serves one read a cycle, and casters are granted
-round-robin, so a caster waits at most one cycle.
+(q + 342) mod 256. Each bank serves one read a cycle. The arbiter grants the
+casters round-robin and grants nothing in a bank that the loader is writing.
+A caster whose request is not granted keeps it up, and when the grant comes
+a cycle late it feeds the entry straight into its first multiply pass
+(the bypass), so that its latency stays 12 cycles. In operation no request is
+ever refused, as the float budget below explains.
 
 Timestamp parser
 ----------------
@@ -257,8 +261,10 @@ Result store
 
 The merge takes one result a cycle from the casters, the timestamp parser, the
 compactor and the fetch (descriptor errors). Casters go first, the oldest
-first between them, because only floats have a latency bound. A caster result
-can't be held back, so the merge keeps a place for two. A null result
+first between them, because only floats have a latency bound. A caster can't
+hold its result back, so the merge has held slots for caster results that
+arrive in the same cycle as another one. The casters never deliver in the
+same cycle (see the float budget), so the held slots stay empty. A null result
 increments its column's error count, so there is at most one increment a
 cycle.
 
@@ -302,10 +308,31 @@ Float budget
    * - 21
      - ``east_val`` handshake
 
-Three single-cycle waits can add to this: a window read that waits for the
-port, a lost table arbitration and a collision with the other caster at the
-merge. That gives at most 24. The testbench asserts the bound on every float
-accepted while ``east_val_ready`` is high.
+Only the window read port can add a cycle. A number accepted while the field
+ahead of it still has a window read left reaches its caster in cycle 8
+instead of 7 (see Fetch). The float latency is therefore 21 cycles, or 22 with
+that wait. The specification's limit is 24 cycles, and the testbench asserts
+it on every float accepted while ``east_val_ready`` is high.
+
+The casters add no wait, at one caster or at two. The fetch hands at most one
+number a cycle to the casters, in turn, and a caster is a fixed pipeline that
+requests its table entry three cycles after its input and delivers its result
+twelve cycles after it. Two casters therefore never request a bank in the same
+cycle and never reach the merge together. The table is written only while the
+engine is idle, because no number is accepted from the start of a table load
+until its last write. So three pieces of logic are never used:
+
+- the arbiter's path for a request it does not grant (the round-robin loser's
+  wait, or a bank taken by a loader write);
+- the caster's bypass for an entry granted a cycle late (``grant_delay1`` and
+  the ``bypass`` flops);
+- the merge's held slots (``held`` and ``held_valid``).
+
+They stay in the RTL but can't change a port, so the mutant check can't catch
+a change in them, and ``signoff/pending`` gives this reason for such
+survivors. The bench measured at most 22 cycles at both caster counts: at one
+caster in the release run (run 7), with 250 numbers per 1,000 cycles, and at
+two casters (``designs/jce2.json``), with 500 numbers per 1,000 cycles.
 
 Registers and the register port
 -------------------------------
