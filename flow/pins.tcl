@@ -212,7 +212,12 @@ foreach group $plan {
       east {set location [list [expr {double([$die xMax]) / $dbu}] $along]}
       north {set location [list $along [expr {double([$die yMax]) / $dbu}]]}
     }
-    place_pin -pin_name $name -layer [dict get $group layer] -location $location -force_to_die_boundary
+    set size {}
+    if {$name eq "core_clk" && [info exists ::env(CLOCK_PIN_LENGTH)]} {
+      set width [expr {double([[[ord::get_db_tech] findLayer [dict get $group layer]] getWidth]) / $dbu}]
+      set size [list -pin_size [list $width $::env(CLOCK_PIN_LENGTH)]]
+    }
+    place_pin -pin_name $name -layer [dict get $group layer] -location $location -force_to_die_boundary {*}$size
     incr position [dict get $group pitch]
   }
 }
