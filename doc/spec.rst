@@ -73,9 +73,11 @@ result store, which feeds ``east_val``.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``jce_sram_256x128``, ``jce_sram_256x64``, ``jce_clock_gate`` and ``jce_sync``.
-The caster count N_CASTERS is a parameter of ``jce_top`` (1 to 3). It was set
-after the first synthesis to the value nearest 50,000 cells, as recorded in
-``runs/``.
+The caster count N_CASTERS is a parameter of ``jce_top`` (1 to 3), whose
+default comes from the define ``JCE_N_CASTERS`` of the level's design
+description, 1 when it is not defined. It was set after the first synthesis to
+the value nearest 50,000 cells, as recorded in ``runs/``. The derivative jce2
+has two casters (see Derivative jce2).
 
 The plan estimated the block at about 50,000 cells, which the Cells column
 above follows. The first synthesis (run 1 in ``runs/``, commit e35b19e) gave
@@ -538,3 +540,91 @@ on the register tree afterwards, slightly ahead of the flops that drive them,
 because the typical-only SRAM model asks 50 ps of hold at every corner. reg_clk
 serves only the register port flops near the north edge. At most 32% of the
 cells are SLVT. Flops and clock buffers are LVT or RVT.
+
+Derivative jce2
+---------------
+
+The level ``jce2`` is the same RTL with two casters, for the product's full
+number rate of one number every two cycles. Its design description
+(``designs/jce2.json``) defines ``JCE_N_CASTERS=2``, which ``jce_top`` reads as
+the default of N_CASTERS, and every step takes that define: synthesis, the
+equivalence reference, the own simulations, the testbench and sign-off
+(``make LEVEL=jce2``). Without the define N_CASTERS stays 1, so the level
+``jce`` still builds release 1.0 exactly. The testbench is the same for both
+levels and reads the caster count from the ID register. At two casters it
+measures 500 numbers per 1,000 cycles and a float latency of at most 22 cycles.
+
+The second caster adds about 9,900 cells. Synthesis at commit 9b7ac23 gives:
+
+.. list-table:: Synthesized cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - jce (one caster)
+     - jce2 (two casters)
+   * - casters
+     - 13,925
+     - 23,781
+   * - fetch
+     - 10,177
+     - 10,388
+   * - compactor
+     - 9,573
+     - 9,360
+   * - escape decoder
+     - 5,899
+     - 5,812
+   * - result store
+     - 4,466
+     - 4,514
+   * - timestamp parser
+     - 4,200
+     - 4,191
+   * - registers and register port
+     - 3,073
+     - 3,092
+   * - window
+     - 2,722
+     - 3,183
+   * - power-of-five table
+     - 1,016
+     - 1,457
+   * - top and wrappers
+     - 2,450
+     - 4,265
+   * - total
+     - 57,501
+     - 70,043
+
+The counts come from ``scripts/cells_by_unit.py`` on each level's synthesis
+report. The plan's estimate for two casters was about 71,000.
+
+The outline follows jce's rule and was frozen before the first placement.
+jce2's cells take 9,678 um2, and with 15% for scan, tree and repair, 220 um2 of
+taps and 11,236 um2 of macros at 56% the core is (9,678 x 1.15 + 220 + 11,236)
+/ 0.56 = 40,362 um2. At 1.3:1 on the site and row grid that is 175.662 by
+229.770 um, and with the same 2.16 um margin the die is 179.982 by 234.090 um
+(42,132 um2).
+
+The macro columns keep jce's order, orientation and heights from the south
+edge, so W0 to O1 stand exactly where they stand in jce. The extra height goes
+to the north band (59.9 um high against 49.9 um), and the extra width goes to
+the caster channel between the table column and the result column (37.8 um
+wide against 30.1 um between the halos). The second caster is placed in that
+channel beside the first. At the first placement the caster channel held
+3,086 um2 of cells, 48.1% of its area and 53.1% with the padding of the
+product rules, and the north band 46.9% with padding. The channel stays below
+the placement density of 60%, so the timestamp parser was not moved. The
+placer put most of it in the north band anyway (287 of its 323 um2 there).
+For comparison, jce's release placement has 39.2% in its caster channel.
+
+The pin plan is jce's. Every west and east pin keeps its centre at the
+released distance from the south edge of the die, which the floorplan check
+compares with ``flow/pins_released.txt``, a list generated from the release 1.0
+routed DEF. The north groups keep their order and pitch. The scan group stays
+where it is, and ``core_clk``, ``core_rst_n`` and the register port move east
+with the middle of the edge and the result column (by 3.840 and 7.680 um).
+jce2's ``core_clk`` pin is 0.144 um long instead of 0.084 um. With jce2's die
+height the free M6 track next to the north edge starts only 6 nm inside the
+shorter pin, and the router joined the pin from the track below with 0.21 um
+of M5, which rule 1 of the product rules forbids.

@@ -8,7 +8,8 @@ the detailed router then cleared, and DRC the sign-off violations beyond the
 kit's stock markers. Cells are the synthesized count. Cell area counts
 standard cells and taps without the macros (11,236 um2): from synthesis in run
 1, from the placement report in run 2 and from sign-off's cell_area_um2 in the
-whole runs. A dash means the run did not reach that stage.
+whole runs. A dash means the run did not reach that stage. Runs 1 to 7 are of
+the level jce, runs 8 and 9 of the derivative jce2 (two casters).
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +102,25 @@ whole runs. A dash means the run did not reach that stage.
      - 57,492
      - 9,471
      - 38,616
+   * - ``r08_jce2_first_pass.rst``
+     - 6fee769
+     - jce2: whole sign-off, first full pass
+     - +33.4
+     - 0
+     - +9.4
+     - 43
+     - 0
+     - 70,034
+     - 11,200
+     - 42,132
+   * - ``r09_jce2_mutants.rst``
+     - 9b7ac23
+     - jce2: mutant check, survivors worked
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 70,034
+     - -
+     - -
