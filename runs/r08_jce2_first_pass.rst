@@ -4,8 +4,13 @@ Run 8: jce2, first full pass
 jce2 is the release 1.0 RTL with two casters, laid out in its own outline. We
 synthesized it, froze the outline, judged the first placement and global
 route, and then rebuilt it from a clean checkout of commit 6fee769 with an
-empty build folder: ``make signoff LEVEL=jce2 THREADS=8``. The same commit
-rebuilt the level jce byte for byte.
+empty build folder: ``make signoff LEVEL=jce2 THREADS=8``, which took 63
+minutes and exited with the sign-off command's failure alone. The level jce
+still rebuilds byte for byte.
+
+.. image:: r08_jce2_first_pass.png
+   :width: 300
+   :alt: Routed layout of jce2 after the clock trunk ECO
 
 Synthesis and outline
 ---------------------
@@ -221,8 +226,20 @@ the scan chain list. The GDS differs only in the dates that its library and
 cell headers carry, and KLayout's ``strmcmp`` found the two layouts equal. The
 ECO script of commit 6fee769 gave the same DEF again on that layout.
 
-Not done here
--------------
+Hand-off views and SRAM paths
+-----------------------------
 
-The hand-off views and the SRAM path report run at the end of ``make
-signoff`` but belong to the next issue, and the release bars were not run.
+``make signoff`` also built the hand-off views of jce2 and the SRAM path
+report. They are not judged in this issue, and the release bars were not run::
+
+    Model check ss: largest difference -8.6 ps (west_inputs setup at west_desc[8]), tolerance 10 ps
+    Model check tt: largest difference -6.7 ps (west_inputs setup at west_desc[8]), tolerance 10 ps
+    Model check ff: largest difference -5.7 ps (west_inputs setup at west_desc[10]), tolerance 10 ps
+    Trial: crossing net has 185.5 um on M6 across a 180.0 um block, longest piece at 116.816 um (reserved track k = 365), 0 violations
+    Trial: crossing net has 238.5 um on M7 across a 234.1 um block, longest piece at 90.256 um (reserved track k = 282), 0 violations
+    sram timing ss: worst setup 101.4 ps, worst hold 90.2 ps
+    sram timing ff: worst setup 329.3 ps, worst hold 19.3 ps
+
+The SS model differs from flat timing by 8.6 ps, within the 10 ps tolerance
+but four times jce's 2.2 ps, which the release of jce2 should look at. The
+SRAM figures are *estimates*.
