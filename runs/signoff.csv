@@ -18,3 +18,22 @@ jce,setup_slack_ns,0.034128
 jce,synth_cells,57492
 jce,timed_endpoints,45500
 jce,wire_length_um,525455
+jce2,bench_casters,2
+jce2,bench_float_latency_cycles,22
+jce2,bench_numbers_per_kcycle,500
+jce2,bench_string_bytes_per_kcycle,16000
+jce2,bench_timestamps_per_kcycle,500
+jce2,cell_area_um2,11200.5
+jce2,core_area_um2,40361.9
+jce2,die_area_um2,42132
+jce2,excepted_endpoints,5974
+jce2,exceptions,18
+jce2,hold_slack_ns,0.009354
+jce2,max_delays_ns,3.943
+jce2,number_rate_per_caster,250
+jce2,period_ns,0.943
+jce2,power_mw,63.9673
+jce2,setup_slack_ns,0.03335
+jce2,synth_cells,70034
+jce2,timed_endpoints,50762
+jce2,wire_length_um,602762
