@@ -41,7 +41,7 @@ Serious
        because the budget had no start cycle and no merge wait.
      - A descriptor is accepted only if it starts in the next cycle, casters
        go first at the merge, and the budget is 21 cycles plus three
-       single-cycle waits.
+       single-cycle waits (two of which can't occur, see row 29).
      - ``mixed``, assertion on every float in every run
    * - 4
      - A partial beat of 15 bytes, then a beat whose first lane ends a

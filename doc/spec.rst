@@ -334,7 +334,8 @@ They stay in the RTL but can't change a port, so the mutant check can't catch
 a change in them, and ``signoff/pending`` gives this reason for such
 survivors. The bench measured at most 22 cycles at both caster counts: at one
 caster in the release run (run 7), with 250 numbers per 1,000 cycles, and at
-two casters (``designs/jce2.json``), with 500 numbers per 1,000 cycles.
+two casters in jce2's first full pass (run 8), with 500 numbers per 1,000
+cycles.
 
 Registers and the register port
 -------------------------------

@@ -119,15 +119,23 @@ def group_of(name, by_port):
     return base
 
 
-def build_table(path, by_port):
+def signal_pins(path):
+    """The DEF's units and die, and each placed signal pin with its edge and its place along it."""
     units, die, pins = read_pins(path)
-    groups = defaultdict(list)
+    placed = []
     for pin in pins:
         if pin["use"] in ("POWER", "GROUND"):
             continue
         if pin["at"] is None or pin["rect"] is None:
             sys.exit(f"pin_table: pin {pin['name']} is not placed")
-        edge, along = locate(pin, die, units)
+        placed.append((pin, *locate(pin, die, units)))
+    return units, die, placed
+
+
+def build_table(path, by_port):
+    units, die, placed = signal_pins(path)
+    groups = defaultdict(list)
+    for pin, edge, along in placed:
         groups[group_of(pin["name"], by_port)].append(
             (pin["name"], split_name(pin["name"])[1], along, edge, pin["layer"]))
 
@@ -196,14 +204,9 @@ def print_rst(rows, title):
 
 # West and east pins, south to north, with centres in um from the die's south edge
 def print_centres(path, source):
-    units, die, pins = read_pins(path)
+    units, die, placed = signal_pins(path)
     lines = []
-    for pin in pins:
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        if pin["at"] is None or pin["rect"] is None:
-            sys.exit(f"pin_table: pin {pin['name']} is not placed")
-        edge, along = locate(pin, die, units)
+    for pin, edge, along in placed:
         if edge in ("west", "east"):
             lines.append((edge, along - die[1] / units, pin["name"], pin["layer"]))
     lines.sort(key=lambda line: (EDGE_ORDER.index(line[0]), line[1], line[2]))
