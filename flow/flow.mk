@@ -3,8 +3,10 @@
 FLOW_WORK ?= $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jce/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/jce/base
-export FLOW_NETLIST ?= $(abspath $(SYNTH_NETLIST))
-export FLOW_SDC ?= $(abspath $(SYNTH_SDC))
+# Always the level's own netlist: a make of the other level that calls this one
+# exports its values, which a conditional assignment would keep
+export FLOW_NETLIST = $(abspath $(SYNTH_NETLIST))
+export FLOW_SDC = $(abspath $(SYNTH_SDC))
 
 include tools/pnr.mk
 
