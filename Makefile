@@ -105,13 +105,19 @@ signoff:
 	exit $$status
 
 # Everything CI runs. The bench checks of both levels and jce2's flow run side
-# by side, 4 + 4 + 8 threads.
+# by side, 4 + 4 + 8 threads. They start as separate makes, not under make -j,
+# because the flow's own makefile races for its stage files inside a job server.
 CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-flow
 
 ci:
 	$(MAKE) model-check
 	$(MAKE) cases
-	$(MAKE) -j 3 --output-sync=recurse $(CI_LEVELS)
+	mkdir -p $(CI_DIR)
+	status=0; pids=(); \
+	for part in $(CI_LEVELS); do $(MAKE) $$part > $(CI_DIR)/$$part.log 2>&1 & pids+=($$!); done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for part in $(CI_LEVELS); do echo "== $$part"; cat $(CI_DIR)/$$part.log; done; \
+	exit $$status
 
 .PHONY: $(CI_LEVELS) synth-guard
 
