@@ -218,13 +218,13 @@ centres, within 1 nm, and failed once on a copy of the release placement with
 jce rebuilt
 -----------
 
-In a clean checkout of commit 9b7ac23, ``make synth``, ``make final`` and
-``make eco`` at 8 threads gave files equal byte for byte to those of the
-release run (run 7, 479be07): the synthesized netlist (sha256 e7bbe729...),
+In clean checkouts of commits 9b7ac23 and 5e4b739, each with an empty build
+folder, ``make synth``, ``make final`` and ``make eco`` at 8 threads gave files
+equal byte for byte to those of the release run (run 7, 479be07): the synthesized netlist (sha256 e7bbe729...),
 the placed DEF, the routed DEF before and after the ECO, the final netlist and
 the scan chain list. The GDS differs only in the dates that its library and
-cell headers carry, and KLayout's ``strmcmp`` found the two layouts equal. The
-ECO script of commit 6fee769 gave the same DEF again on that layout.
+cell headers carry, and KLayout's ``strmcmp`` found the two layouts equal
+both times.
 
 Hand-off views and SRAM paths
 -----------------------------
