@@ -168,7 +168,8 @@ Serious
        channels. The timestamp parser moves up into the north band if the
        channel's density with padding would pass the placement density. The
        channel and band densities are measured at the first placement.
-     - jce2's first placement record (channel and band densities)
+     - run 8, the channel and band densities at placement (53.1% with
+       padding in the channel, so the timestamp parser stayed)
    * - 32
      - The floorplan check derives the pin spans from the macros of the
        layout it checks. If jce2 raised its macro columns, every west and
@@ -177,7 +178,8 @@ Serious
      - The macro columns keep their heights from the south edge, and the
        check compares jce2's west and east pin centres with those of release
        1.0 and fails on any difference.
-     - a failing run of the floorplan check on a moved west pin
+     - the floorplan check with ``flow/pins_released.txt``, which failed on
+       a copy of the release placement with ``west_data[5]`` one slot north
    * - 33
      - Synthesis, equivalence and the own checks' simulations took only the
        file list from the design description, not its defines. A jce2 build
@@ -186,8 +188,8 @@ Serious
      - Every step takes its files and defines from the level's design
        description. jce2 builds in its own folder with its own flow settings,
        so nothing that jce reads changes.
-     - jce2's synthesized cell count, and the caster count the testbench
-       reads from the ID register
+     - jce2's synthesized cell count (70,043) and the caster count that the
+       testbench reads from the ID register (2), run 8
 
 Found later
 -----------
@@ -290,10 +292,10 @@ Minor
        request, the caster's table bypass and the merge's held slots are
        described as unused, and mutant survivors in them are listed in
        ``signoff/pending`` with that reason instead of a test.
-     - mutant check at jce2, its rows in ``signoff/pending``
+     - mutant check at jce2 and its row in ``signoff/pending`` (run 9)
    * - 31
      - jce2's outline was to be frozen only before its layout closed, so it
        could have grown below 56% utilization to ease finding 30.
      - The outline is derived from jce2's synthesis by jce's rule and frozen
        at once, and its die area joins jce2's locked limits.
-     - jce2's first full pass and its limits
+     - run 8 and the die area goal in ``signoff/jce2.toml`` (42,132 um2)
