@@ -75,8 +75,3 @@ mode = "func"
 sources.VDD = [["M9", 30.660, 25.000], ["M9", 25.660, 25.000], ["M9", 20.660, 25.000], ["M9", 30.660, 75.000], ["M9", 25.660, 75.000], ["M9", 20.660, 75.000], ["M9", 30.660, 125.000], ["M9", 25.660, 125.000], ["M9", 20.660, 125.000], ["M9", 30.660, 175.000], ["M9", 25.660, 175.000], ["M9", 20.660, 175.000], ["M9", 30.660, 225.000], ["M9", 25.660, 225.000], ["M9", 20.660, 225.000], ["M9", 80.660, 25.000], ["M9", 75.660, 25.000], ["M9", 70.660, 25.000], ["M9", 80.660, 75.000], ["M9", 75.660, 75.000], ["M9", 70.660, 75.000], ["M9", 80.660, 125.000], ["M9", 75.660, 125.000], ["M9", 70.660, 125.000], ["M9", 80.660, 175.000], ["M9", 75.660, 175.000], ["M9", 70.660, 175.000], ["M9", 80.660, 225.000], ["M9", 75.660, 225.000], ["M9", 70.660, 225.000], ["M9", 130.660, 25.000], ["M9", 125.660, 25.000], ["M9", 120.660, 25.000], ["M9", 130.660, 75.000], ["M9", 125.660, 75.000], ["M9", 120.660, 75.000], ["M9", 130.660, 125.000], ["M9", 125.660, 125.000], ["M9", 120.660, 125.000], ["M9", 130.660, 175.000], ["M9", 125.660, 175.000], ["M9", 120.660, 175.000], ["M9", 130.660, 225.000], ["M9", 125.660, 225.000], ["M9", 120.660, 225.000], ["M9", 175.660, 25.000], ["M9", 170.660, 25.000], ["M9", 175.660, 75.000], ["M9", 170.660, 75.000], ["M9", 175.660, 125.000], ["M9", 170.660, 125.000], ["M9", 175.660, 175.000], ["M9", 170.660, 175.000], ["M9", 175.660, 225.000], ["M9", 170.660, 225.000]]
 sources.VSS = [["M9", 53.160, 50.000], ["M9", 48.160, 50.000], ["M9", 43.160, 50.000], ["M9", 53.160, 100.000], ["M9", 48.160, 100.000], ["M9", 43.160, 100.000], ["M9", 53.160, 150.000], ["M9", 48.160, 150.000], ["M9", 43.160, 150.000], ["M9", 53.160, 200.000], ["M9", 48.160, 200.000], ["M9", 43.160, 200.000], ["M9", 103.160, 50.000], ["M9", 98.160, 50.000], ["M9", 93.160, 50.000], ["M9", 103.160, 100.000], ["M9", 98.160, 100.000], ["M9", 93.160, 100.000], ["M9", 103.160, 150.000], ["M9", 98.160, 150.000], ["M9", 93.160, 150.000], ["M9", 103.160, 200.000], ["M9", 98.160, 200.000], ["M9", 93.160, 200.000], ["M9", 153.160, 50.000], ["M9", 148.160, 50.000], ["M9", 143.160, 50.000], ["M9", 153.160, 100.000], ["M9", 148.160, 100.000], ["M9", 143.160, 100.000], ["M9", 153.160, 150.000], ["M9", 148.160, 150.000], ["M9", 143.160, 150.000], ["M9", 153.160, 200.000], ["M9", 148.160, 200.000], ["M9", 143.160, 200.000]]
 
-# The outline frozen before the first placement (flow/jce2.mk): die 179.982 x
-# 234.090 um, until the lead adds it to the locked limits
-[[goal]]
-figure = "die_area_um2"
-max = 42132
