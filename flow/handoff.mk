@@ -103,11 +103,18 @@ $(HANDOFF_VIEW_SDC): constraints/jce_func.sdc
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# The model as written can be short of flat timing at an input (see
+# timing_model.tcl), so each input check is raised to the flat margin measured
+# in the same session wherever the model gives less.
 $(HANDOFF_TIMING): $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_DEF) $(HANDOFF_VIEW_SDC) flow/handoff/timing_model.tcl \
+    flow/handoff/port_groups.tcl flow/handoff/correct_model.py \
     $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef)
-	rm -f $@
+	rm -f $@ $(HANDOFF_LOGS)/$(HANDOFF_TOP)_$*.raw.lib $(HANDOFF_LOGS)/model_margins_$*.txt
 	$(call handoff_run,timing_model,timing_model_$*,HANDOFF_DEF=$< HANDOFF_SDC=$(HANDOFF_VIEW_SDC) \
-	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.spef))
+	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.spef) \
+	  HANDOFF_RAW_MODEL=$(HANDOFF_LOGS)/$(HANDOFF_TOP)_$*.raw.lib HANDOFF_MARGINS=$(HANDOFF_LOGS)/model_margins_$*.txt)
+	$(PYTHON) flow/handoff/correct_model.py --corner $* $(HANDOFF_LOGS)/$(HANDOFF_TOP)_$*.raw.lib \
+	  $(HANDOFF_LOGS)/model_margins_$*.txt $@ $(HANDOFF_LOGS)/model_correction_$*.txt
 
 $(HANDOFF_TIMING): export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
 
@@ -120,7 +127,8 @@ HANDOFF_MODEL_TOLERANCE ?= 10
 HANDOFF_CHECK_MODEL ?= $(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.lib
 
 $(HANDOFF_CHECKS): $(HANDOFF_LOGS)/model_check_%.txt: $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef \
-    $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_VIEW_SDC) flow/handoff/compare_model.tcl
+    $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_VIEW_SDC) flow/handoff/compare_model.tcl \
+    flow/handoff/port_groups.tcl
 	rm -f $@ $@.new $(HANDOFF_LOGS)/model_check_$*_flat.txt
 	$(call handoff_run,compare_model,model_check_$*_flat,HANDOFF_COMPARE_SIDE=flat $(handoff_check_variables))
 	$(call handoff_run,compare_model,model_check_$*,HANDOFF_COMPARE_SIDE=model $(handoff_check_variables))
