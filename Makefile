@@ -59,7 +59,7 @@ include tools/own_checks.mk
 PLACED_DEF ?= $(BUILD)/flow/placed.def
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 
-.PHONY: cases sim bench model-check early signoff ci clean sram-timing
+.PHONY: cases sim bench model-check early signoff release ci clean sram-timing
 
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -103,6 +103,11 @@ signoff:
 	$(MAKE) handoff handoff-trial HANDOFF_LAYOUT=$(BUILD)/flow-eco/final || status=1; \
 	$(MAKE) sram-timing HANDOFF_LAYOUT=$(BUILD)/flow-eco/final || status=1; \
 	exit $$status
+
+# The release bars on the layout that make signoff built, in a folder of their
+# own so that the whole run's reports stay
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/release
 
 # Everything CI runs. The bench checks of both levels and jce2's flow run side
 # by side, 4 + 4 + 8 threads. They start as separate makes, not under make -j,
@@ -161,5 +166,5 @@ sram-timing: $(HANDOFF_SPEFS)
 	    TIMING_CORNER=$$corner openroad -no_init -no_splash -exit -threads 4 scripts/sram_timing.tcl \
 	    > $(SRAM_TIMING_DIR)/$$corner.log 2>&1 || { tail -n 5 $(SRAM_TIMING_DIR)/$$corner.log; exit 1; }; \
 	  grep -q '^sram timing' $(SRAM_TIMING_DIR)/$$corner.log || { tail -n 5 $(SRAM_TIMING_DIR)/$$corner.log; exit 1; }; \
-	  tail -n 1 $(SRAM_TIMING_DIR)/$$corner.log; \
+	  grep -h '^float path\|^sram timing' $(SRAM_TIMING_DIR)/$$corner.log; \
 	done

@@ -67,6 +67,31 @@ foreach name [lsort $macros] {
   puts [format "%-28s %10.1f %10.1f %10.1f %10.1f %10.1f" $name {*}$row]
 }
 
+# The float path's three SRAM reads: the text's window beats, the table word,
+# and the result store, which a float passes only while east_val is stalled
+foreach {step names} {
+  "window read (W0, W1)" {u_window.u_w0.u_ram u_window.u_w1.u_ram}
+  "table read (P0, P1, P2)" {u_pow5_table.u_p0.u_ram u_pow5_table.u_p1.u_ram u_pow5_table.u_p2.u_ram}
+  "result store read (R0, R1)" {u_result.u_value_store.u_ram u_result.u_side_store.u_ram}
+} {
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    puts "sram timing: FAIL, the $step names macros that the layout does not have"
+    exit 1
+  }
+  set row {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -from $cells]
+    if {[llength $paths] == 0} {
+      puts "sram timing: FAIL, no $delay path from the $step"
+      exit 1
+    }
+    set path [lindex $paths 0]
+    lappend row [get_property $path slack] [get_full_name [get_property $path endpoint]]
+  }
+  puts [format "float path %s: setup %.1f ps at %s, hold %.1f ps at %s" $step {*}$row]
+}
+
 puts [format "sram timing %s: worst setup %.1f ps, worst hold %.1f ps" $corner \
   [expr {min([dict get $worst max-from], [dict get $worst max-to])}] \
   [expr {min([dict get $worst min-from], [dict get $worst min-to])}]]
