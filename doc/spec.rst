@@ -401,8 +401,8 @@ The macros take 11,236 um2: seven 256x128 at 16.72 by 84 um and two 256x64 at
 16.72 by 42 um. The plan guessed 7,000 um2 of cells after scan, clock tree and
 repair, which gave a core near 160 by 207 um. The frozen RTL synthesizes to
 8,010 um2 of cells. With 15% allowed for scan, tree and repair and 216 um2 of
-taps, the core is (8,010 x 1.15 + 216 + 11,236) / 0.56 = 36,922 um2, or 167.994
-by 219.780 um on the site and row grid, and the die adds a margin of 2.16 um on
+taps, the core needs (8,010 x 1.15 + 216 + 11,236) / 0.56 = 36,899 um2. Rounded
+up to the site and row grid that is 167.994 by 219.780 um (36,922 um2), and the die adds a margin of 2.16 um on
 every side (172.314 by 224.100 um). The outline was fixed at RTL freeze, and
 the routed layout measured 56.66%.
 
@@ -603,12 +603,14 @@ report. The plan's estimate for two casters was about 71,000.
 The outline follows jce's rule and was frozen before the first placement.
 jce2's cells take 9,678 um2, and with 15% for scan, tree and repair, 220 um2 of
 taps and 11,236 um2 of macros at 56% the core is (9,678 x 1.15 + 220 + 11,236)
-/ 0.56 = 40,362 um2. At 1.3:1 on the site and row grid that is 175.662 by
-229.770 um, and with the same 2.16 um margin the die is 179.982 by 234.090 um
-(42,132 um2).
+/ 0.56 = 40,332 um2. At 1.3:1, rounded up to the site and row grid, that is
+175.662 by 229.770 um (40,362 um2), and with the same 2.16 um margin the die is
+179.982 by 234.090 um (42,132 um2).
 
 The macro columns keep jce's order, orientation and heights from the south
-edge, so W0 to O1 stand exactly where they stand in jce. The extra height goes
+edge. The window and table columns also keep their x, while the result column
+moves 7.680 um east and the string store column 7.632 um with the wider
+channel (measured on the routed DEFs of runs 7 and 8). The extra height goes
 to the north band (59.9 um high against 49.9 um), and the extra width goes to
 the caster channel between the table column and the result column (37.8 um
 wide against 30.1 um between the halos). The second caster is placed in that
