@@ -219,6 +219,22 @@ Found later
        simulation and the timestamp parser's clock gate opened on it.
      - The order table is reset.
      - four-state reset simulation
+   * - 34
+     - Three pieces of contention logic are never used at any caster count:
+       the table arbiter's refusal of a request, the caster's bypass for a
+       table word granted a cycle late, and the merge's held slots (finding
+       29). The requirements ask that every cell serve the function.
+     - Not changed in releases 1.0 and 1.1. jce must rebuild byte for byte,
+       and the design is not edited to remove a mutant. A scratch synthesis
+       with the unused conditions tied to their constant values (not
+       committed) removed 98 flops at one caster and 118 at two. The held
+       slots are about 300 cells and 44 to 52 um2 of the result store at
+       either level. The totals moved by -43 cells and -49.4 um2 at one
+       caster and by +266 cells and -13.1 um2 at two, within the variation
+       that any logic change gives the untouched units (up to 590 cells and
+       42 um2). The README lists it as a known weakness of both releases.
+     - scratch synthesis at both levels, and the 11 testbench runs on the
+       tied RTL, all passing
 
 Not a fault as stated
 ---------------------

@@ -1,13 +1,39 @@
-Lightship-JCE release 1.0
-=========================
+Lightship-JCE releases
+======================
 
-Release 1.0 hands the routed ``jce_top`` block to the chip. It is the flat
-ASAP7 block described in ``spec.rst``, with one caster, closed at 943 ps at the
-SS corner. ``integration.rst`` tells the chip how to place, power, time and
-test it.
+Each release hands a routed ``jce_top`` block to the chip. Both are the flat
+ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner.
+Release 1.1 is the level jce2, with the two casters that give the
+specification's full number rate. Release 1.0 is the level jce, with one
+caster. ``integration.rst`` tells the chip how to place, power, time and test
+either of them, and its section Derivative jce2 lists what changes when jce is
+swapped for jce2.
 
-Release run
------------
+Neither level is signed off. The mutant check caught 25 of 30 mutants against
+26 needed at both, for the reasons in ``signoff/pending``, and every other
+check passed.
+
+Release 1.1 (jce2)
+------------------
+
+The release run is run 11 (``runs/r11_release_jce2.rst``): ``make signoff
+LEVEL=jce2 THREADS=8`` in a clean checkout of commit e71040a with an empty
+build folder, then ``make release LEVEL=jce2 THREADS=8``, which runs the
+command's release bars. The release is the commit that adds run 11's record.
+The commits from e71040a to it change only documents and run records.
+
+::
+
+    SIGNOFF OPEN jce2 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL jce2 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first line is the whole run and the second the release bars, under which
+nothing may stay open. The same run rebuilt jce from the same checkout: its
+synthesized netlist and its routed DEF are those of release 1.0, byte for
+byte, and its views were built again with the corrected timing models.
+
+Release 1.0 (jce)
+-----------------
 
 The release run is run 7 (``runs/r07_release.rst``): ``make signoff`` in a
 clean checkout of commit 479be07 with an empty build folder, then
@@ -21,57 +47,75 @@ build does not use.
     SIGNOFF OPEN jce (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL jce (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The first line is the whole run and the second the release bars, under which
-nothing may stay open. The block is not signed off: the mutant check caught
-25 of 30 mutants against 26 needed, for the reasons in ``signoff/pending``.
-Every other check and every own script passed, and the views below come from
-that run's layout.
-
 Views
 -----
 
 ``make signoff`` builds the layout and runs sign-off, the block's own checks
-and the floorplan check. It then builds the views from the final layout
-(``build/flow-eco/final``) with ``make handoff``, routes a trial net across the
-abstract with ``make handoff-trial``, and reports the SRAM paths with
-``make sram-timing``. The views land in ``build/handoff/``:
+and the floorplan check. It then builds the views from the final layout with
+``make handoff``, routes a trial net across the abstract with
+``make handoff-trial``, and reports the SRAM paths with ``make sram-timing``.
+Each target builds jce, or jce2 with ``LEVEL=jce2``. The views land in
+``build/handoff/`` for jce and in ``build/jce2/handoff/`` for jce2, with the
+same file names:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Built by
    * - ``jce_top.gds``
      - Layout, a copy of the final GDS
+     - ``make handoff``
    * - ``jce_top.v``
      - Final netlist, with the scan chains and the clock tree
+     - ``make handoff``
    * - ``jce_top.lef``
      - Abstract with the signal pins, the M9 supply pins and obstructions that
-       leave the reserved M6 and M7 tracks open
+       leave the reserved M6 and M7 tracks open, which a comment above the
+       macro states
+     - ``make handoff``
    * - ``jce_top_reserved_tracks.txt``
      - The reserved M6 and M7 tracks, one a line
+     - ``make handoff``
    * - ``jce_top_ss.lib``, ``jce_top_tt.lib``, ``jce_top_ff.lib``
-     - Timing models of the functional mode, one for each corner
+     - Timing models of the functional mode, one for each corner, with the
+       input checks raised to flat timing where the model builder gave less
+     - ``make handoff``
    * - ``jce_top_ss.spef``, ``jce_top_tt.spef``, ``jce_top_ff.spef``
      - Parasitics extracted from the final layout
+     - ``make handoff``
    * - ``jce_func.sdc``, ``jce_shift.sdc``
      - Constraints of the functional and scan shift modes, read on the final
        layout at SS and written out with the port budgets as plain numbers
+     - ``make handoff``
    * - ``scan_chains.txt``
      - Scan chains traced in the final layout, with the shift settings
+     - ``make handoff``
+   * - ``views/model_check_ss.txt``, ``_tt``, ``_ff``
+     - Each model against flat timing of the block, by port group
+     - ``make handoff``
+   * - ``views/model_correction_ss.txt``, ``_tt``, ``_ff``
+     - Every input check of the model against its flat margin, with the shift
+       applied
+     - ``make handoff``
+   * - ``views/route_trial_M6.log``, ``views/route_trial_M7.log``
+     - A net routed across the abstract on a reserved track of each layer
+     - ``make handoff-trial``
+   * - ``ss.log``, ``tt.log``, ``ff.log`` in ``build/checks/sram_timing/``
+       (``build/jce2/checks/sram_timing/``)
+     - Slack into and out of each SRAM, and of the float path's three SRAM
+       reads (window, table and result store), one corner a log
+     - ``make sram-timing``
+
+None of these files is committed. The netlist, the GDS and the SPEF come only
+from a build, and the release runs' records give the figures of each.
 
 The project's SDC files in ``constraints/`` place the port budgets through a
 helper of the sign-off command. ``flow/handoff/constraints.tcl`` reads each of
 them on the final layout with the SS SPEF and writes it out again, each budget
 resolved against a reference register, so the hand-off copies need no helper.
-They hold only for this layout.
-
-The checks and logs of each view are in ``build/handoff/views/``. The model
-checks against flat timing are ``model_check_ss.txt``, ``model_check_tt.txt``
-and ``model_check_ff.txt``. The route trial crosses the abstract on a reserved
-track of each layer and logs the result in ``route_trial_M6.log`` and
-``route_trial_M7.log``. The SRAM report is in ``build/checks/sram_timing/``,
-one log for each corner (``ss.log``, ``tt.log`` and ``ff.log``).
+They hold only for the layout they were written from.
 
 To build the views from another layout into a folder of their own::
 
@@ -80,5 +124,5 @@ To build the views from another layout into a folder of their own::
 Open items
 ----------
 
-The known limits of the block are listed at the end of ``integration.rst``.
+The known limits of both levels are listed at the end of ``integration.rst``.
 Items that sign-off leaves open are in ``signoff/pending``.

@@ -9,7 +9,7 @@ kit's stock markers. Cells are the synthesized count. Cell area counts
 standard cells and taps without the macros (11,236 um2): from synthesis in run
 1, from the placement report in run 2 and from sign-off's cell_area_um2 in the
 whole runs. A dash means the run did not reach that stage. Runs 1 to 7 are of
-the level jce, runs 8 to 10 of the derivative jce2 (two casters).
+the level jce, runs 8 to 11 of the derivative jce2 (two casters).
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,17 @@ the level jce, runs 8 to 10 of the derivative jce2 (two casters).
    * - ``r10_jce2_whole_run.rst``
      - 5e4b739
      - jce2: whole sign-off with its pending row and record
+     - +33.4
+     - 0
+     - +9.4
+     - 43
+     - 0
+     - 70,034
+     - 11,200
+     - 42,132
+   * - ``r11_release_jce2.rst``
+     - e71040a
+     - jce2: release run of 1.1, with the release bars and jce rebuilt
      - +33.4
      - 0
      - +9.4
