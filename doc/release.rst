@@ -19,8 +19,8 @@ Release 1.1 (jce2)
 The release run is run 11 (``runs/r11_release_jce2.rst``): ``make signoff
 LEVEL=jce2 THREADS=8`` in a clean checkout of commit e71040a with an empty
 build folder, then ``make release LEVEL=jce2 THREADS=8``, which runs the
-command's release bars. The release is the commit that adds run 11's record.
-The commits from e71040a to it change only documents and run records.
+command's release bars. The release is commit 91b7739. The commits from
+e71040a to 91b7739 change only documents and run records.
 
 ::
 

@@ -157,3 +157,10 @@ Not run
 The release bars of jce were not run again, since its layout is release 1.0's
 byte for byte. Neither was jce's sign-off. jce's views were rebuilt, with the
 model checks, the route trial and the SRAM report above.
+
+CI
+--
+
+``.ci/run`` passed on a clean checkout of 91b7739 with an empty HOME in 566 s,
+with both levels' bench checks, jce's netlist guard and jce2's flow through
+the early sign-off side by side.
