@@ -1009,7 +1009,7 @@ Scan chains
 Scan keeps jce's 16 chains and shift settings (see Test), with 11,991 flops.
 Chains 0 to 14 hold 791 flops and invert, apart from chains 3, 7, 11 and 14,
 which hold 792 and do not, and chain 15 holds 122. A pattern takes 793 cycles
-at 5 ns (3.965 us). Runs 8 and 10 shifted every chain for 920 cycles with no
+at 5 ns (3.965 us). Runs 8, 10 and 11 shifted every chain for 920 cycles with no
 wrong bit.
 
 Timing model and abstract
