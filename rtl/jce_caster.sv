@@ -8,6 +8,7 @@
 module jce_caster (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
 
   input  logic         in_valid,
   input  logic [255:0] in_text,
@@ -17,9 +18,8 @@ module jce_caster (
   input  logic [5:0]   in_column,
 
   input  logic         table_ready,
-  output logic         tbl_req,
+  output logic         tbl_strobe,
   output logic [9:0]   tbl_index,
-  input  logic         tbl_gnt,
   input  logic [127:0] tbl_data,
 
   output logic         out_valid,
@@ -90,6 +90,15 @@ module jce_caster (
 
   assign busy      = |stage_valid;
   assign out_valid = stage_valid[12];
+
+  // The multiply array serves a number for four cycles, and the table entry
+  // arrives in a fixed cycle, so inputs must be at least four cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_en) begin
+      assert (!(in_valid && |stage_valid[3:1]))
+        else $error("jce_caster: input within three cycles of the previous one");
+    end
+  end
 
   // Cycle 0: byte classes and grammar
   //
@@ -333,7 +342,7 @@ module jce_caster (
     end
   end
 
-  // Cycle 2: decimal exponent, class, table request, digit groups
+  // Cycle 2: decimal exponent, class, table strobe, digit groups
 
   logic signed [17:0] exp_signed;
   logic signed [17:0] q_full;
@@ -394,20 +403,12 @@ module jce_caster (
     end
   end
 
-  // Table request, held one more cycle when the other caster wins the bank
-  logic grant_delay1;
-
+  // Table read strobe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tbl_req      <= 1'b0;
-      grant_delay1 <= 1'b0;
+      tbl_strobe <= 1'b0;
     end else begin
-      if (stage_valid[2]) begin
-        tbl_req <= number_class == CLASS_TABLE;
-      end else if (tbl_gnt) begin
-        tbl_req <= 1'b0;
-      end
-      grant_delay1 <= tbl_req && tbl_gnt;
+      tbl_strobe <= stage_valid[2] && number_class == CLASS_TABLE;
     end
   end
 
@@ -492,8 +493,6 @@ module jce_caster (
   logic [15:0] digit_one;
   logic [15:0] digit_two;
   logic [15:0] digit_three;
-  logic [15:0] bypass;
-  logic        bypass_next;
   logic        second_pass;
 
   always_comb begin
@@ -508,27 +507,18 @@ module jce_caster (
     end
   end
 
-  // A caster that lost the bank gets its entry in cycle 6 itself. The first
-  // pass then takes its digits straight from the table, so the latency
-  // stays 12. Its registered digits are cleared, so that a table digit only
-  // has to be ORed in.
-  assign bypass_next = stage_valid[5] && grant_delay1;
-
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      digit_one[k]   <= !bypass_next && next_slice[2*k +: 2] == 2'd1;
-      digit_two[k]   <= !bypass_next && next_slice[2*k +: 2] == 2'd2;
-      digit_three[k] <= !bypass_next && next_slice[2*k +: 2] == 2'd3;
+      digit_one[k]   <= next_slice[2*k +: 2] == 2'd1;
+      digit_two[k]   <= next_slice[2*k +: 2] == 2'd2;
+      digit_three[k] <= next_slice[2*k +: 2] == 2'd3;
     end
   end
 
-  // One bypass flop per digit, to keep its fan-out small
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bypass      <= '0;
       second_pass <= 1'b0;
     end else begin
-      bypass      <= {16{bypass_next}};
       second_pass <= stage_valid[6] || stage_valid[8];
     end
   end
@@ -546,17 +536,11 @@ module jce_caster (
   assign shifted_low = {1'b0, acc_sum[63:32]} + {1'b0, acc_carry[63:32]};
 
   for (genvar k = 0; k < 16; k++) begin : g_partial
-    logic        use_one;
-    logic        use_two;
-    logic        use_three;
     logic [65:0] partial;
 
-    assign use_one   = digit_one[k] || (bypass[k] && tbl_data[2*k +: 2] == 2'd1);
-    assign use_two   = digit_two[k] || (bypass[k] && tbl_data[2*k +: 2] == 2'd2);
-    assign use_three = digit_three[k] || (bypass[k] && tbl_data[2*k +: 2] == 2'd3);
-    assign partial   = ({2'b00, s6_multiplier} & {66{use_one}}) |
-                       ({1'b0, s6_multiplier, 1'b0} & {66{use_two}}) |
-                       (s6_triple & {66{use_three}});
+    assign partial = ({2'b00, s6_multiplier} & {66{digit_one[k]}}) |
+                     ({1'b0, s6_multiplier, 1'b0} & {66{digit_two[k]}}) |
+                     (s6_triple & {66{digit_three[k]}});
 
     // Row 1 starts at bit 34, so bit 32 takes the carry of the shifted low
     // bits

@@ -1,4 +1,4 @@
-// Power-of-five table: banks P0 to P2, loader and round-robin read arbiter
+// Power-of-five table: banks P0 to P2, loader and the casters' read ports
 module jce_pow5_table #(
   parameter int N_CASTERS = 2
 ) (
@@ -11,15 +11,13 @@ module jce_pow5_table #(
   input  logic [127:0] load_data,
   output logic         table_ready,
 
-  input  logic [N_CASTERS-1:0]     req,
+  input  logic [N_CASTERS-1:0]     strobe,
   input  logic [10*N_CASTERS-1:0]  index,
-  output logic [N_CASTERS-1:0]     gnt,
   output logic [128*N_CASTERS-1:0] rdata
 );
 
   localparam int BANKS     = 3;
   localparam int ENTRIES   = 651;
-  localparam int PTR_WIDTH = N_CASTERS > 1 ? $clog2(N_CASTERS) : 1;
 
   // Loader clock
   logic load_clk;
@@ -79,76 +77,33 @@ module jce_pow5_table #(
 
   assign write_bank = write_entry[9:8];
 
-  // Requests by bank
-  logic [1:0]                 req_bank [N_CASTERS];
-  logic [N_CASTERS-1:0]       bank_req [BANKS];
-  logic [N_CASTERS-1:0]       bank_grant [BANKS];
-  logic [PTR_WIDTH-1:0]       bank_next [BANKS];
-  logic [BANKS-1:0]           bank_read;
-  logic [7:0]                 bank_addr [BANKS];
-  logic [127:0]               bank_rdata [BANKS];
+  // Read strobes by bank
+  logic [1:0]           strobe_bank [N_CASTERS];
+  logic [N_CASTERS-1:0] bank_strobe [BANKS];
+  logic [BANKS-1:0]     bank_read;
+  logic [7:0]           bank_addr [BANKS];
+  logic [127:0]         bank_rdata [BANKS];
 
-  for (genvar i = 0; i < N_CASTERS; i++) begin : g_req
-    assign req_bank[i] = index[10*i+8 +: 2];
+  for (genvar i = 0; i < N_CASTERS; i++) begin : g_strobe
+    assign strobe_bank[i] = index[10*i+8 +: 2];
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < N_CASTERS; i++) begin
-        bank_req[b][i] = req[i] && req_bank[i] == 2'(b);
+        bank_strobe[b][i] = strobe[i] && strobe_bank[i] == 2'(b);
       end
     end
   end
 
-  // Round-robin grant per bank, starting at bank_next. A bank being loaded
-  // grants nothing.
-  logic [N_CASTERS-1:0] caster_found [BANKS];
-
+  // A caster strobes in a fixed cycle after its input, so a bank never sees
+  // two strobes, or a strobe during a load, and needs no arbiter.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_grant[b]   = '0;
-      caster_found[b] = '0;
-      for (int k = 0; k < N_CASTERS; k++) begin
-        for (int i = 0; i < N_CASTERS; i++) begin
-          if ((int'(bank_next[b]) + k) % N_CASTERS == i && bank_req[b][i] && caster_found[b] == '0) begin
-            bank_grant[b][i] = !(write_valid && write_bank == 2'(b));
-            caster_found[b][i] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < BANKS; b++) begin
-        bank_next[b] <= '0;
-      end
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int i = 0; i < N_CASTERS; i++) begin
-          if (bank_grant[b][i]) begin
-            bank_next[b] <= PTR_WIDTH'((i + 1) % N_CASTERS);
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    gnt = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      gnt = gnt | bank_grant[b];
-    end
-  end
-
-  // Bank address of the granted caster
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_read[b] = |bank_grant[b];
+      bank_read[b] = |bank_strobe[b];
       bank_addr[b] = write_entry[7:0];
       for (int i = 0; i < N_CASTERS; i++) begin
-        if (bank_grant[b][i]) begin
+        if (bank_strobe[b][i]) begin
           bank_addr[b] = index[10*i +: 8];
         end
       end
@@ -197,14 +152,14 @@ module jce_pow5_table #(
     if (!rst_n) begin
       read_pending <= '0;
     end else begin
-      read_pending <= gnt;
+      read_pending <= strobe;
     end
   end
 
   for (genvar i = 0; i < N_CASTERS; i++) begin : g_read
     always_ff @(posedge clk) begin
-      if (gnt[i]) begin
-        read_bank[i] <= req_bank[i];
+      if (strobe[i]) begin
+        read_bank[i] <= strobe_bank[i];
       end
     end
 
@@ -216,6 +171,18 @@ module jce_pow5_table #(
           default: rdata[128*i +: 128] <= bank_rdata[2];
         endcase
       end
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_en) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert ($onehot0(bank_strobe[b]))
+          else $error("jce_pow5_table: two caster strobes in bank %0d", b);
+      end
+      assert (!(write_valid && |strobe))
+        else $error("jce_pow5_table: caster strobe during a table write");
     end
   end
 

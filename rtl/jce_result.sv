@@ -1,7 +1,6 @@
 // Result merge, output queue, result store and acceptance limits.
-// The merge takes one result a cycle into its register, caster results first
-// and the oldest of them first, and holds the caster results it can't take
-// yet. From there a result goes to the output register or the seven-entry
+// The merge takes one result a cycle into its register, a caster result
+// first, since at most one arrives in a cycle. From there a result goes to the output register or the seven-entry
 // queue behind it, and spills into the SRAM store only when both could be
 // full. The store is read back every cycle while it holds entries, and every
 // SRAM decision comes from registers, so east_val_ready only steers the
@@ -11,6 +10,7 @@ module jce_result #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
 
   input  logic [N_CASTERS-1:0]    cres_valid,
   input  logic [64*N_CASTERS-1:0] cres_data,
@@ -56,8 +56,6 @@ module jce_result #(
   output logic         idle
 );
 
-  localparam int HOLD = (N_CASTERS > 1) ? N_CASTERS - 1 : 1;
-  localparam int CANDIDATES = HOLD + N_CASTERS;
   localparam int QUEUE = 7;
   localparam int PLACES = 264;
 
@@ -94,44 +92,26 @@ module jce_result #(
   assign sres_ready = ~str_full;
   assign derr_ready = ~derr_full;
 
-  // Caster candidates, held ones first
-  logic    candidate_valid [CANDIDATES];
-  result_t candidate [CANDIDATES];
-  logic [5:0] candidate_age [CANDIDATES];
-  logic    held_valid [HOLD];
-  result_t held [HOLD];
-
-  for (genvar h = 0; h < HOLD; h++) begin : g_held_candidate
-    assign candidate_valid[h] = held_valid[h];
-    assign candidate[h]       = held[h];
-  end
-
-  for (genvar i = 0; i < N_CASTERS; i++) begin : g_caster_candidate
-    assign candidate_valid[HOLD + i] = cres_valid[i];
-    assign candidate[HOLD + i]       = {cres_data[64*i +: 64], cres_tag[6*i +: 6], cres_column[6*i +: 6],
-                                        KIND_FLOAT, cres_status[2*i +: 2]};
-  end
-
-  for (genvar c = 0; c < CANDIDATES; c++) begin : g_age
-    assign candidate_age[c] = candidate[c].tag - oldest;
-  end
-
-  // Oldest caster result wins
-  logic candidate_win [CANDIDATES];
-  logic caster_any;
+  // Caster results. The fetch spaces numbers so that no two casters deliver
+  // in one cycle, and the merge only ORs them together.
+  logic    caster_any;
+  result_t caster_result;
 
   always_comb begin
-    caster_any = 1'b0;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      caster_any = caster_any | candidate_valid[c];
-      candidate_win[c] = candidate_valid[c];
-      for (int o = 0; o < CANDIDATES; o++) begin
-        if (o != c && candidate_valid[o]) begin
-          if (candidate_age[o] < candidate_age[c] || (candidate_age[o] == candidate_age[c] && o < c)) begin
-            candidate_win[c] = 1'b0;
-          end
-        end
+    caster_any    = |cres_valid;
+    caster_result = '0;
+    for (int i = 0; i < N_CASTERS; i++) begin
+      if (cres_valid[i]) begin
+        caster_result = caster_result | {cres_data[64*i +: 64], cres_tag[6*i +: 6], cres_column[6*i +: 6],
+                                         KIND_FLOAT, cres_status[2*i +: 2]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_en) begin
+      assert ($onehot0(cres_valid))
+        else $error("jce_result: two caster results in one cycle");
     end
   end
 
@@ -148,49 +128,13 @@ module jce_result #(
   assign merge_take  = caster_any | ts_full | str_full | derr_full;
 
   always_comb begin
-    merge_next = '0;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      if (candidate_win[c]) begin
-        merge_next = merge_next | candidate[c];
-      end
-    end
+    merge_next = caster_result;
     if (ts_chosen) begin
       merge_next = ts_slot;
     end else if (str_chosen) begin
       merge_next = str_slot;
     end else if (derr_chosen) begin
       merge_next = {64'd0, derr_slot_tag, 6'd0, KIND_NONE, STATUS_DESC_ERROR};
-    end
-  end
-
-  // Held caster results, packed to the front
-  logic    held_valid_next [HOLD];
-  result_t held_next [HOLD];
-
-  always_comb begin
-    int fill;
-    fill = 0;
-    for (int h = 0; h < HOLD; h++) begin
-      held_valid_next[h] = 1'b0;
-      held_next[h]       = held[h];
-    end
-    for (int c = 0; c < CANDIDATES; c++) begin
-      if (candidate_valid[c] && !candidate_win[c] && fill < HOLD) begin
-        held_valid_next[fill] = 1'b1;
-        held_next[fill]       = candidate[c];
-        fill = fill + 1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HOLD; h++) begin
-      if (!rst_n) begin
-        held_valid[h] <= 1'b0;
-      end else begin
-        held_valid[h] <= held_valid_next[h];
-      end
-      held[h] <= held_next[h];
     end
   end
 

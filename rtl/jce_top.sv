@@ -177,9 +177,8 @@ module jce_top #(
   logic         east_val_valid_int;
 
   // Table reads
-  logic [N_CASTERS-1:0]     tbl_req;
+  logic [N_CASTERS-1:0]     tbl_strobe;
   logic [10*N_CASTERS-1:0]  tbl_index;
-  logic [N_CASTERS-1:0]     tbl_gnt;
   logic [128*N_CASTERS-1:0] tbl_data;
 
   // Counter increments
@@ -362,6 +361,7 @@ module jce_top #(
     jce_caster u_caster (
       .clk         (caster_clk[i]),
       .rst_n       (core_rst_n_int),
+      .test_en     (scan_en),
       .in_valid    (num_valid[i]),
       .in_text     (num_text),
       .in_length   (num_length),
@@ -369,9 +369,8 @@ module jce_top #(
       .in_tag      (num_tag),
       .in_column   (num_column),
       .table_ready (table_ready),
-      .tbl_req     (tbl_req[i]),
+      .tbl_strobe  (tbl_strobe[i]),
       .tbl_index   (tbl_index[10*i +: 10]),
-      .tbl_gnt     (tbl_gnt[i]),
       .tbl_data    (tbl_data[128*i +: 128]),
       .out_valid   (cres_valid[i]),
       .out_data    (cres_data[64*i +: 64]),
@@ -392,9 +391,8 @@ module jce_top #(
     .load_valid  (load_valid),
     .load_data   (load_data),
     .table_ready (table_ready),
-    .req         (tbl_req),
+    .strobe      (tbl_strobe),
     .index       (tbl_index),
-    .gnt         (tbl_gnt),
     .rdata       (tbl_data)
   );
 
@@ -422,6 +420,7 @@ module jce_top #(
   ) u_result (
     .clk             (core_clk),
     .rst_n           (core_rst_n_int),
+    .test_en         (scan_en),
     .cres_valid      (cres_valid),
     .cres_data       (cres_data),
     .cres_tag        (cres_tag),
