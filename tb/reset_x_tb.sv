@@ -140,10 +140,14 @@ module reset_x_tb;
   initial begin
     // Both resets from time zero. The core leaves reset only after the
     // register port's reset has acted, as the power-up rule requires.
+    // From a random start the synchronized reset may read high for its first
+    // cycles, so the design's assertions wait until the reset has acted.
+    $assertoff;
     fork
       begin
         repeat (ACTED_CYCLES) @(posedge core_clk);
         core_checking = 1'b1;
+        $asserton;
         repeat (RESET_CYCLES - ACTED_CYCLES) @(posedge core_clk);
         while (!reg_checking) @(posedge core_clk);
         @(negedge core_clk);
