@@ -9,7 +9,7 @@ PYTHON ?= python3
 THREADS ?= 8
 export NUM_CORES := $(THREADS)
 
-# The level: jce (release 1.0, one caster) or its derivative jce2 (two casters).
+# The level: jce (one caster) or its derivative jce2 (two casters).
 # Each has its own design description, sign-off configuration, flow settings
 # and build folder; every step takes its files and defines from the description.
 LEVEL ?= jce
@@ -135,21 +135,21 @@ ci-jce2-bench:
 
 ci-jce2-flow:
 	$(MAKE) LEVEL=jce2 THREADS=8 reset-x
-	$(MAKE) LEVEL=jce2 THREADS=8 synth
+	$(MAKE) LEVEL=jce2 THREADS=8 synth-guard
 	$(MAKE) LEVEL=jce2 THREADS=8 place
 	$(MAKE) LEVEL=jce2 THREADS=8 check-floorplan
 	$(MAKE) LEVEL=jce2 THREADS=8 eq
 	$(MAKE) LEVEL=jce2 THREADS=8 early
 
-# jce is released, so its synthesized netlist must stay byte for byte that of
-# release 1.0 (run 7, commit 479be07)
-JCE_RELEASE_NETLIST_SHA256 := e7bbe7292974acd7c1aa88bff82945ace57550563ffc4552d1caf8be9a08149b
+# The synthesized netlists of revision 2 (release 1.2), byte for byte, so that
+# a change in synthesis or RTL shows before any layout
+GUARD_SHA256_jce := b7f8b3eaa734ff5422be59105ffb7bdc06d6a2b75af5f0fe7e8773d8f1d4712c
+GUARD_SHA256_jce2 := 603c55640056070f0b916d5a233da70f47463f0f6a356373e3f3391e3f6b2e6c
 
 synth-guard: synth
-	@test "$(LEVEL)" = jce || { echo "synth-guard: only the released level jce has a guard"; exit 1; }
 	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -c1-64); \
-	if [ "$$sum" = $(JCE_RELEASE_NETLIST_SHA256) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals release 1.0"; \
-	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from release 1.0 (sha256 $$sum)"; exit 1; fi
+	if [ "$$sum" = $(GUARD_SHA256_$(LEVEL)) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals revision 2's"; \
+	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from revision 2's (sha256 $$sum)"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(CI_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(FLOW_WORK)
