@@ -577,6 +577,23 @@ than 10 ps. A model from the wrong corner misses by far more than that. On the
 hand-off views of run 7, the FF model checked at SS failed in all 12 groups, by
 up to 230.3 ps (``west_desc_ready``, late clock-to-output).
 
+The check runs at two points. At the first, every input switches with zero
+slew. The corrected input checks are set at that point (see Derivative jce2,
+Timing model and abstract), so there they only meet the flat timing they were
+taken from. At the second point, both sides give every functional input (west,
+east and register port) one input transition, the largest slew that the
+functional driving cell (``BUFx4_ASAP7_75t_R``) gives at a west or east input
+of the flat block at that corner. The clock ports stay ideal, and the outputs
+keep their 5 fF load. The slew is measured in a session of its own, because a
+driving cell cannot be taken off a port again and would hide the transition.
+It is written with the range it was taken from to
+``views/input_transition_ss.txt`` (and ``_tt``, ``_ff``), and the second
+point's table to ``views/model_check_ss_slew.txt``. The tolerance is the same,
+and ``make handoff`` fails when either point fails. The driver's slew is
+smallest at FF, where it moves the input checks by less than the tolerance. A
+model that ignored the input slew altogether would therefore still pass there,
+and only the SS and TT points would catch it.
+
 The table gives the worst port of each group at each corner, flat timing
 first and the model second. Setup, hold and the late clock-to-output are the
 largest over the group, and the early clock-to-output the smallest.

@@ -93,7 +93,15 @@ same file names:
      - Scan chains traced in the final layout, with the shift settings
      - ``make handoff``
    * - ``views/model_check_ss.txt``, ``_tt``, ``_ff``
-     - Each model against flat timing of the block, by port group
+     - Each model against flat timing of the block, by port group, at zero
+       input slew
+     - ``make handoff``
+   * - ``views/model_check_ss_slew.txt``, ``_tt``, ``_ff``
+     - The same check with the driving cell's slew on every functional input
+     - ``make handoff``
+   * - ``views/input_transition_ss.txt``, ``_tt``, ``_ff``
+     - The input transition of that check, with the range of slews at the west
+       and east inputs it was taken from
      - ``make handoff``
    * - ``views/model_correction_ss.txt``, ``_tt``, ``_ff``
      - Every input check of the model against its flat margin, with the shift

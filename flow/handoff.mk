@@ -39,7 +39,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds $(HANDOFF_DIR)/$(HANDOFF_TOP)
   $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(HANDOFF_TOP)_reserved_tracks.txt $(HANDOFF_TIMING) $(HANDOFF_SPEFS) \
   $(HANDOFF_DIR)/jce_func.sdc $(HANDOFF_DIR)/jce_shift.sdc $(HANDOFF_DIR)/scan_chains.txt
 HANDOFF_LOGS := $(HANDOFF_DIR)/views
-HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_check_$(corner).txt)
+HANDOFF_ZERO_SLEW_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_check_$(corner).txt)
+HANDOFF_DRIVER_SLEW_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_check_$(corner)_slew.txt)
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_check_$(corner).txt \
+  $(HANDOFF_LOGS)/model_check_$(corner)_slew.txt)
 
 # One session of the router on a hand-off script, logged under views/
 # $(call handoff_run,SCRIPT,LOG,VARIABLES)
@@ -125,21 +128,43 @@ $(HANDOFF_TIMING): export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
 # another model to see the check fail.
 HANDOFF_MODEL_TOLERANCE ?= 10
 HANDOFF_CHECK_MODEL ?= $(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.lib
+handoff_check_inputs = $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef \
+  $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_VIEW_SDC) flow/handoff/compare_model.tcl \
+  flow/handoff/port_groups.tcl
 
-$(HANDOFF_CHECKS): $(HANDOFF_LOGS)/model_check_%.txt: $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef \
-    $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_VIEW_SDC) flow/handoff/compare_model.tcl \
-    flow/handoff/port_groups.tcl
-	rm -f $@ $@.new $(HANDOFF_LOGS)/model_check_$*_flat.txt
+$(HANDOFF_ZERO_SLEW_CHECKS): $(HANDOFF_LOGS)/model_check_%.txt: $(handoff_check_inputs)
+	rm -f $@ $@.new $(@:.txt=)_flat.txt
 	$(call handoff_run,compare_model,model_check_$*_flat,HANDOFF_COMPARE_SIDE=flat $(handoff_check_variables))
 	$(call handoff_run,compare_model,model_check_$*,HANDOFF_COMPARE_SIDE=model $(handoff_check_variables))
+	mv $@.new $@
+
+# The corrected input checks are set from flat timing at zero input slew, so
+# the second point puts a real transition on every functional input of both
+# sides. It is the slew that the functional driving cell gives at the west and
+# east inputs of the flat block, the largest over those ports, measured in a
+# session of its own at each corner.
+HANDOFF_TRANSITIONS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/input_transition_$(corner).txt)
+
+$(HANDOFF_TRANSITIONS): $(HANDOFF_LOGS)/input_transition_%.txt: constraints/jce_func.sdc $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef \
+    $(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_VIEW_SDC) flow/handoff/compare_model.tcl flow/handoff/port_groups.tcl
+	rm -f $@ $@.new
+	$(call handoff_run,compare_model,input_transition_$*,HANDOFF_COMPARE_SIDE=transition HANDOFF_DRIVER_SDC=$< \
+	  HANDOFF_INPUT_TRANSITION=$@.new $(handoff_check_variables))
+	mv $@.new $@
+
+$(HANDOFF_DRIVER_SLEW_CHECKS): $(HANDOFF_LOGS)/model_check_%_slew.txt: $(handoff_check_inputs) $(HANDOFF_LOGS)/input_transition_%.txt
+	rm -f $@ $@.new $(@:.txt=)_flat.txt
+	$(call handoff_run,compare_model,model_check_$*_slew_flat,HANDOFF_COMPARE_SIDE=flat \
+	  HANDOFF_INPUT_TRANSITION=$(HANDOFF_LOGS)/input_transition_$*.txt $(handoff_check_variables))
+	$(call handoff_run,compare_model,model_check_$*_slew,HANDOFF_COMPARE_SIDE=model $(handoff_check_variables))
 	mv $@.new $@
 
 handoff_check_variables = HANDOFF_CORNER=$* HANDOFF_MODEL=$(HANDOFF_CHECK_MODEL) HANDOFF_ABSTRACT=$(HANDOFF_DIR)/$(HANDOFF_TOP).lef \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.spef \
   HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
-  HANDOFF_COMPARE_FIGURES=$(HANDOFF_LOGS)/model_check_$*_flat.txt HANDOFF_COMPARE_REPORT=$@.new
+  HANDOFF_COMPARE_STEM=$(@:.txt=) HANDOFF_COMPARE_REPORT=$@.new
 
-$(HANDOFF_CHECKS): export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
+$(HANDOFF_CHECKS) $(HANDOFF_TRANSITIONS): export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
 
 # The abstract in a small chip-level layout: one net must cross the block on
 # a reserved track of each layer, with no router violations

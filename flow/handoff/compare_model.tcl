@@ -1,12 +1,40 @@
-# Timing model against the flat block at one corner, each side in a session of its own
+# Timing model against the flat block at one corner and input transition, each side in a session of its own
 
 set corner $::env(HANDOFF_CORNER)
 set side $::env(HANDOFF_COMPARE_SIDE)
-set figures_file $::env(HANDOFF_COMPARE_FIGURES)
+set stem $::env(HANDOFF_COMPARE_STEM)
+set figures_file ${stem}_flat.txt
 set top jce_top
 
 source [file join [file dirname [info script]] port_groups.tcl]
 set groups $port_groups
+
+proc functional_inputs {} {
+  global groups
+  set ports {}
+  foreach {group direction clock pattern} $groups {
+    if {$direction eq "input"} {
+      lappend ports {*}[group_ports $direction $pattern]
+    }
+  }
+  return $ports
+}
+
+proc file_lines {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  return $lines
+}
+
+# The check's title, which names the input transition where it is not zero
+proc check_label {transition} {
+  global corner
+  if {$transition == 0} {
+    return "Model check $corner"
+  }
+  return "Model check $corner at $transition ps input transition"
+}
 
 proc figures_of {direction} {
   if {$direction eq "input"} {
@@ -93,9 +121,9 @@ proc worst {figure values} {
   return [tcl::mathfunc::max {*}[dict values $values]]
 }
 
-# Flat side: netlist, SPEF and view constraints of the corner
-proc flat_side {} {
-  global corner figures_file groups top
+# Netlist, SPEF and view constraints of the corner
+proc read_flat_block {} {
+  global top
   foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
   }
@@ -110,11 +138,97 @@ proc flat_side {} {
   # from a register's clock pin, so that they can be replaced
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# Transition side: the slew that the functional driving cell gives at the west
+# and east inputs of the flat block, for the second check point. A driving cell
+# cannot be taken off a port again and hides any later set_input_transition,
+# so this runs in a session of its own.
+proc transition_side {} {
+  global corner groups
+  read_flat_block
+
+  set source $::env(HANDOFF_DRIVER_SDC)
+  set drivers [lsearch -all -inline -regexp [file_lines $source] {^\s*set_driving_cell\s}]
+  if {[llength $drivers] == 0} {
+    error "no set_driving_cell in $source"
+  }
+  foreach line $drivers {
+    uplevel #0 $line
+  }
+
+  set slews {}
+  set largest 0.0
+  set largest_port -
+  foreach {group direction clock pattern} $groups {
+    if {$group in {west_inputs east_inputs}} {
+      foreach port [group_ports $direction $pattern] {
+        set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+        lappend slews $slew
+        if {$slew > $largest} {
+          set largest $slew
+          set largest_port [get_full_name $port]
+        }
+      }
+    }
+  }
+  if {[llength $slews] == 0} {
+    error "no west or east inputs"
+  }
+  set smallest [tcl::mathfunc::min {*}$slews]
+  set mean [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
+  if {$smallest <= 0} {
+    error "a west or east input has no slew from the driving cell"
+  }
+
+  # The largest slew is applied to every functional input, rounded up to 0.1 ps
+  set transition [format %.1f [expr {ceil($largest * 10.0) / 10.0}]]
+  set file [open $::env(HANDOFF_INPUT_TRANSITION) w]
+  puts $file "# Input transition at $corner from [string trim [lindex $drivers 0]] in [file tail $source]"
+  puts $file [format "# Slew at %d west and east inputs: %.1f to %.1f ps (%s), mean %.1f ps" \
+    [llength $slews] $smallest $largest $largest_port $mean]
+  puts $file "transition $transition"
+  close $file
+  puts [format "Input transition %s: %s ps, the largest slew of %d west and east inputs (%.1f ps at %s, mean %.1f ps)" \
+    $corner $transition [llength $slews] $largest $largest_port $mean]
+}
+
+# A transition file holds one positive transition in ps
+proc read_transition {path} {
+  set values {}
+  foreach line [file_lines $path] {
+    set words [regexp -inline -all {\S+} $line]
+    if {[llength $words] == 0 || [string match "#*" [lindex $words 0]]} {
+      continue
+    }
+    if {[llength $words] != 2 || [lindex $words 0] ne "transition" || ![string is double -strict [lindex $words 1]]} {
+      error "unparsed line in $path: $line"
+    }
+    lappend values [lindex $words 1]
+  }
+  if {[llength $values] != 1 || [lindex $values 0] <= 0} {
+    error "$path must give exactly one positive transition"
+  }
+  return [lindex $values 0]
+}
+
+# Flat side: the block at zero input slew, or at the transition of
+# HANDOFF_INPUT_TRANSITION on every functional input
+proc flat_side {} {
+  global corner figures_file groups top
+  read_flat_block
+
+  set transition 0
+  if {[info exists ::env(HANDOFF_INPUT_TRANSITION)] && $::env(HANDOFF_INPUT_TRANSITION) ne ""} {
+    set transition [read_transition $::env(HANDOFF_INPUT_TRANSITION)]
+    set_input_transition $transition [functional_inputs]
+  }
 
   set arcs [measure_arcs 1]
 
   set file [open $figures_file w]
   puts $file "# Flat timing of $top at $corner from $::env(HANDOFF_NETLIST), $::env(HANDOFF_SPEF) and $::env(HANDOFF_SDC)"
+  puts $file "transition $transition"
   write_arcs $file $arcs
 
   # Clock arrival at the port registers, early and late
@@ -153,12 +267,49 @@ proc flat_side {} {
   }
   puts $file [format "leakage %.4f %.4f" [expr {$leakage * 1e3}] [expr {$macro_leakage * 1e3}]]
   close $file
-  puts "Model check $corner: flat figures in $figures_file"
+  puts "[check_label $transition]: flat figures in $figures_file"
 }
 
 # Model side: a wrapper around the model cell, with the clocks, loads and derates
 proc model_side {} {
-  global corner figures_file groups top
+  global corner figures_file groups stem top
+
+  # Flat figures from the other session
+  set flat_arcs {}
+  set flat_latency {}
+  set leakage {}
+  set transitions {}
+  set figures [open $figures_file]
+  while {[gets $figures line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    switch -glob -- [lindex $words 0]/[llength $words] {
+      "/0" - "#*" {}
+      arc/5 {
+        lassign $words - group figure port value
+        dict set flat_arcs $group $figure $port $value
+      }
+      latency/6 {
+        lassign $words - clock count early mean late
+        dict set flat_latency $clock [list $count $early $mean $late]
+      }
+      transition/2 {
+        lappend transitions [lindex $words 1]
+      }
+      leakage/3 {
+        set leakage [lrange $words 1 2]
+      }
+      default {
+        error "unparsed line in $figures_file: $line"
+      }
+    }
+  }
+  close $figures
+  if {[llength $transitions] != 1 || ![string is double -strict [lindex $transitions 0]]} {
+    error "$figures_file must give exactly one input transition"
+  }
+  set transition [lindex $transitions 0]
+  set label [check_label $transition]
+
   read_lef [lindex $::env(HANDOFF_LEFS) 0]
   read_lef $::env(HANDOFF_ABSTRACT)
   read_liberty $::env(HANDOFF_MODEL)
@@ -177,7 +328,7 @@ proc model_side {} {
     error "no port declarations at the head of $::env(HANDOFF_NETLIST)"
   }
   set names [lmap line $declarations {lindex [regexp -inline -all {[^\s;]+} $line] end}]
-  set wrapper [file dirname $figures_file]/model_check_${corner}_wrapper.v
+  set wrapper ${stem}_wrapper.v
   set file [open $wrapper w]
   puts $file "module ${top}_model ([join $names {, }]);"
   puts $file [join $declarations \n]
@@ -204,9 +355,14 @@ proc model_side {} {
   }
   set_propagated_clock [all_clocks]
 
+  # The flat side's input transition, on the same ports
+  if {$transition != 0} {
+    set_input_transition $transition [functional_inputs]
+  }
+
   set model_arcs [measure_arcs 0]
-  set file [open [file dirname $figures_file]/model_check_${corner}_model.txt w]
-  puts $file "# [file tail $::env(HANDOFF_MODEL)] in a wrapper at $corner"
+  set file [open ${stem}_model.txt w]
+  puts $file "# [file tail $::env(HANDOFF_MODEL)] in a wrapper at $corner, input transition $transition ps"
   write_arcs $file $model_arcs
   close $file
 
@@ -227,33 +383,6 @@ proc model_side {} {
       dict set model_latency $clock $kind $value
     }
   }
-
-  # Flat figures from the other session
-  set flat_arcs {}
-  set flat_latency {}
-  set leakage {}
-  set figures [open $figures_file]
-  while {[gets $figures line] >= 0} {
-    set words [regexp -inline -all {\S+} $line]
-    switch -glob -- [lindex $words 0]/[llength $words] {
-      "/0" - "#*" {}
-      arc/5 {
-        lassign $words - group figure port value
-        dict set flat_arcs $group $figure $port $value
-      }
-      latency/6 {
-        lassign $words - clock count early mean late
-        dict set flat_latency $clock [list $count $early $mean $late]
-      }
-      leakage/3 {
-        set leakage [lrange $words 1 2]
-      }
-      default {
-        error "unparsed line in $figures_file: $line"
-      }
-    }
-  }
-  close $figures
 
   # Worst figure of each group on both sides, and the largest difference at one port
   set tolerance $::env(HANDOFF_MODEL_TOLERANCE)
@@ -310,7 +439,7 @@ proc model_side {} {
 
   set report [open $::env(HANDOFF_COMPARE_REPORT) w]
   foreach channel [list stdout $report] {
-    puts $channel "Model check $corner: [file tail $::env(HANDOFF_MODEL)] against flat timing, in ps"
+    puts $channel "$label: [file tail $::env(HANDOFF_MODEL)] against flat timing, in ps"
     puts $channel [format "%-13s %-20s %5s %8s %8s %10s %10s  %s" group figure ports flat model difference \
       "at a port" port]
     foreach row $rows {
@@ -324,21 +453,30 @@ proc model_side {} {
     if {[llength $leakage] == 2} {
       puts $channel [format "Leakage: %.3f mW, of which %.3f mW in the SRAMs" {*}$leakage]
     }
-    puts $channel [format "Model check %s: largest difference %.1f ps (%s), tolerance %s ps" $corner \
+    puts $channel [format "%s: largest difference %.1f ps (%s), tolerance %s ps" $label \
       {*}$largest $tolerance]
   }
   close $report
 
   if {[llength $faults] > 0} {
     foreach fault $faults {
-      puts "Model check $corner: $fault"
+      puts "$label: $fault"
     }
-    error "the $corner model fails in [llength $faults] figures"
+    error "$label fails in [llength $faults] figures"
   }
 }
 
-if {$side eq "flat"} {
-  flat_side
-} else {
-  model_side
+switch -- $side {
+  transition {
+    transition_side
+  }
+  flat {
+    flat_side
+  }
+  model {
+    model_side
+  }
+  default {
+    error "HANDOFF_COMPARE_SIDE is transition, flat or model, not $side"
+  }
 }
