@@ -68,6 +68,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
 
+# Planted faults: each breaks a condition that an RTL assertion guards, and must fail the bench
+# A caster strobe during a table write (pow5 table write assertion); only the registers run
+# sets table_load on a busy engine, and the numbers run also fails on its own desc-ready check
+[[fault]]
+patch = "tests/faults/load_with_number_in_flight.patch"
+fails = "bench:run/test=registers"
+
+# A caster input within three cycles of the previous one (caster assertion)
+[[fault]]
+patch = "tests/faults/spacing_one_short.patch"
+fails = "bench"
+
 [power]
 mode = "func"
 # Bump feed points on M9 for the IR analysis, one for each M9 strap under a
