@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave findings 1 to 20 and a second one findings 21
 to 26. A third reading took the plan of the derivative jce2 (two casters)
-against the RTL and flow of release 1.0 and gave findings 29 to 33. Each
+against the RTL and flow of release 1.0 and gave findings 29 to 33, and the
+review of revision 2's plan gave its findings 26 to 29, kept here as 35 to 38.
+Each
 finding that held changed the plan as shown here, and the specification
 states the fix. The last column names the testbench run (``+test=``), the
 flow check or the record that covers the finding.
@@ -224,7 +226,8 @@ Found later
        the table arbiter's refusal of a request, the caster's bypass for a
        table word granted a cycle late, and the merge's held slots (finding
        29). The requirements ask that every cell serve the function.
-     - Not changed in releases 1.0 and 1.1. jce must rebuild byte for byte,
+     - Removed in revision 2 (run 12). Not changed in releases 1.0 and 1.1,
+       because jce must rebuild byte for byte,
        and the design is not edited to remove a mutant. A scratch synthesis
        with the unused conditions tied to their constant values (not
        committed) removed 98 flops at one caster and 118 at two. The held
@@ -305,9 +308,10 @@ Minor
        after it. The table is written only while the engine is idle.
      - The float budget is 21 cycles plus the window-port wait, 22 at most,
        against the specification's limit of 24. The arbiter's refused
-       request, the caster's table bypass and the merge's held slots are
-       described as unused, and mutant survivors in them are listed in
-       ``signoff/pending`` with that reason instead of a test.
+       request, the caster's table bypass and the merge's held slots were
+       described as unused, and mutant survivors in them were listed in
+       ``signoff/pending`` with that reason instead of a test, until revision
+       2 removed them (row 34).
      - mutant check at jce2 and its row in ``signoff/pending`` (run 9)
    * - 31
      - jce2's outline was to be frozen only before its layout closed, so it
@@ -315,3 +319,60 @@ Minor
      - The outline is derived from jce2's synthesis by jce's rule and frozen
        at once, and its die area joins jce2's locked limits.
      - run 8 and the die area goal in ``signoff/jce2.toml`` (42,132 um2)
+
+Revision 2
+----------
+
+These four minor findings come from the review of revision 2's plan, and 35
+and 36 were faults of the specification's text, not of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 15
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - 35
+     - The specification let a caster take a number when it had taken none in
+       the last three cycles, counted at acceptance. Number A, accepted in
+       cycle 2 behind a field with one window read left, reaches its caster in
+       cycle 10. B, accepted in cycle 6, reaches it in cycle 13, so both need
+       the caster's multiply array in cycle 19.
+     - The fetch already counts the spacing from the caster's input (loaded
+       with 10 or 11 after acceptance), and the specification now states the
+       rule as built. ``jce_caster`` asserts that no input follows the
+       previous one within three cycles.
+     - the caster spacing assertion in the 11 testbench runs at both levels,
+       and the planted fault ``tests/faults/spacing_one_short.patch`` (faults
+       check, run 13)
+   * - 36
+     - The specification let a number be accepted while the field ahead of it
+       still had one window read left. If that field is a string whose last
+       beat waits on a full string store (``east_str_ready`` low,
+       ``east_val_ready`` high), the number is held far past 24 cycles.
+     - The fetch accepts a number early only behind a number or a timestamp
+       (``sequencer_late``), and the specification's Fetch section now says
+       so.
+     - ``stalls`` (latency assertion), the Fetch section of the specification
+   * - 37
+     - The first text of revision 2's plan raised ``ID.version`` to 2, while
+       the locked testbench expects version 1 after every reset.
+     - ``ID.version`` stays 1, since nothing seen at the ports or registers
+       changes. Releases are named by commit.
+     - the testbench's ID read after every reset (``ID.version`` 1)
+   * - 38
+     - Descriptors are accepted one every two cycles at most, so three casters
+       give 500 numbers per 1,000 cycles, not 750, and the argument that
+       casters never meet rests on that spacing. A later change that accepted
+       a descriptor every cycle could let two casters strobe one bank in the
+       same cycle.
+     - The specification states the rate at three casters, and that the bank
+       and merge assertions guard the spacing.
+     - the bank assertions, each seen to fail on a planted fault:
+       ``tests/faults/second_number_same_cycle.patch`` at jce2 and
+       ``tests/faults/load_with_number_in_flight.patch`` at both levels
+       (faults check, run 13). On the first, the merge assertion fired 8 ns
+       after the bank assertion, seen only with the simulator's error limit
+       raised, since the first failed assertion ends a normal run.

@@ -527,6 +527,20 @@ Where requests meet
    * - Numbers against a table load
      - No descriptor is accepted while ``table_load`` is set. A number accepted
        while ``table_ready`` is 0 returns software.
+   * - Two casters' reads of one table bank
+     - Never meet, so the table has no arbiter. The fetch hands at most one
+       number a cycle to the casters, in turn, and keeps each caster's inputs
+       at least four cycles apart. A caster reads its table entry in a fixed
+       cycle, three cycles after its input, so no two reads fall in one cycle.
+   * - A caster's table read and a table load write
+     - Never meet. The table is written only while the engine is idle,
+       because no number is accepted from the start of a table load until its
+       last write.
+   * - Two caster results at the result merge
+     - Never meet. A caster result leaves a fixed twelve cycles after the
+       caster's input, and the casters together take at most one input a
+       cycle. The caster result is merged ahead of timestamp, string and
+       descriptor-error results, which wait.
    * - Results of one record
      - May leave in any order. Order is free.
    * - A string's result and its bytes

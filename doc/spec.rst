@@ -55,7 +55,7 @@ result store, which feeds ``east_val``.
      -
      - 11,000 each
    * - ``jce_pow5_table``
-     - in-band table load, read arbitration between casters
+     - in-band table load, table reads for the casters
      - P0, P1, P2 (256x128)
      - 1,500
    * - ``jce_timestamp``
@@ -126,7 +126,7 @@ accepted when:
 - its bytes are in the window, or its record has ended, or it is a descriptor
   error (column 64 or more, reserved type, past the record's end or byte 4,095);
 - the unit that it needs can start it in the next cycle: for a number, the
-  caster next in turn has taken no number in the last three cycles; for a
+  caster next in turn will be free when the number reaches it (see below); for a
   timestamp, a place in the job queue (it takes one of three text buffers with
   its first window read); for a string, the string path will take the field's
   first beat;
@@ -135,11 +135,31 @@ accepted when:
   and ``CONTROL.table_load`` is clear.
 
 So a number starts in the cycle after its acceptance, which is where the
-float budget starts. A number may also be accepted while the field ahead of it
-still has one window read left, and it then reaches its caster in cycle 8
-instead of 7, which is the budget's window-port wait. A timestamp may wait behind earlier fields for the window
-read port or the parser, which its rate allows because only floats have a
-latency bound. The type is read from the map in the cycle of acceptance.
+float budget starts, and reaches its caster in cycle 7. A number may also be
+accepted while the field ahead of it still has one window read left, and it
+then reaches its caster in cycle 8 instead of 7, which is the budget's
+window-port wait. This early acceptance (``sequencer_late``) is allowed only
+behind a number or a timestamp and only when no other field is queued. It is
+never allowed behind a string, because a string's last beat can wait on a full
+string store for any number of cycles, and the number would wait with it. A
+timestamp may wait behind earlier fields for the window read port or the
+parser, which its rate allows because only floats have a latency bound. The
+type is read from the map in the cycle of acceptance.
+
+A caster's multiply array serves a number for four cycles, so a caster takes a
+new number only when its previous input is at least four cycles back. The
+fetch counts this from the caster's input, not from acceptance, because the
+window-port wait moves the input by a cycle. Each caster has a down-counter
+that is loaded, in the cycle after a number is accepted for it, with the
+cycles from then until the caster can take its next input: 10, or 11 when the
+number waits for the read port. The next number is accepted for that caster
+only if the counter will read 7 or less in the cycle of acceptance, since a
+number reaches its caster seven cycles after acceptance at the earliest. For
+example, a number accepted in cycle 2 behind a field with one read left
+reaches its caster in cycle 10. The next number for that caster can be
+accepted in cycle 7 at the earliest and reaches it in cycle 14. Counted from
+acceptance instead, a number accepted in cycle 6 would reach the caster in
+cycle 13, and both would need its multiply array in cycle 19.
 
 A number or timestamp touches at most three beats (32 or 35 bytes). The fetch
 reads them in consecutive cycles, aligns the text to byte 0 of a 32-byte
@@ -202,7 +222,7 @@ Each caster takes a number every four cycles, 12 cycles from text to result.
      - grammar check, digits to a 64-bit significand w, decimal exponent q,
        significant-digit count, leading-zero count and normalize
    * - 3 to 5
-     - table request and arbitration, SRAM read, register
+     - table strobe, SRAM read, register
    * - 6 to 9
      - 64x128 multiply in four passes of a 64x32 array
    * - 10 to 11
@@ -244,12 +264,13 @@ The reference model runs these steps and also checks every ok result against
 the correctly rounded double of the text.
 
 The table P0 to P2 holds entry q + 342 at P[(q + 342) / 256], address
-(q + 342) mod 256. Each bank serves one read a cycle. The arbiter grants the
-casters round-robin and grants nothing in a bank that the loader is writing.
-A caster whose request is not granted keeps it up, and when the grant comes
-a cycle late it feeds the entry straight into its first multiply pass
-(the bypass), so that its latency stays 12 cycles. In operation no request is
-ever refused, as the float budget below explains.
+(q + 342) mod 256. Each bank serves one read a cycle, and there is no arbiter.
+Each caster gives a read strobe and its index three cycles after its input. A
+bank reads when a caster's strobe selects it, with that caster's address, and
+the data returns registered to that caster at a fixed latency, in time for its
+first multiply pass. The loader writes only while the engine is idle. The
+float budget below explains why two strobes never select one bank in the same
+cycle and why no strobe meets a load write.
 
 Timestamp parser
 ----------------
@@ -262,13 +283,13 @@ Result store
 ------------
 
 The merge takes one result a cycle from the casters, the timestamp parser, the
-compactor and the fetch (descriptor errors). Casters go first, the oldest
-first between them, because only floats have a latency bound. A caster can't
-hold its result back, so the merge has held slots for caster results that
-arrive in the same cycle as another one. The casters never deliver in the
-same cycle (see the float budget), so the held slots stay empty. A null result
-increments its column's error count, so there is at most one increment a
-cycle.
+compactor and the fetch (descriptor errors). A caster result goes first,
+because only floats have a latency bound. At most one caster result arrives in
+a cycle (see the float budget), so the merge ORs the casters' outputs,
+with no held slots and no choice between casters. The timestamp parser, the
+compactor and the fetch each keep their result in a slot of the merge and wait
+while it takes a caster result or an earlier slot. A null result increments
+its column's error count, so there is at most one increment a cycle.
 
 R0 holds the value and R1 the sideband (tag, column, kind, status) at the same
 address, a 256-entry FIFO. Since the macros are single-ported, an eight-entry
@@ -298,7 +319,7 @@ Float budget
    * - 7 to 9
      - grammar, significand, exponent, normalize
    * - 10 to 12
-     - table arbitration, read, register
+     - table strobe, read, register
    * - 13 to 16
      - multiply
    * - 17 to 18
@@ -316,26 +337,53 @@ instead of 7 (see Fetch). The float latency is therefore 21 cycles, or 22 with
 that wait. The specification's limit is 24 cycles, and the testbench asserts
 it on every float accepted while ``east_val_ready`` is high.
 
-The casters add no wait, at one caster or at two. The fetch hands at most one
+The casters add no wait, at any caster count. The fetch hands at most one
 number a cycle to the casters, in turn, and a caster is a fixed pipeline that
-requests its table entry three cycles after its input and delivers its result
-twelve cycles after it. Two casters therefore never request a bank in the same
+strobes its table bank three cycles after its input and delivers its result
+twelve cycles after it. Two casters therefore never read a bank in the same
 cycle and never reach the merge together. The table is written only while the
 engine is idle, because no number is accepted from the start of a table load
-until its last write. So three pieces of logic are never used:
+until its last write.
 
-- the arbiter's path for a request it does not grant (the round-robin loser's
-  wait, or a bank taken by a loader write);
+Releases 1.0 and 1.1 still carried logic for those cases, which never acted.
+Revision 2 (release 1.2 of both levels) removed it:
+
+- the arbiter's path for a request it does not grant (the round-robin pointer
+  and the loser's wait, or a bank taken by a loader write);
 - the caster's bypass for an entry granted a cycle late (``grant_delay1`` and
   the ``bypass`` flops);
-- the merge's held slots (``held`` and ``held_valid``).
+- the merge's held slots and its candidate logic between caster results.
 
-They stay in the RTL but can't change a port, so the mutant check can't catch
-a change in them, and ``signoff/pending`` gives this reason for such
-survivors. The bench measured at most 22 cycles at both caster counts: at one
-caster in the release run (run 7), with 250 numbers per 1,000 cycles, and at
-two casters in jce2's first full pass (run 8), with 500 numbers per 1,000
-cycles.
+In their place the RTL asserts the conditions that made that logic
+unnecessary, in the units where it stood. The assertions are held off while
+the unit is in reset and while ``scan_en`` is high, because shifting puts
+arbitrary values on the pipelines' valid bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Assertion
+   * - ``jce_pow5_table``
+     - at most one caster strobe per bank in a cycle
+   * - ``jce_pow5_table``
+     - no caster strobe in a cycle where the loader writes
+   * - ``jce_result``
+     - at most one caster result in a cycle
+   * - ``jce_caster``
+     - no input within three cycles of the previous one
+
+A third caster adds no rate. Descriptors are accepted one every two cycles at
+most, so three casters give no more than 500 numbers per 1,000 cycles (one
+every two cycles), the same as two. The argument above also leans on that
+spacing, and the bank and merge assertions guard it against a later change to
+the fetch.
+
+The bench measured at most 22 cycles at both caster counts: at one caster in
+the release run (run 7), with 250 numbers per 1,000 cycles, and at two casters
+in jce2's first full pass (run 8), with 500 numbers per 1,000 cycles. Revision
+2's bench runs (commit c3b46f5) gave the same rates, with a float latency of
+21 cycles at jce and 22 at jce2.
 
 Registers and the register port
 -------------------------------
@@ -413,7 +461,7 @@ the routed layout measured 56.66%.
       |  escape decoder and compactor (string path, west to east)   |
       |---+----------+----+--------------------+----+----------+----|
       | W1|  fetch   | P1 |  caster 0          | P2 |  result  | O1 |
-     w|   |  number  |    |  table arbiter     |    |  merge   |    |e
+     w|   |  number  |    |  table read ports  |    |  merge   |    |e
      e|---|  gather  |----|  caster 1          |----|  string  |----|a
      s| W0|          | P0 |  timestamp parser  | R0 |  reader  | O0 |s
      t|   |          |    |                    | R1 |          |    |t
@@ -550,8 +598,8 @@ number rate of one number every two cycles. Its design description
 (``designs/jce2.json``) defines ``JCE_N_CASTERS=2``, which ``jce_top`` reads as
 the default of N_CASTERS, and every step takes that define: synthesis, the
 equivalence reference, the own simulations, the testbench and sign-off
-(``make LEVEL=jce2``). Without the define N_CASTERS stays 1, so the level
-``jce`` still builds release 1.0 exactly. The testbench is the same for both
+(``make LEVEL=jce2``). Without the define N_CASTERS stays 1, as in the
+level ``jce``. The testbench is the same for both
 levels and reads the caster count from the ID register. At two casters it
 measures 500 numbers per 1,000 cycles and a float latency of at most 22 cycles.
 
