@@ -21,11 +21,13 @@ else ifeq ($(LEVEL),jce2)
 BUILD := build/jce2
 DESIGN_JSON := designs/jce2.json
 FLOW_CONFIG := flow/jce2.mk
-CHECK_PIN_REFERENCE := flow/pins_released.txt
 else
 $(error LEVEL is jce or jce2, not $(LEVEL))
 endif
 export DESIGN_JSON
+
+# Both levels keep release 1.0's west and east pin centres
+CHECK_PIN_REFERENCE := flow/pins_released.txt
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_DIR := $(BUILD)/ci
 SIM_DIR ?= $(BUILD)/sim
