@@ -9,7 +9,8 @@ kit's stock markers. Cells are the synthesized count. Cell area counts
 standard cells and taps without the macros (11,236 um2): from synthesis in run
 1, from the placement report in run 2 and from sign-off's cell_area_um2 in the
 whole runs. A dash means the run did not reach that stage. Runs 1 to 7 are of
-the level jce, runs 8 to 11 of the derivative jce2 (two casters).
+the level jce, runs 8 to 11 of the derivative jce2 (two casters), and runs 12
+and 13 of both levels after revision 2, one row a level.
 
 .. list-table::
    :header-rows: 1
@@ -145,4 +146,26 @@ the level jce, runs 8 to 11 of the derivative jce2 (two casters).
      - 0
      - 70,034
      - 11,200
+     - 42,132
+   * - ``r12_revision2.rst``
+     - 882acf8
+     - jce: whole sign-off of revision 2
+     - +27.3
+     - 0
+     - +12.4
+     - 163
+     - 0
+     - 57,480
+     - 9,293
+     - 38,616
+   * - ``r12_revision2.rst``
+     - 882acf8
+     - jce2: whole sign-off of revision 2
+     - +19.9
+     - 0
+     - +8.4
+     - 148
+     - 0
+     - 70,010
+     - 11,173
      - 42,132
