@@ -10,10 +10,13 @@ registers through a four-phase port on the north edge. The ports and protocols
 are in the interface page. This page covers what the chip needs to place,
 power, time and test the block.
 
-Every figure on this page describes the released layout. It comes from run 7,
-the release run of commit 479be07 (``make signoff`` in a clean checkout with an
-empty build folder), or from the hand-off views that the same run built from
-its final layout (``build/flow-eco/final.def``). Each table names its source.
+Unless a section says otherwise, the figures on this page describe release 1.0
+of jce. They come from run 7, the release run of commit 479be07 (``make
+signoff`` in a clean checkout with an empty build folder), or from the hand-off
+views that the same run built from its final layout
+(``build/flow-eco/final.def``). Derivative jce2 gives the figures of release
+1.1, and Release 1.2 (revision 2) gives every figure of both levels that moved
+in release 1.2. Each table names its source.
 
 Views
 -----
@@ -1098,6 +1101,450 @@ every port of jce2 is within 0.6 ps of flat timing:
 A positive difference is the pessimistic side. The exceptions that the models
 leave out are those of jce (see Port timing).
 
+Release 1.2 (revision 2)
+------------------------
+
+Revision 2 removed three pieces of contention logic that never acted at
+either caster count: the table arbiter's path for a request it does not grant
+(with its round-robin pointer), the caster's bypass for a table word granted a
+cycle late, and the merge's held slots. Ports, protocols, registers, clocks,
+resets, outline, pins, bumps and power grid are unchanged, and ``ID.version``
+stays 1, so software cannot tell 1.2 from the earlier releases. Release 1.2 of
+jce is pin-compatible with release 1.0, and release 1.2 of jce2 with release
+1.1. The PINS sections of the routed DEFs are identical, the nine macros stand
+at the same places, and the floorplan check passed at both levels.
+
+The 1.2 figures come from run 12, which built both levels from commit 882acf8
+(and from run 13, its release rebuild), and from the hand-off views, own
+checks and sign-off report of that run. The 1.0 and 1.1 figures are those of
+run 7 and run 11 given above. Where those sections give no figure, and for the
+port-by-port comparison, the hand-off views of the two released layouts were
+rebuilt with ``make handoff`` at commit 1a92571. They repeat run 11's model
+checks of both layouts (largest difference at one port 0.9 ps for jce and
+0.6 ps for jce2, at SS).
+
+Abstract and layout
+~~~~~~~~~~~~~~~~~~~
+
+At both levels ``jce_top.lef`` and ``jce_top_reserved_tracks.txt`` of run 12
+are identical to those rebuilt from the released layouts, and the route trial
+crossed each abstract on the same reserved tracks as before (jce M6 k = 349
+and M7 k = 269, jce2 M6 k = 365 and M7 k = 282, 0 violations). The
+placement, the clock tree and the routing inside the block were built again.
+
+.. list-table:: Layout and test figures, releases 1.0 and 1.1 (runs 7 and 11) against 1.2 (run 12)
+   :header-rows: 1
+
+   * - Figure
+     - jce, 1.0 / 1.2
+     - jce2, 1.1 / 1.2
+   * - Placed cells
+     - 64,520 / 64,089
+     - 77,214 / 77,689
+   * - SLVT cells
+     - 0 / 0
+     - 0 / 0
+   * - Utilization
+     - 56.68% / 56.20%
+     - 56.15% / 56.09%
+   * - M6 and M7 shapes checked, none on a reserved track
+     - 119,992 / 120,149
+     - 126,117 / 144,837
+   * - Clock trunk nets (of all clock nets), none below M6
+     - 128 of 509 / 104 of 504
+     - 112 of 577 / 109 of 420
+   * - Scan flops
+     - 10,676 / 10,578
+     - 11,991 / 11,873
+   * - Longest chain, cycles a pattern
+     - 704, 705 / 698, 699
+     - 792, 793 / 784, 785
+   * - Pattern time at 5 ns
+     - 3.525 / 3.495 us
+     - 3.965 / 3.925 us
+
+Scan keeps its 16 chains, shift settings and pins. In jce's 1.2 chains 0 to
+13 hold 697 flops and invert, chain 14 holds 698 and does not, and chain 15
+holds 122. In jce2's, chains 0, 1, 3, 5, 6, 8, 10, 11 and 13 hold 783 flops and
+invert, chains 2, 4, 7, 9, 12 and 14 hold 784 and do not, and chain 15 holds
+122. Run 12 shifted every chain of both levels (826 cycles at jce, 912 at
+jce2) with no wrong bit. Tests generated for 1.0 or 1.1 must be generated
+again from the 1.2 ``scan_chains.txt``.
+
+Port timing
+~~~~~~~~~~~
+
+The constraints and their port budgets (see Port timing) are unchanged, and
+both levels close them in run 12. The block's own margins moved as follows.
+
+.. list-table:: Sign-off timing in ps, runs 7 and 11 against run 12
+   :header-rows: 1
+
+   * - Figure
+     - jce, 1.0 / 1.2
+     - jce2, 1.1 / 1.2
+   * - Setup slack at SS
+     - +35.2 / +27.3
+     - +33.4 / +19.9
+   * - Hold slack at FF
+     - +11.8 / +12.4
+     - +9.4 / +8.4
+   * - Port skew
+     - 23.0 / 26.7
+     - 13.0 / 19.6
+
+The timing at each port moved much further, because the port registers were
+placed and clocked again. Single ports of jce moved by up to 93.0 ps at SS
+(the setup of ``west_data[69]`` fell from 48.0 to -44.9 ps and its hold rose
+from 56.3 to 140.2 ps), 53.0 ps at TT (the same setup) and 35.2 ps at FF (the
+setup of ``west_desc[5]``). Single ports of jce2 moved by up to 133.3 ps at SS,
+87.0 ps at TT and 61.3 ps at FF, each time the late clock-to-output of
+``reg_rdata[0]``, which fell from 366.4 to 233.1 ps at SS. In the worse
+direction the largest moves at one port are 83.9 ps more hold at jce
+(``west_data[69]``, SS) and an early clock-to-output 114.7 ps shorter at jce2
+(``reg_rdata[0]``, SS).
+
+1.2 is therefore not timing-compatible at the ports. A chip that was closed
+against the 1.0 or 1.1 models, or flat with their netlist and SPEF, must be
+timed again with the 1.2 views. A chip whose side was designed only to the
+budgets keeps them, provided it moves its clock target to the new mean arrival
+(see Clocks below).
+
+The tables give the worst port of each group in the models, as in the model
+check (largest setup, hold and late clock-to-output, smallest early
+clock-to-output). Every 1.2 model is within 1.0 ps of flat timing at jce and
+0.8 ps at jce2.
+
+.. list-table:: jce models in ps, release 1.0 (views rebuilt at 1a92571) / release 1.2 (run 12)
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - west inputs
+     - setup
+     - 245.3 / 246.2
+     - 166.6 / 167.3
+     - 124.9 / 126.2
+   * - west inputs
+     - hold
+     - 138.4 / 169.3
+     - 107.8 / 125.0
+     - 98.5 / 100.1
+   * - west outputs
+     - clock to output, late
+     - 568.3 / 594.8
+     - 417.5 / 424.6
+     - 337.4 / 329.3
+   * - west outputs
+     - clock to output, early
+     - 338.3 / 377.3
+     - 253.6 / 267.9
+     - 204.2 / 204.3
+   * - east inputs
+     - setup
+     - 157.2 / 187.2
+     - 97.0 / 119.4
+     - 66.6 / 83.5
+   * - east inputs
+     - hold
+     - 118.8 / 137.4
+     - 97.2 / 108.7
+     - 87.6 / 98.6
+   * - east outputs
+     - clock to output, late
+     - 505.6 / 546.0
+     - 368.1 / 392.3
+     - 294.3 / 306.9
+   * - east outputs
+     - clock to output, early
+     - 317.3 / 326.7
+     - 228.9 / 235.0
+     - 179.5 / 183.1
+   * - register inputs
+     - setup
+     - 55.7 / 56.1
+     - 32.6 / 33.4
+     - 21.5 / 22.2
+   * - register inputs
+     - hold
+     - 6.0 / 9.9
+     - 11.6 / 14.9
+     - 12.9 / 15.9
+   * - register outputs
+     - clock to output, late
+     - 243.6 / 257.0
+     - 164.2 / 173.7
+     - 120.0 / 126.8
+   * - register outputs
+     - clock to output, early
+     - 180.1 / 177.3
+     - 124.8 / 123.4
+     - 93.4 / 92.6
+   * - largest change at one port
+     - 1.2 less 1.0
+     - -93.0 (setup, ``west_data[69]``)
+     - -53.0 (setup, ``west_data[69]``)
+     - +35.2 (setup, ``west_desc[5]``)
+
+.. list-table:: jce2 models in ps, release 1.1 (views rebuilt at 1a92571) / release 1.2 (run 12)
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - west inputs
+     - setup
+     - 241.8 / 259.5
+     - 160.1 / 161.3
+     - 118.8 / 116.6
+   * - west inputs
+     - hold
+     - 131.3 / 185.0
+     - 106.4 / 133.4
+     - 94.2 / 106.4
+   * - west outputs
+     - clock to output, late
+     - 545.5 / 562.0
+     - 397.8 / 406.0
+     - 313.9 / 318.6
+   * - west outputs
+     - clock to output, early
+     - 349.9 / 378.9
+     - 250.6 / 275.4
+     - 193.5 / 216.2
+   * - east inputs
+     - setup
+     - 207.4 / 173.0
+     - 137.4 / 104.6
+     - 99.5 / 69.1
+   * - east inputs
+     - hold
+     - 122.5 / 132.4
+     - 99.5 / 103.1
+     - 88.6 / 91.6
+   * - east outputs
+     - clock to output, late
+     - 564.8 / 564.9
+     - 415.8 / 416.6
+     - 333.4 / 333.0
+   * - east outputs
+     - clock to output, early
+     - 326.9 / 324.2
+     - 237.5 / 234.2
+     - 186.4 / 183.5
+   * - register inputs
+     - setup
+     - 62.8 / 48.8
+     - 37.8 / 28.9
+     - 24.4 / 19.2
+   * - register inputs
+     - hold
+     - 28.8 / 7.4
+     - 26.3 / 12.3
+     - 23.6 / 13.0
+   * - register outputs
+     - clock to output, late
+     - 366.4 / 237.6
+     - 244.4 / 160.4
+     - 177.0 / 117.6
+   * - register outputs
+     - clock to output, early
+     - 216.8 / 177.4
+     - 151.9 / 123.1
+     - 114.9 / 92.2
+   * - largest change at one port
+     - 1.2 less 1.1
+     - -133.3 (late clock to output, ``reg_rdata[0]``)
+     - -87.0 (late clock to output, ``reg_rdata[0]``)
+     - -61.3 (late clock to output, ``reg_rdata[0]``)
+
+Clocks
+~~~~~~
+
+The chip balances the registers that face the block to the mean arrival at
+the block's port registers (see Clocks). That target moved at both levels, by
+up to 12.3 ps (jce, ``core_clk`` at SS). A chip that keeps the 1.0 or 1.1
+target loses the difference in setup or hold at the ports.
+
+.. list-table:: Clock arrival at the port registers in ps, old release / 1.2 (run 12)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - jce mean, 1.0 / 1.2
+     - jce spread, 1.0 / 1.2
+     - jce2 mean, 1.1 / 1.2
+     - jce2 spread, 1.1 / 1.2
+   * - ``core_clk``
+     - SS
+     - 201.6 / 213.9
+     - 62.4 / 69.9
+     - 205.7 / 211.1
+     - 49.0 / 63.2
+   * - ``core_clk``
+     - TT
+     - 155.3 / 162.2
+     - 54.4 / 59.0
+     - 157.2 / 161.9
+     - 37.8 / 49.0
+   * - ``core_clk``
+     - FF
+     - 129.7 / 133.3
+     - 49.5 / 52.1
+     - 130.3 / 134.8
+     - 35.2 / 42.2
+   * - ``reg_clk``
+     - SS
+     - 46.8 / 49.6
+     - 9.9 / 10.4
+     - 51.9 / 46.6
+     - 10.9 / 9.7
+   * - ``reg_clk``
+     - TT
+     - 35.8 / 38.2
+     - 7.5 / 8.1
+     - 40.3 / 35.6
+     - 8.5 / 7.4
+   * - ``reg_clk``
+     - FF
+     - 29.8 / 32.0
+     - 6.2 / 7.0
+     - 33.9 / 29.6
+     - 7.2 / 6.1
+
+The jce2 spreads of 1.1 come from the rebuilt views. The ``core_clk`` mean is
+taken over 349 to 351 port registers, depending on the level and the corner. Sign-off measured a clock skew of
+48.4 ps at jce (41.1 ps in run 7) and 39.1 ps at jce2.
+
+The hand-off SDC files tie the budgets to new reference registers:
+
+.. list-table:: Reference registers of the hand-off SDC, old release / 1.2 (run 12)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - File
+     - 1.0 or 1.1
+     - 1.2
+   * - jce
+     - ``core_clk``
+     - ``jce_func.sdc``
+     - ``u_fetch.text_column[1][1]$_DFFE_PP_``
+     - ``g_caster[0].u_caster.low_upper[27]$_DFFE_PP_``
+   * - jce
+     - ``core_clk``
+     - ``jce_shift.sdc``
+     - ``u_fetch.pending[1][61]$_DFFE_PP_``
+     - ``u_fetch.queue[0][71]$_DFFE_PP_``
+   * - jce
+     - ``reg_clk``
+     - both
+     - ``u_reg_port.wdata_q[17]$_DFF_P_``
+     - ``u_reg_port.xwdata[7]$_DFFE_PP_``
+   * - jce2
+     - ``core_clk``
+     - ``jce_func.sdc``
+     - ``g_caster[1].u_caster.s2_digits[50]$_DFFE_PP_``
+     - ``u_fetch.text_buffer[0][129]$_DFFE_PP_``
+   * - jce2
+     - ``core_clk``
+     - ``jce_shift.sdc``
+     - ``u_result.str_slot[77]$_DFFE_PP_``
+     - ``u_regs.type_map[104]$_DFFE_PP_``
+   * - jce2
+     - ``reg_clk``
+     - both
+     - ``u_reg_port.xwdata[31]$_DFFE_PP_``
+     - ``u_reg_port.u_ack_sync.stage2$_DFF_P_``
+
+SRAM paths and power
+~~~~~~~~~~~~~~~~~~~~
+
+These figures rest on the SRAMs' typical-only view and are estimates. The
+SRAM report is made as described under Clocks, with the input driver on the
+clock pin.
+
+.. list-table:: SRAM clock arrival and slack in ps, old release / 1.2 (run 12), estimates
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Clock arrival, earliest to latest SRAM
+     - Worst setup
+     - Worst hold
+   * - jce
+     - SS
+     - 238.9 to 275.8 / 234.4 (``u_compact.u_o1``) to 265.5 (``u_window.u_w1``)
+     - 105.6 / 99.5
+     - 80.5 / 89.1
+   * - jce
+     - TT
+     - 171.1 to 207.6 / 165.3 (``u_compact.u_o1``) to 200.2 (``u_window.u_w1``)
+     - 272.7 / 240.4
+     - 37.5 / 41.0
+   * - jce
+     - FF
+     - 132.5 to 169.9 / 127.8 (``u_compact.u_o1``) to 163.4 (``u_window.u_w1``)
+     - 361.8 / 321.6
+     - 13.7 / 14.2
+   * - jce2
+     - SS
+     - 241.3 to 267.9 / 244.4 (``u_result.u_value_store``) to 290.1 (``u_window.u_w0``)
+     - 101.4 / 89.6
+     - 90.2 / 80.7
+   * - jce2
+     - TT
+     - 168.9 to 197.0 / 172.4 (``u_compact.u_o1``) to 216.3 (``u_window.u_w0``)
+     - 252.6 / 244.3
+     - 46.9 / 39.1
+   * - jce2
+     - FF
+     - 130.0 to 158.1 / 133.3 (``u_compact.u_o1``) to 175.6 (``u_window.u_w0``)
+     - 329.3 / 327.5
+     - 19.3 / 14.9
+
+The old jce values are run 7's (see Clocks for the SRAMs at each end), and the
+old jce2 values are run 11's, with the arrivals from the report on the
+rebuilt views. In 1.2 the latest SRAM clock is a window SRAM at both levels,
+and the worst setup is still the window read at SS. The SRAM paths of 1.2 keep
+at least 89.6 ps of setup (jce2, SS) and 14.2 ps of hold (jce, FF).
+
+.. list-table:: Power and drop at TT, releases 1.0 and 1.1 (runs 7 and 11) / 1.2 (run 12), estimates
+   :header-rows: 1
+
+   * - Figure
+     - jce, 1.0 / 1.2
+     - jce2, 1.1 / 1.2
+   * - Power of the workload test
+     - 62.6 / 62.2 mW
+     - 64.0 / 63.8 mW
+   * - In the SRAMs
+     - 47.5 / 47.5 mW
+     - 47.7 / 47.7 mW
+   * - Static IR drop, VDD
+     - 0.98% / 0.97% (6.9 / 6.8 mV)
+     - 0.85% / 0.86% (5.9 / 6.0 mV)
+   * - Static IR drop, VSS
+     - 1.72% / 1.72% (12.0 / 12.0 mV)
+     - 1.76% / 1.78% (12.3 / 12.4 mV)
+   * - Drop left to the chip's grid, VDD
+     - 2.02% / 2.03% (14.1 / 14.2 mV)
+     - 2.15% / 2.14% (15.1 / 15.0 mV)
+   * - Drop left to the chip's grid, VSS
+     - 1.28% / 1.28% (9.0 / 9.0 mV)
+     - 1.24% / 1.22% (8.7 / 8.6 mV)
+   * - Leakage at SS (from the model check)
+     - 1.41 / 1.38 mW
+     - 1.46 / 1.46 mW
+
+The worst drop on both rails is still at the result column's SRAMs. Leakage
+at TT is 1.19 mW at jce and 1.20 mW at jce2 in both releases.
+
 Known limits
 ------------
 
@@ -1106,10 +1553,9 @@ Known limits
   jce2 gives the specification's one every two cycles (see Derivative jce2).
 - Three pieces of contention logic are never used at either caster count:
   the table arbiter's refusal of a request, the caster's bypass for a table
-  word granted a cycle late, and the merge's held slots. They stay in both
-  releases. Tied off in a scratch synthesis, they came to 98 flops at one
-  caster and 118 at two, and the held slots to about 300 cells of the result
-  store.
+  word granted a cycle late, and the merge's held slots. They stay in releases
+  1.0 and 1.1 and are removed in release 1.2 (see Release 1.2), which has 98
+  fewer flops at jce and 118 fewer at jce2.
 - The SRAMs have a typical-only Liberty view that serves all three corners.
   Their timing (derated by 10%), power and leakage are estimates, and so are
   the block's power and IR drop.
