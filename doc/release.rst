@@ -1,17 +1,50 @@
 Lightship-JCE releases
 ======================
 
-Each release hands a routed ``jce_top`` block to the chip. Both are the flat
+Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner.
-Release 1.1 is the level jce2, with the two casters that give the
-specification's full number rate. Release 1.0 is the level jce, with one
-caster. ``integration.rst`` tells the chip how to place, power, time and test
-either of them, and its section Derivative jce2 lists what changes when jce is
-swapped for jce2.
+Release 1.2 is revision 2 of the RTL at both levels: jce, with one caster,
+and jce2, with the two casters that give the specification's full number
+rate. Release 1.1 was jce2 and release 1.0 jce, both before revision 2.
+``integration.rst`` tells the chip how to place, power, time and test the
+block. Its section Derivative jce2 lists what changes when jce is swapped for
+jce2, and its section Release 1.2 what changes from 1.0 and 1.1.
 
-Neither level is signed off. The mutant check caught 25 of 30 mutants against
-26 needed at both, for the reasons in ``signoff/pending``, and every other
-check passed.
+Release 1.2 is signed off at both levels: its release run gave SIGNOFF PASS
+at jce and jce2, under the release bars too. Releases 1.0 and 1.1 were not
+signed off, because their mutant check caught 25 of 30 mutants against 26
+needed. Every other check passed there.
+
+Release 1.2 (jce and jce2)
+--------------------------
+
+Revision 2 removes the contention logic that never acted (the table
+arbiter's grant and pointer, the caster's late-grant bypass, and the merge's
+held slots and candidate logic) and asserts in its place that no two casters
+meet at a table bank or at the merge, that no table read meets a load write,
+and that no caster input follows the previous one within three cycles. Ports,
+registers, clocks, outlines, pins, bumps and the grid are those of releases
+1.0 and 1.1, so 1.2 is pin-compatible with them. Its port timing moved, and a
+chip must time it again with the 1.2 views (``integration.rst``, Release
+1.2).
+
+The release run is run 13 (``runs/r13_release_1_2.rst``): ``make signoff
+LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side
+in one clean checkout of commit 42a9e8d with an empty build folder, then
+``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
+THREADS=7``. The release is the commit that adds the run's record. The
+commits from 42a9e8d to it change only documents, run records and the tool
+table. Run 13's netlists,
+routed DEFs and scan chains are those of run 12 byte for byte.
+
+::
+
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both lines came from the whole runs and again from the release bars, under
+which nothing may stay open. ``make signoff`` took 85 minutes for jce and 99
+for jce2 side by side, and the release bars 51 and 55 minutes.
 
 Release 1.1 (jce2)
 ------------------

@@ -169,3 +169,25 @@ and 13 of both levels after revision 2, one row a level.
      - 70,010
      - 11,173
      - 42,132
+   * - ``r13_release_1_2.rst``
+     - 42a9e8d
+     - jce: release run of 1.2, SIGNOFF PASS with the release bars
+     - +27.3
+     - 0
+     - +12.4
+     - 163
+     - 0
+     - 57,480
+     - 9,293
+     - 38,616
+   * - ``r13_release_1_2.rst``
+     - 42a9e8d
+     - jce2: release run of 1.2, SIGNOFF PASS with the release bars
+     - +19.9
+     - 0
+     - +8.4
+     - 148
+     - 0
+     - 70,010
+     - 11,173
+     - 42,132

@@ -131,6 +131,11 @@ landed after it (commit fa555c6).
      - 0
      - 0
      - 0
+   * - Model check, largest difference at SS / TT / FF (ps)
+     - -2.2 / -0.8 / -0.5 as released, +0.9 / +0.5 / +0.4 corrected (run 11)
+     - +1.0 / +0.7 / +0.6, and -2.3 / -1.9 / -2.0 at the driver's transition
+     - +0.6 / +0.5 / +0.5
+     - +0.8 / +0.7 / +0.5, and -1.8 / -1.5 / -1.6 at the driver's transition
 
 The caster paths in the table are those of caster 0. Setup fell by 7.9 ps at
 jce and 13.5 ps at jce2, and jce2's wire grew by 9.7%. The wire comes from
