@@ -32,8 +32,8 @@ The release run is run 13 (``runs/r13_release_1_2.rst``): ``make signoff
 LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side
 in one clean checkout of commit 42a9e8d with an empty build folder, then
 ``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
-THREADS=7``. The release is the commit that adds the run's record. The
-commits from 42a9e8d to it change only documents, run records and the tool
+THREADS=7``. The release is commit 3d2194b. The commits from 42a9e8d to
+3d2194b change only documents, run records, the layout pictures and the tool
 table. Run 13's netlists,
 routed DEFs and scan chains are those of run 12 byte for byte.
 
