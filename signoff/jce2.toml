@@ -86,6 +86,13 @@ fails = "bench:run/test=registers"
 patch = "tests/faults/spacing_one_short.patch"
 fails = "bench"
 
+# An idle caster holds its result valid into the other caster's next result (result merge
+# assertion alone); the numbers and workload runs stop there, other runs with numbers on the
+# bench's tag check
+[[fault]]
+patch = "tests/faults/busy_one_stage_short.patch"
+fails = "bench:run/test=numbers"
+
 [power]
 mode = "func"
 # Bump feed points on M9 for the IR analysis, one for each M9 strap under a
