@@ -436,8 +436,8 @@ is the unit's busy flag, its input valid, or the synchronized reset: the reset
 acts through the D inputs, so it forces every gate open.
 
 Every flop is scanned. Scan flops are swapped in after the floorplan and
-stitched by location after a first global placement into 16 chains: 0 to 14 on
-core_clk and 15 on reg_clk. No chain ends on a synchronizer's first stage.
+stitched by location on the main global placement, the one that sees the pins,
+into 16 chains: 0 to 14 on core_clk and 15 on reg_clk. No chain ends on a synchronizer's first stage.
 Chains start and end near the north edge, where the scan ports are.
 
 Floorplan

@@ -1,4 +1,4 @@
-# Scan chains by location, after the first global placement
+# Scan chains by location, on the main global placement
 
 set db [ord::get_db]
 set block [ord::get_db_block]
