@@ -61,6 +61,20 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
+# Spare cells: clusters created after the main global placement, legalized with
+# the rest and then fixed. The second NOR2 serves the address compare of the
+# first planned ECO, which takes four.
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 72
+export SPARE_PITCH = 21.5
+export SPARE_REACH = 15
+export SPARE_SPREAD = 4
+export SPARE_PIN_CLEARANCE = 4
+export SPARE_PIN_HALO = 5
+export SPARE_ECO_UNIT = u_regs.*
+
 # Timing from the clock tree on, at the corners that flow.mk names
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -7,6 +7,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/jce/base
 # exports its values, which a conditional assignment would keep
 export FLOW_NETLIST = $(abspath $(SYNTH_NETLIST))
 export FLOW_SDC = $(abspath $(SYNTH_SDC))
+export SPARE_PLAN = $(abspath $(FLOW_WORK))/spares.txt
 
 include tools/pnr.mk
 
@@ -17,11 +18,11 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 
-.PHONY: place place-run picture check-floorplan
+.PHONY: place place-run picture spare-picture check-floorplan
 
 PLACE_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/parasitics.tcl flow/rules.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_vias.tcl flow/bumps.tcl flow/pins.tcl flow/scan_stitch.tcl \
-  flow/report_global_place.tcl flow/repair_place.tcl flow/report_place.tcl
+  flow/report_global_place.tcl flow/repair_place.tcl flow/report_place.tcl flow/spares.tcl flow/spares_fix.tcl
 
 place:
 	@$(call keyed,$(FLOW_WORK)/stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(PLACE_INPUTS) tools/pnr.mk,\
@@ -37,11 +38,17 @@ place-run:
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
 
 PICTURE_STAGE ?= placed
+PICTURE_NAME ?= $(PICTURE_STAGE)
+PICTURE_ONLY ?=
 
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_WORK)/$(PICTURE_STAGE).def \
-	  PICTURE_PNG=$(FLOW_WORK)/$(PICTURE_STAGE).png openroad -exit -no_init scripts/picture.tcl \
+	  PICTURE_ONLY='$(PICTURE_ONLY)' PICTURE_PNG=$(FLOW_WORK)/$(PICTURE_NAME).png openroad -exit -no_init scripts/picture.tcl \
 	  > $(FLOW_WORK)/picture.log 2>&1 || { tail -n 20 $(FLOW_WORK)/picture.log; exit 1; }
+
+# The routed layout with only the macros and the spare cells shown
+spare-picture:
+	$(MAKE) picture PICTURE_STAGE=final PICTURE_NAME=spares PICTURE_ONLY='spare_*'
 
 # Holds the placed layout to the floorplan and scan targets
 CHECK_DEF ?= $(FLOW_WORK)/placed.def

@@ -14,3 +14,6 @@ export FROZEN_CORE = 175.662 229.770
 # default 84 nm pin, so the router rose from M6 one track lower and joined the
 # pin with 0.21 um of M5, which the trunk layer rule forbids.
 export CLOCK_PIN_LENGTH = 0.144
+
+# One more column of spare clusters across the wider north band
+export SPARE_CLUSTERS = 75

@@ -1,4 +1,6 @@
-# Placed design: reports, hand-off files and checks
+# Placed design: spares fixed, reports, hand-off files and checks
+
+source [file join [file dirname [info script]] spares_fix.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
