@@ -14,11 +14,11 @@ POPPY_GATES = $(POPPY_RUN) -nospecify
 POPPY_RANDOM = --two-state-module jce_top --two-state=random
 
 .PHONY: own-checks layout-checks check-slvt check-utilization check-clock-layers \
-  check-reserved-tracks check-slvt-netlist reset-x reset-x-netlist scan-shift
+  check-reserved-tracks check-spares check-spares-fault check-slvt-netlist reset-x reset-x-netlist scan-shift
 
-own-checks: layout-checks reset-x reset-x-netlist scan-shift
+own-checks: layout-checks check-spares-fault reset-x reset-x-netlist scan-shift
 
-layout-checks: check-slvt check-utilization check-clock-layers check-reserved-tracks
+layout-checks: check-slvt check-utilization check-clock-layers check-reserved-tracks check-spares
 
 check-slvt:
 	mkdir -p $(CHECKS_DIR)
@@ -49,6 +49,42 @@ check-reserved-tracks:
 	DEF=$(ROUTED_DEF) $(CHECK_TCL) scripts/check_reserved_tracks.tcl > $(CHECKS_DIR)/reserved_tracks.log 2>&1 \
 	  || { tail -n 12 $(CHECKS_DIR)/reserved_tracks.log; exit 1; }
 	tail -n 1 $(CHECKS_DIR)/reserved_tracks.log
+
+# Spare cells against the plan of the level's flow. The settings are read from
+# the level's flow settings unless given on the command line.
+SPARE_PLAN ?= $(BUILD)/flow/spares.txt
+flow_setting = $(shell $(MAKE) -s -f $(FLOW_CONFIG) --eval 'print-%: ; @echo $$($$*)' print-$(1))
+SPARE_CELLS ?= $(call flow_setting,SPARE_CELLS)
+SPARE_TIE ?= $(call flow_setting,SPARE_TIE)
+SPARE_CLUSTERS ?= $(call flow_setting,SPARE_CLUSTERS)
+SPARE_REACH ?= $(call flow_setting,SPARE_REACH)
+SPARE_SPREAD ?= $(call flow_setting,SPARE_SPREAD)
+SPARE_LEFS = $(FLOW_LEFS) $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+SPARE_CHECK = CHECK_LEFS="$(SPARE_LEFS)" SPARE_PLAN=$(SPARE_PLAN) SCAN_CHAINS=$(SCAN_CHAINS) \
+  SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE="$(SPARE_TIE)" SPARE_CLUSTERS="$(SPARE_CLUSTERS)" SPARE_REACH="$(SPARE_REACH)" SPARE_SPREAD="$(SPARE_SPREAD)" \
+  $(CHECK_TCL) scripts/check_spares.tcl
+
+check-spares:
+	mkdir -p $(CHECKS_DIR)
+	DEF=$(ROUTED_DEF) $(SPARE_CHECK) > $(CHECKS_DIR)/spares.log 2>&1 \
+	  || { awk '/^fault/ && n++ < 30' $(CHECKS_DIR)/spares.log; tail -n 1 $(CHECKS_DIR)/spares.log; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/spares.log
+
+# The check must fail on a copy of the layout with one spare moved and one
+# spare input open, and name both faults
+check-spares-fault:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_fault.py $(ROUTED_DEF) $(SPARE_PLAN) $(CHECKS_DIR)/spare_fault.def $(CHECKS_DIR)/spare_fault.txt
+	if DEF=$(CHECKS_DIR)/spare_fault.def $(SPARE_CHECK) > $(CHECKS_DIR)/spares_fault.log 2>&1; then \
+	  echo "spare fault: FAIL, the check passed the faulty layout"; exit 1; fi
+	while read -r expected; do \
+	  grep -q "^fault: $$expected" $(CHECKS_DIR)/spares_fault.log \
+	    || { tail -n 3 $(CHECKS_DIR)/spares_fault.log; echo "spare fault: FAIL, no fault \"$$expected\""; exit 1; }; \
+	done < $(CHECKS_DIR)/spare_fault.txt
+	grep -F -f $(CHECKS_DIR)/spare_fault.txt $(CHECKS_DIR)/spares_fault.log
+	tail -n 1 $(CHECKS_DIR)/spares_fault.log
+	@echo "spare fault: PASS, the check failed the faulty layout"
 
 # From X, and from two random states
 reset-x:
