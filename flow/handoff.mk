@@ -37,7 +37,8 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TO
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
   $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(HANDOFF_TOP)_reserved_tracks.txt $(HANDOFF_TIMING) $(HANDOFF_SPEFS) \
-  $(HANDOFF_DIR)/jce_func.sdc $(HANDOFF_DIR)/jce_shift.sdc $(HANDOFF_DIR)/scan_chains.txt
+  $(HANDOFF_DIR)/jce_func.sdc $(HANDOFF_DIR)/jce_shift.sdc $(HANDOFF_DIR)/scan_chains.txt \
+  $(HANDOFF_DIR)/$(HANDOFF_TOP)_spares.txt
 HANDOFF_LOGS := $(HANDOFF_DIR)/views
 HANDOFF_ZERO_SLEW_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_check_$(corner).txt)
 HANDOFF_DRIVER_SLEW_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/model_check_$(corner)_slew.txt)
@@ -63,6 +64,11 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP).gds: $(HANDOFF_GDS)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(HANDOFF_TOP).v: $(HANDOFF_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Spare cells as the flow fixed them, for a later metal-only ECO
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_spares.txt: $(SPARE_PLAN)
 	mkdir -p $(@D)
 	cp $< $@
 
