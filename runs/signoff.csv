@@ -4,36 +4,36 @@ jce,bench_float_latency_cycles,21
 jce,bench_numbers_per_kcycle,250
 jce,bench_string_bytes_per_kcycle,16000
 jce,bench_timestamps_per_kcycle,500
-jce,cell_area_um2,9292.93
+jce,cell_area_um2,9422.14
 jce,core_area_um2,36921.7
 jce,die_area_um2,38615.6
 jce,excepted_endpoints,5850
 jce,exceptions,18
-jce,hold_slack_ns,0.012424
+jce,hold_slack_ns,0.01113
 jce,max_delays_ns,3.943
 jce,number_rate_per_caster,250
 jce,period_ns,0.943
-jce,power_mw,62.1612
-jce,setup_slack_ns,0.02728
+jce,power_mw,62.5569
+jce,setup_slack_ns,0.021458
 jce,synth_cells,57480
 jce,timed_endpoints,45108
-jce,wire_length_um,527260
+jce,wire_length_um,524051
 jce2,bench_casters,2
 jce2,bench_float_latency_cycles,22
 jce2,bench_numbers_per_kcycle,500
 jce2,bench_string_bytes_per_kcycle,16000
 jce2,bench_timestamps_per_kcycle,500
-jce2,cell_area_um2,11172.6
+jce2,cell_area_um2,11228.7
 jce2,core_area_um2,40361.9
 jce2,die_area_um2,42132
 jce2,excepted_endpoints,5900
 jce2,exceptions,18
-jce2,hold_slack_ns,0.008361
+jce2,hold_slack_ns,0.011851
 jce2,max_delays_ns,3.943
 jce2,number_rate_per_caster,250
 jce2,period_ns,0.943
-jce2,power_mw,63.8276
-jce2,setup_slack_ns,0.019922
+jce2,power_mw,64.0348
+jce2,setup_slack_ns,0.028092
 jce2,synth_cells,70010
 jce2,timed_endpoints,50291
-jce2,wire_length_um,661300
+jce2,wire_length_um,598844
