@@ -6,8 +6,8 @@ through it. The first review gave findings 1 to 20 and a second one findings 21
 to 26. A third reading took the plan of the derivative jce2 (two casters)
 against the RTL and flow of release 1.0 and gave findings 29 to 33, and the
 review of revision 2's plan gave its findings 26 to 29, kept here as 35 to 38.
-Each
-finding that held changed the plan as shown here, and the specification
+The review of release 1.3's plan gave findings 30 to 33, kept as 39 to 42.
+Each finding that held changed the plan as shown here, and the specification
 states the fix. The last column names the testbench run (``+test=``), the
 flow check or the record that covers the finding.
 
@@ -373,6 +373,66 @@ and 36 were faults of the specification's text, not of the RTL.
      - the bank assertions, each seen to fail on a planted fault:
        ``tests/faults/second_number_same_cycle.patch`` at jce2 and
        ``tests/faults/load_with_number_in_flight.patch`` at both levels
-       (faults check, run 13). On the first, the merge assertion fired 8 ns
-       after the bank assertion, seen only with the simulator's error limit
-       raised, since the first failed assertion ends a normal run.
+       (faults check, run 13). The merge assertion fails alone on
+       ``tests/faults/busy_one_stage_short.patch`` at jce2, in the
+       ``numbers`` run, where no number strobes the table (faults check,
+       run 16).
+
+Release 1.3
+-----------
+
+The review of the plan for release 1.3 (spare cells at both levels) gave four
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 15
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - 39
+     - The plan sized the spares for an ECO that raises ``ID.version`` to 2.
+       The fixed netlist would read ``ID`` as 0x0000_0202 at jce2, and every
+       testbench run fails at its first ``ID`` read, which expects
+       ``ID[31:8]`` to be 0x000001 (finding 37 kept version 1 for this
+       reason).
+     - The planned ECO adds a ``REVISION`` register at word address 0x0C,
+       reading 1 after the fix and 0 before. The locked testbench never reads
+       that address, and ``ID`` keeps version 1. The spares are sized for its
+       address compare and read-data OR beside the register block.
+     - the ECO's own sign-off, a later job, in which the unchanged testbench
+       must pass on the fixed netlist. In 1.3 the flow reports the clusters
+       within reach of the register block (runs 15 and 16).
+   * - 40
+     - The plan kept clusters out of the port channels. At jce the west channel
+       runs from x = 2.2 to 16.7 um with W0 and W1 beyond it, so a port flop at
+       (9, 86) um is at least 27 um from any allowed cluster. At jce2 about
+       10,000 cells sit in the two channels.
+     - Clusters stand in the port channels too, 4 um clear of the core edges
+       that carry pins.
+     - the spare check's distance item on both levels' routed layouts
+       (run 16)
+   * - 41
+     - Spares made before the first global placement break the scan stitch or
+       are swept away. The stitch counts every core_clk register with a scan
+       input against the loads of the scan-input tie, so a spare scan flop
+       stops it, and its dead-logic sweep removes every cell whose outputs
+       drive nothing.
+     - Spares are created right after the stitch and marked dont_touch. The
+       stitch now runs on the main global placement, so both come in one step
+       after it.
+     - the spare check's count by kind after routing at both levels (run 16).
+       The tree builder took the dont_touch spare flops without stopping, so
+       they keep dont_touch.
+   * - 42
+     - The plan asked for about 1% of the cells and about half a point of
+       utilization. A cluster without ``xp`` or ``x1p`` cells is about 1.1 to
+       1.4 um2, so 1% of jce2's 70,010 cells is about 700 cells and 80 to
+       90 um2, 0.2 points of its 40,362 um2 core. Half a point would take
+       about 2.4%.
+     - The plan states about 1% and 0.2 points, and the specification derives
+       both from the grid: 72 and 75 clusters of ten cells, 1.25% and 1.07% of
+       the synthesized cells, 0.24 and 0.23 points.
+     - the utilization check and the spare check's count (run 16)

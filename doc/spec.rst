@@ -551,6 +551,130 @@ the west side of the result column.
 
 Spans are pin centres along the edge, on the frozen outline.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels carry spare cells, so that a functional fix after
+tape-out changes metal only. They stand in clusters of ten. Each cluster can
+build a fix of a few gates, and its own tie cell holds every spare input low.
+All are RVT at the smallest size the flow allows, since ``xp`` and ``x1p``
+cells are barred (XOR2x2 is the smaller XOR of the library). The flop is the
+design's own scan flop.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - NAND2x1
+     - 1
+     - 0.087
+   * - NOR2x1
+     - 2
+     - 0.175
+   * - INVx1
+     - 1
+     - 0.044
+   * - BUFx2
+     - 1
+     - 0.073
+   * - AO22x1 (AND-OR of two pairs)
+     - 1
+     - 0.131
+   * - OA22x2 (OR-AND of two pairs)
+     - 1
+     - 0.146
+   * - XOR2x2
+     - 1
+     - 0.160
+   * - SDFHx1 (scan flop)
+     - 1
+     - 0.365
+   * - TIELOx1 (tie-low)
+     - 1
+     - 0.044
+   * - Cluster
+     - 10
+     - 1.225
+
+The clusters stand on a grid over the standard-cell rows. The rows fall into
+six regions: the five channels beside the four macro columns (the west and east
+port channels included) and the north band above the columns. Each region is
+cut into equal cells of at most 21.5 um a side, and a cluster stands at the
+centre of each cell. In both levels that gives one column of clusters in each
+port channel and in the fetch and result channels, two in the caster channel,
+and eight rows in the channels (21.05 um apart), so 48 clusters. The north band
+takes three rows of eight clusters at jce (21.0 um apart) and of nine at jce2,
+whose band is 175.7 um wide (19.5 um apart). That makes 72 clusters at jce and
+75 at jce2. A cluster's centre keeps 4 um from the west, east and north
+core edges, where the port flops sit on the pin side, and 5 um from the pin edge
+of an SRAM, where the hold buffers of its inputs go. Macro keep-outs hold no
+rows, so no cluster lands in one.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Share of synthesized cells
+     - Area (um2)
+     - Share of the core
+   * - jce
+     - 72
+     - 720
+     - 1.25% of 57,480
+     - 88.2
+     - 0.24 points of 36,922 um2
+   * - jce2
+     - 75
+     - 750
+     - 1.07% of 70,010
+     - 91.9
+     - 0.23 points of 40,362 um2
+
+Within a region the farthest cell from every cluster lies at a corner of a grid
+cell, at most half the pitch away in each direction. In the channels that is
+10.5 um in y and at most 9.4 um in x (the caster channel of jce2, 37.8 um wide
+with two columns), or 14.1 um. In the north band of jce2 it is 9.8 um in x and
+10.0 um in y, or 14.0 um. Every standard cell must therefore lie within 15 um of
+a cluster's centre, which leaves about 1 um for legalization to move a cluster,
+and the spare check holds the routed layout to that. A pitch of 22 um gave eight
+clusters across jce2's band, 14.8 um by the same reckoning, and run 14's
+layout measured 14.92 um.
+
+The first change the spares are sized for is an ECO at jce2 that adds a
+``REVISION`` register at word address 0x0C. It reads 1 after the fix and 0
+before, since 0x0C is unlisted, and the locked testbench never reads it.
+``ID`` keeps version 1. The address compare and the read-data OR take nine
+gates beside the register block. Three NOR2 take the pairs that must be 0 (bits
+7 and 6, 5 and 4, 1 and 0) and a NAND2 takes bits 3 and 2. An INV and a fourth
+NOR2 join the NAND2 with the low pair, the OA22 and the AO22 serve as two-input
+ANDs with their other pair tied low, and the XOR2 merges the match into read
+data bit 0, which is 0 at an unlisted address. That is four NOR2, one NAND2,
+one INV, one OA22, one AO22 and one XOR2. Clusters whose centre lies in the box
+of the middle 80% of the register block's cells (``u_regs``), widened by 15 um,
+are within reach. With two NOR2 to a cluster the change needs the NOR2s of two
+clusters, and four clusters to have it twice over. The stage reports the count
+(run 16: six at jce2, nine at jce).
+
+Every spare input is tied low through its cluster's tie cell, and every output
+is left open. The spare flops hang on the core_clk tree, since a flop with a
+tied clock pin would be an unclocked register, and they stay out of the scan
+chains with D, SI and SE tied. Every spare is named ``spare_<cluster>_<kind>_<n>``,
+with the tie cell ``spare_<cluster>_tie`` driving the net ``spare_<cluster>_low``,
+and is fixed and marked dont_touch,
+so that no later step removes or resizes it. The padding rule applies to the
+spare flop, the AO22 and the OA22, which have five or more signal pins.
+
+The spares are created in the flow right after the main global placement,
+after the scan stitch and its dead-logic sweep, so that neither sees them. Each
+cluster is placed in two rows at its grid point, legalized by detailed
+placement with the rest of the cells, and then fixed. The flow then writes the
+plan (``spares.txt``: grid points and the fixed place of every cell), which the
+spare check compares with the routed layout.
+
 Product rules
 -------------
 
