@@ -15,8 +15,9 @@ of jce. They come from run 7, the release run of commit 479be07 (``make
 signoff`` in a clean checkout with an empty build folder), or from the hand-off
 views that the same run built from its final layout
 (``build/flow-eco/final.def``). Derivative jce2 gives the figures of release
-1.1, and Release 1.2 (revision 2) gives every figure of both levels that moved
-in release 1.2. Each table names its source.
+1.1, Release 1.2 (revision 2) gives every figure of both levels that moved
+in release 1.2, and Release 1.3 (spare cells) those that moved in release 1.3.
+Each table names its source.
 
 Views
 -----
@@ -1545,6 +1546,185 @@ at least 89.6 ps of setup (jce2, SS) and 14.2 ps of hold (jce, FF).
 The worst drop on both rails is still at the result column's SRAMs. Leakage
 at TT is 1.19 mW at jce and 1.20 mW at jce2 in both releases.
 
+Release 1.3 (spare cells)
+-------------------------
+
+Release 1.3 adds spare cells at both levels, so that a functional fix after
+tape-out needs new metal masks only. The RTL, the synthesized netlists, the
+ports, protocols, registers, clocks, resets, outline, pins, macros, bumps and
+power grid are those of release 1.2, and ``ID.version`` stays 1. Release 1.3
+is pin-compatible with 1.2 at both levels: the PINS sections of the routed
+DEFs and the macro places are identical, the abstract (``jce_top.lef``) and
+the list of reserved tracks are identical byte for byte, and the route trial
+crossed each abstract on the same reserved tracks with no violation. The
+placement, the scan chains, the clock tree and the routing inside the block
+were built again, so 1.3 is not timing-compatible at the ports (see Port
+timing below).
+
+The 1.3 figures come from run 16, the release run, which built both levels
+from commit f0c7c54 and gave the layouts of run 15 byte for byte. The 1.2
+figures are those of run 13.
+
+Spare cells
+~~~~~~~~~~~
+
+jce carries 72 clusters and jce2 75, each of ten cells: a NAND2x1, two
+NOR2x1, an INVx1, a BUFx2, an AO22x1, an OA22x2, an XOR2x2 and an SDFHx1 scan
+flop, all RVT, and a TIELOx1 that holds every spare input low. That is 720
+cells and 88.2 um2 at jce and 750 cells and 91.9 um2 at jce2. The clusters
+stand on a grid of about 21 um over the standard-cell rows: one column in
+each port channel and in the fetch and result channels, two in the caster
+channel, eight rows down the channels and three rows across the north band.
+Every standard cell lies within 15 um of a cluster's centre (13.4 um at most
+at jce and 14.1 um at jce2, in run 16).
+
+An ECO team finds them in ``jce_top_spares.txt`` of the hand-off views: a
+``cluster`` line for each grid point and a ``cell`` line for each spare with
+its master, cluster, fixed origin in nanometres and orientation. The names are ``spare_<cluster>_<kind>_<n>``
+(``spare_012_nor2_1``, say), the tie cell is ``spare_<cluster>_tie`` and its
+net ``spare_<cluster>_low``. Every spare input is on its cluster's tie net and
+every output is open. A fix takes an input off the tie net and onto the
+logic, and takes its output to the loads. Each spare flop is clocked by a
+leaf net of the core_clk tree, with D, SI and SE tied low. It is not on a
+scan chain, so a flop used in a fix stays out of the chains unless the ECO
+stitches it in. All spares are placed FIXED and marked dont_touch.
+
+The first change the spares are sized for is a ``REVISION`` register at word
+address 0x0C at jce2, reading 1 after the fix (0 before). Its address compare
+and the OR into read-data bit 0 take four NOR2 and one NAND2, INV, OA22, AO22
+and XOR2 each. Run 16's place log counts the clusters whose grid point lies
+within 15 um of the middle 80% of the register block's cells: 6 at jce2, with
+12 NOR2 and 6 of each other kind, and 9 at jce. That holds the change twice
+over at jce2.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are now stitched on the main global placement, so each holds other
+flops in another order, but the counts are those of 1.2: at jce chains 0 to
+13 hold 697 flops and invert, chain 14 holds 698 and does not, and chain 15
+holds 122. Tests generated for 1.2 must be generated again from the 1.3
+``scan_chains.txt``. Run 16 shifted every chain with no wrong bit.
+jce2's chains hold 783 or 784 flops and chain 15 holds 122, as in 1.2.
+
+Port timing
+~~~~~~~~~~~
+
+The constraints and their port budgets are unchanged, and both levels close
+them in run 16. The block's own margins moved as follows.
+
+.. list-table:: Sign-off timing in ps, run 13 (1.2) against run 16 (1.3)
+   :header-rows: 1
+
+   * - Figure
+     - jce, 1.2 / 1.3
+     - jce2, 1.2 / 1.3
+   * - Setup slack at SS
+     - +27.3 / +21.5
+     - +19.9 / +28.1
+   * - Hold slack at FF
+     - +12.4 / +11.1
+     - +8.4 / +11.9
+   * - Port skew
+     - 26.7 / 37.4
+     - 19.6 / 22.8
+   * - Mean core_clk arrival at the port registers, SS / TT / FF
+     - 213.9 / 202.2, 162.2 / 156.0, 133.3 / 130.6
+     - 211.1 / 213.4, 161.9 / 163.2, 134.8 / 135.3
+   * - Mean reg_clk arrival at the port registers, SS / TT / FF
+     - 49.6 / 48.0, 38.2 / 36.5, 32.0 / 30.1
+     - 46.6 / 48.2, 35.6 / 36.9, 29.6 / 30.5
+
+The timing at single ports moved further, because the port registers were
+placed and clocked again. We compared the models of run 13 and run 16 port
+by port (the listings ``views/model_check_<corner>_model.txt`` of both
+runs):
+
+- jce: up to 84.8 ps at SS (the setup of ``west_data[81]`` rose from -24.6 to
+  60.2 ps), 51.6 ps at TT (the late clock-to-output of ``east_val_data[62]``,
+  310.3 to 361.9 ps) and 41.2 ps at FF (the setup of ``west_data_valid``, 44.1
+  to 85.4 ps). Each of these is also the largest move in the worse direction.
+- jce2: up to 100.2 ps at SS (the setup of ``west_data[61]`` fell from 60.7 to
+  -39.5 ps), 59.9 ps at TT (the same setup) and 37.0 ps at FF (the setup of
+  ``west_data[18]``). The largest moves in the worse direction are the hold
+  of ``west_data[61]``, 85.8 ps more at SS, 48.8 ps at TT and 30.0 ps at FF.
+
+1.3 is therefore not timing-compatible with 1.2 at the ports. A chip that was
+closed against the 1.2 models, or flat with their netlist and SPEF, must be
+timed again with the 1.3 views. A chip whose side was designed only to the
+budgets keeps them, if it moves its clock target to the new mean arrival.
+
+.. list-table:: Worst port of each group in the models, ps, run 13 / run 16, SS
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - jce
+     - jce2
+   * - west inputs
+     - setup
+     - 246.2 / 253.9
+     - 259.5 / 251.3
+   * - west inputs
+     - hold
+     - 169.3 / 141.6
+     - 185.0 / 155.8
+   * - west outputs
+     - clock to output, late
+     - 594.8 / 570.6
+     - 562.0 / 554.3
+   * - west outputs
+     - clock to output, early
+     - 377.3 / 317.1
+     - 378.9 / 366.9
+   * - east inputs
+     - setup
+     - 187.2 / 222.7
+     - 173.1 / 165.6
+   * - east inputs
+     - hold
+     - 137.4 / 116.4
+     - 132.4 / 134.0
+   * - east outputs
+     - clock to output, late
+     - 546.0 / 562.6
+     - 564.9 / 566.2
+   * - east outputs
+     - clock to output, early
+     - 326.7 / 314.9
+     - 324.2 / 332.3
+   * - register inputs
+     - setup
+     - 56.1 / 46.9
+     - 48.8 / 46.3
+   * - register inputs
+     - hold
+     - 9.9 / 2.1
+     - 7.4 / 1.3
+   * - register outputs
+     - clock to output, late
+     - 257.0 / 269.2
+     - 237.6 / 233.3
+   * - register outputs
+     - clock to output, early
+     - 177.3 / 174.3
+     - 177.4 / 175.9
+
+Every 1.3 model is within 0.9 ps of flat timing at zero input slew at jce
+(0.8 ps at jce2), and within 2.7 ps (1.7 ps) at the driving cell's
+transition.
+
+SRAM paths and power
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM path report of run 16 gives +84.5 ps (jce) and +89.8 ps (jce2) of
+setup at SS on the read of W0, against +99.5 and +89.6 ps in run 13, and
++11.1 ps (jce) and +15.3 ps (jce2) of hold at FF into P0, against +14.2 and
++14.9 ps (*estimates*, from the SRAMs' typical view). Power at the sign-off
+corner is 62.6 mW at jce and 64.0 mW at jce2 (*estimate*), 0.4 and 0.2 mW
+more than 1.2, most of it in the clock of the spare flops. IR drop is 1.76%
+and 1.74% (*estimate*).
+
 Known limits
 ------------
 
@@ -1559,16 +1739,14 @@ Known limits
 - The SRAMs have a typical-only Liberty view that serves all three corners.
   Their timing (derated by 10%), power and leakage are estimates, and so are
   the block's power and IR drop.
-- Sign-off of run 7 is open on the mutant check, with 25 of 30 mutants caught
-  where 26 are needed. No run can catch the five survivors. One needs a stream
-  of 2 GB, and two act only when a table write delays a caster's table read,
-  which cannot happen because no number is accepted while a table loads. One
-  changes only the byte of an invalid escape, which is overwritten before it
-  is read, and one needs a lane pattern that no escape sequence produces.
-  Sign-off's proofs stop undecided at their limit, and the project's own
-  proofs of four of them (``make mutant-proof``) gave no answer within
-  15 minutes each in run 5. The survivors and the reason for each are listed
-  in ``signoff/pending``.
+- Releases 1.0 and 1.1 were not signed off, because their mutant check
+  caught 25 of 30 mutants where 26 are needed. Releases 1.2 and 1.3, whose
+  draw no longer holds the removed contention logic, catch 26 of 30 at jce
+  and 27 of 30 at jce2 and are signed off. The survivors and the reason for
+  each are in ``runs/r12_revision2.rst``.
+- The spare cells are sized for the planned ``REVISION`` change (see Release
+  1.3). No ECO has been made with them yet, and the distance rule counts cell
+  centres, not the wire that an ECO adds.
 - Release 1.0's SS model is up to 2.2 ps optimistic on the setup of a few
   ``west_desc`` inputs. Release 1.1's views of both levels raise those checks
   to flat timing. The models leave out the scan output bound and the crossing

@@ -3,17 +3,48 @@ Lightship-JCE releases
 
 Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner.
-Release 1.2 is revision 2 of the RTL at both levels: jce, with one caster,
-and jce2, with the two casters that give the specification's full number
-rate. Release 1.1 was jce2 and release 1.0 jce, both before revision 2.
+Release 1.3 is the layout of revision 2 at both levels with spare cells for
+metal-only fixes: jce, with one caster, and jce2, with the two casters that
+give the specification's full number rate. Release 1.2 was revision 2 without
+spares, release 1.1 jce2 and release 1.0 jce, both before revision 2.
 ``integration.rst`` tells the chip how to place, power, time and test the
 block. Its section Derivative jce2 lists what changes when jce is swapped for
-jce2, and its section Release 1.2 what changes from 1.0 and 1.1.
+jce2, and its sections Release 1.2 and Release 1.3 what changes from the
+releases before.
 
-Release 1.2 is signed off at both levels: its release run gave SIGNOFF PASS
-at jce and jce2, under the release bars too. Releases 1.0 and 1.1 were not
-signed off, because their mutant check caught 25 of 30 mutants against 26
-needed. Every other check passed there.
+Releases 1.3 and 1.2 are signed off at both levels: their release runs gave
+SIGNOFF PASS at jce and jce2, under the release bars too. Releases 1.0 and
+1.1 were not signed off, because their mutant check caught 25 of 30 mutants
+against 26 needed. Every other check passed there.
+
+Release 1.3 (jce and jce2)
+--------------------------
+
+Release 1.3 adds 72 clusters of spare cells at jce and 75 at jce2, each with
+two NOR2, a NAND2, an INV, a BUF, an AO22, an OA22, an XOR2 and a scan flop,
+tied low by a tie cell of its own. The flow creates them right after the scan
+stitch, which now runs on the main global placement. The RTL, the synthesized
+netlists, the testbench, the outlines, pins, macros, bumps and grid are those
+of release 1.2, so 1.3 is pin-compatible with it. The placement, scan chains,
+clock tree and routing were built again, and a chip must time 1.3 with its own
+views (``integration.rst``, Release 1.3).
+
+The release run is run 16 (``runs/r14_release_1_3.rst``): ``make signoff
+LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side
+in one clean checkout of commit f0c7c54 with an empty build folder, then
+``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
+THREADS=7``. The release is the commit that adds the run record. The commits
+after f0c7c54 change only documents, run records and the layout pictures.
+
+::
+
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both lines came from the whole runs and again from the release bars.
+``make signoff`` took 73 minutes for jce and 83 for jce2 side by side, and the
+release bars 38 and 41 minutes. Run 16's layouts are those of run 15, which
+renewed the record, byte for byte.
 
 Release 1.2 (jce and jce2)
 --------------------------
@@ -125,6 +156,10 @@ same file names:
    * - ``scan_chains.txt``
      - Scan chains traced in the final layout, with the shift settings
      - ``make handoff``
+   * - ``jce_top_spares.txt``
+     - The spare cells from release 1.3 on: each cluster's grid point, and
+       each spare's master, fixed place and orientation
+     - ``make handoff``
    * - ``views/model_check_ss.txt``, ``_tt``, ``_ff``
      - Each model against flat timing of the block, by port group, at zero
        input slew
@@ -166,4 +201,4 @@ Open items
 ----------
 
 The known limits of both levels are listed at the end of ``integration.rst``.
-Items that sign-off leaves open are in ``signoff/pending``.
+Nothing is open at either level in release 1.3, and there is no pending list.

@@ -10,7 +10,8 @@ standard cells and taps without the macros (11,236 um2): from synthesis in run
 1, from the placement report in run 2 and from sign-off's cell_area_um2 in the
 whole runs. A dash means the run did not reach that stage. Runs 1 to 7 are of
 the level jce, runs 8 to 11 of the derivative jce2 (two casters), and runs 12
-and 13 of both levels after revision 2, one row a level.
+to 16 of both levels after revision 2, one row a level. Run 14 is timed by the
+flow's own final report, since it ran only part of the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -190,4 +191,70 @@ and 13 of both levels after revision 2, one row a level.
      - 0
      - 70,010
      - 11,173
+     - 42,132
+   * - ``r14_release_1_3.rst``
+     - ad35786, flow changes not committed
+     - jce: spare cells, first stage, routed
+     - +20.4
+     - 0
+     - +11.9
+     - 140
+     - 0
+     - 57,480
+     - -
+     - 38,616
+   * - ``r14_release_1_3.rst``
+     - ad35786, flow changes not committed
+     - jce2: spare cells, first stage, routed, part of the sign-off
+     - +17.9
+     - 0
+     - +10.4
+     - 166
+     - 0
+     - 70,010
+     - -
+     - 42,132
+   * - ``r14_release_1_3.rst``
+     - 6afedc4
+     - jce: spare cells and the stitch moved, whole sign-off with --record, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +11.1
+     - 192
+     - 0
+     - 57,480
+     - 9,422
+     - 38,616
+   * - ``r14_release_1_3.rst``
+     - 6afedc4
+     - jce2: spare cells and the stitch moved, whole sign-off with --record, SIGNOFF PASS
+     - +28.1
+     - 0
+     - +11.9
+     - 16
+     - 0
+     - 70,010
+     - 11,229
+     - 42,132
+   * - ``r14_release_1_3.rst``
+     - f0c7c54
+     - jce: release run of 1.3, SIGNOFF PASS with the release bars
+     - +21.5
+     - 0
+     - +11.1
+     - 192
+     - 0
+     - 57,480
+     - 9,422
+     - 38,616
+   * - ``r14_release_1_3.rst``
+     - f0c7c54
+     - jce2: release run of 1.3, SIGNOFF PASS with the release bars
+     - +28.1
+     - 0
+     - +11.9
+     - 16
+     - 0
+     - 70,010
+     - 11,229
      - 42,132
