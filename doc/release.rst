@@ -33,8 +33,8 @@ The release run is run 16 (``runs/r14_release_1_3.rst``): ``make signoff
 LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side
 in one clean checkout of commit f0c7c54 with an empty build folder, then
 ``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
-THREADS=7``. The release is the commit that adds the run record. The commits
-after f0c7c54 change only documents, run records and the layout pictures.
+THREADS=7``. The release is commit 62531fc. The commits from f0c7c54 to
+62531fc change only documents, run records and the layout pictures.
 
 ::
 
