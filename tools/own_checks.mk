@@ -72,10 +72,12 @@ check-spares:
 	tail -n 1 $(CHECKS_DIR)/spares.log
 
 # The check must fail on a copy of the layout with one spare moved and one
-# spare input open, and name both faults
+# spare input open, and name both faults. When the plan lists used spares, an
+# input of one of them is moved to its tie net as well, and named as a third.
 check-spares-fault:
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/spare_fault.py $(ROUTED_DEF) $(SPARE_PLAN) $(CHECKS_DIR)/spare_fault.def $(CHECKS_DIR)/spare_fault.txt
+	$(PYTHON) scripts/spare_fault.py $(ROUTED_DEF) $(SPARE_PLAN) $(CHECKS_DIR)/spare_fault.def $(CHECKS_DIR)/spare_fault.txt \
+	  $(SPARE_LEFS)
 	if DEF=$(CHECKS_DIR)/spare_fault.def $(SPARE_CHECK) > $(CHECKS_DIR)/spares_fault.log 2>&1; then \
 	  echo "spare fault: FAIL, the check passed the faulty layout"; exit 1; fi
 	while read -r expected; do \
