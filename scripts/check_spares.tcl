@@ -72,6 +72,7 @@ close $plan_file
 set header ""
 set clusters [dict create]
 set cells [dict create]
+set used [dict create]
 set line_number 0
 foreach line $plan_lines {
   incr line_number
@@ -112,6 +113,13 @@ foreach line $plan_lines {
       continue
     }
     dict set cells $name [dict create master $master cluster $index x $x y $y orient [dict get $def_orients $orient]]
+  } elseif {$keyword eq "used" && [llength $fields] >= 4 && [llength $fields] % 2 == 0} {
+    set name [lindex $fields 1]
+    if {[dict exists $used $name]} {
+      fault "$name: plan line $line_number lists it as used again"
+      continue
+    }
+    dict set used $name [dict create line $line_number pins [lrange $fields 2 end]]
   } else {
     fault "plan line $line_number does not parse: $line"
   }
@@ -145,6 +153,48 @@ dict for {name cell} $cells {
   if {[dict get $cell master] eq $tie_master} {
     dict set clusters $index tie $name
   }
+}
+
+# Used spares: cells of the plan, every signal pin of the master listed once
+set listed [dict create]
+dict for {name entry} $used {
+  set line_number [dict get $entry line]
+  if {![dict exists $cells $name]} {
+    fault "$name: plan line $line_number lists it as used, but the plan has no such cell"
+    continue
+  }
+  set master_name [dict get $cells $name master]
+  if {$master_name eq $tie_master} {
+    fault "$name: plan line $line_number lists a tie cell as used"
+    continue
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    fault "$name: plan line $line_number lists it as used, but $master_name is in no LEF"
+    continue
+  }
+  set signals {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend signals [$mterm getName]
+    }
+  }
+  set pins [dict create]
+  foreach {pin net} [dict get $entry pins] {
+    if {$pin ni $signals} {
+      fault "$name: plan line $line_number lists pin $pin, but $master_name has no signal pin of that name"
+    } elseif {[dict exists $pins $pin]} {
+      fault "$name: plan line $line_number lists pin $pin twice"
+    } else {
+      dict set pins $pin $net
+    }
+  }
+  foreach pin $signals {
+    if {![dict exists $pins $pin]} {
+      fault "$name: plan line $line_number leaves out pin $pin"
+    }
+  }
+  dict set listed $name $pins
 }
 
 # Composition by master: SPARE_CELLS and one tie each
@@ -316,6 +366,7 @@ proc tie_driven {net} {
   return 0
 }
 
+set used_faults 0
 dict for {index cluster} $clusters {
   set tie_net_name spare_${index}_low
   set tie_net [$block findNet $tie_net_name]
@@ -334,6 +385,27 @@ dict for {index cluster} $clusters {
         if {$net eq "NULL" || [$net getName] ne $tie_net_name} {
           set shown [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
           fault "$name output [[$iterm getMTerm] getName] is on $shown, not $tie_net_name"
+        }
+      }
+      continue
+    }
+
+    # Used spares on the nets the plan lists, in place of the rules below
+    if {[dict exists $listed $name]} {
+      dict for {pin want} [dict get $listed $name] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          fault "$name pin $pin is not on its master in the layout, the plan lists $want"
+          incr used_faults
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          fault "$name pin $pin is unconnected, the plan lists $want"
+          incr used_faults
+        } elseif {[$net getName] ne $want} {
+          fault "$name pin $pin is on net [$net getName], the plan lists $want"
+          incr used_faults
         }
       }
       continue
@@ -497,6 +569,14 @@ foreach master [lsort [dict keys $totals]] {
   incr spare_count [dict get $totals $master]
 }
 puts [format "spare area: %.1f um2 (spares %.1f, tie cells %.1f)" [expr {$spare_area + $tie_area}] $spare_area $tie_area]
+if {[dict size $used] > 0} {
+  set usable [expr {$spare_count - ([dict exists $totals $tie_master] ? [dict get $totals $tie_master] : 0)}]
+  if {$used_faults == 0} {
+    puts "used spares: [dict size $listed] of $usable, as listed"
+  } else {
+    puts "used spares: [dict size $listed] of $usable, $used_faults [expr {$used_faults == 1 ? "pin" : "pins"}] not as listed"
+  }
+}
 puts "standard cells held to the reach: $standard_cells"
 if {$largest_cluster eq ""} {
   puts "largest distance: none, no cluster is placed"

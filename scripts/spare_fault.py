@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""A routed DEF with one spare moved and one spare input open, for the spare check"""
+"""A routed DEF with one spare moved, one spare input open and one input of a used spare moved
+to its tie net, for the spare check"""
 import re
 import sys
 
@@ -13,6 +14,7 @@ def fail(text):
 def read_plan(path):
     clusters = []
     cells = {}
+    used = {}
     with open(path) as plan:
         for line in plan:
             fields = line.split()
@@ -23,9 +25,35 @@ def read_plan(path):
             elif fields[0] == "cell" and len(fields) == 7:
                 name, master, cluster = fields[1:4]
                 cells.setdefault(cluster, []).append((name, master))
+            elif fields[0] == "used" and len(fields) >= 4 and len(fields) % 2 == 0:
+                used[fields[1]] = list(zip(fields[2::2], fields[3::2]))
     if not clusters:
         fail(f"no clusters in {path}")
-    return clusters, cells
+    return clusters, cells, used
+
+
+def pin_directions(lef_paths, masters):
+    """DIRECTION of every pin of MASTERS, keyed by (master, pin)."""
+    directions = {}
+    for path in lef_paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                fields = line.replace(";", " ").split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO" and len(fields) > 1:
+                    macro = fields[1] if fields[1] in masters else None
+                elif macro and fields[0] == "PIN" and len(fields) > 1:
+                    pin = fields[1]
+                elif macro and pin and fields[0] == "DIRECTION" and len(fields) > 1:
+                    directions[(macro, pin)] = fields[1]
+                elif fields[0] == "END" and len(fields) > 1:
+                    if fields[1] == pin:
+                        pin = None
+                    elif fields[1] == macro:
+                        macro = None
+    return directions
 
 
 def first_spare(cluster, cells, taken):
@@ -58,10 +86,10 @@ def section(lines, keyword):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: spare_fault.py ROUTED_DEF PLAN FAULTY_DEF EXPECTED")
-    def_path, plan_path, out_path, expected_path = sys.argv[1:]
-    clusters, cells = read_plan(plan_path)
+    if len(sys.argv) < 5:
+        sys.exit("usage: spare_fault.py ROUTED_DEF PLAN FAULTY_DEF EXPECTED [LEF ...]")
+    def_path, plan_path, out_path, expected_path = sys.argv[1:5]
+    clusters, cells, used = read_plan(plan_path)
     with open(def_path) as source:
         lines = source.readlines()
 
@@ -73,7 +101,7 @@ def main():
     shift = SITES * int(step.group(1))
 
     # Move the first spare of the first cluster
-    moved = first_spare(clusters[0], cells, set())
+    moved = first_spare(clusters[0], cells, set(used))
     first, last = statement_span(lines, *section(lines, "COMPONENTS"), moved)
     text = "".join(lines[first:last + 1])
     text, count = re.subn(r"(\+\s*FIXED\s*\(\s*)(-?\d+)(\s+-?\d+\s*\))",
@@ -83,7 +111,7 @@ def main():
     lines[first:last + 1] = [text]
 
     # Open a tied input of the first spare of the last cluster
-    opened = first_spare(clusters[-1], cells, {moved})
+    opened = first_spare(clusters[-1], cells, set(used) | {moved})
     tie_net = f"spare_{clusters[-1]}_low"
     first, last = statement_span(lines, *section(lines, "NETS"), tie_net)
     text = "".join(lines[first:last + 1])
@@ -94,12 +122,51 @@ def main():
     pins[0] = pins[0][:match.start()] + pins[0][match.end():]
     lines[first:last + 1] = ["".join(pins)]
 
+    # The start of the fault lines the check must print
+    faults = [f"{moved} moved", f"{opened} input {match.group(1)} is unconnected"]
+    report = f"spare fault: {moved} moved by {shift} dbu, {opened} {match.group(1)} off {tie_net}"
+
+    # Move a listed input of the first used spare to its tie net
+    if used:
+        placed = {name: (cluster, master) for cluster, members in cells.items() for name, master in members}
+        directions = pin_directions(sys.argv[5:], {placed[name][1] for name in used if name in placed})
+        choice = None
+        for name, listed in used.items():
+            if name not in placed:
+                fail(f"used spare {name} is no cell of the plan")
+            cluster, master = placed[name]
+            for pin, net in listed:
+                if (master, pin) not in directions:
+                    fail(f"no LEF gives the direction of {master} pin {pin}")
+                if directions[(master, pin)] == "INPUT" and net != f"spare_{cluster}_low":
+                    choice = name, pin, net, f"spare_{cluster}_low"
+                    break
+            if choice:
+                break
+        if not choice:
+            fail("no used spare has an input on a net other than its tie net")
+        name, pin, net, target = choice
+        first, last = statement_span(lines, *section(lines, "NETS"), net)
+        text = "".join(lines[first:last + 1])
+        pins = re.split(r"(\s\+\s)", text, maxsplit=1)
+        connection = r"\(\s*" + re.escape(name) + r"\s+" + re.escape(pin) + r"\s*\)\s?"
+        pins[0], count = re.subn(connection, "", pins[0], count=1)
+        if count != 1:
+            fail(f"{name} {pin} is not on {net} in the DEF")
+        lines[first:last + 1] = ["".join(pins)]
+        first, _ = statement_span(lines, *section(lines, "NETS"), target)
+        lines[first] = re.sub(r"^(\s*-\s+" + re.escape(target) + r")\s",
+                              lambda m: f"{m.group(1)} ( {name} {pin} ) ", lines[first], count=1)
+        # The listed net is left out of the expected text because the check's
+        # caller matches it as a regular expression, and net names can hold brackets
+        faults.append(f"{name} pin {pin} is on net {target}, the plan lists")
+        report += f", {name} {pin} from {net} to {target}"
+
     with open(out_path, "w") as out:
         out.writelines(lines)
-    # The start of the fault lines the check must print
     with open(expected_path, "w") as expected:
-        expected.write(f"{moved} moved\n{opened} input {match.group(1)} is unconnected\n")
-    print(f"spare fault: {moved} moved by {shift} dbu, {opened} {match.group(1)} off {tie_net}, in {out_path}")
+        expected.write("".join(f"{fault}\n" for fault in faults))
+    print(f"{report}, in {out_path}")
 
 
 if __name__ == "__main__":
