@@ -1,9 +1,14 @@
 # Holds a placed layout to the floorplan and scan targets of its flow settings
 
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
+# A database keeps the reserved-track obstructions, which a final DEF lacks
+if {[file extension $::env(CHECK_DEF)] eq ".odb"} {
+  read_db $::env(CHECK_DEF)
+} else {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
 }
-read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
