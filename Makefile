@@ -9,20 +9,36 @@ PYTHON ?= python3
 THREADS ?= 8
 export NUM_CORES := $(THREADS)
 
-# The level: jce (one caster) or its derivative jce2 (two casters).
-# Each has its own design description, sign-off configuration, flow settings
-# and build folder; every step takes its files and defines from the description.
+# The level: jce (one caster), its derivative jce2 (two casters), or jce2_rev,
+# release 1.4 of jce2, made by a metal-only change on jce2's routed database.
+# Each has its own design description, sign-off configuration and build folder;
+# every step takes its files and defines from the description.
 LEVEL ?= jce
 ifeq ($(LEVEL),jce)
 BUILD := build
 DESIGN_JSON := design.json
 FLOW_CONFIG := flow/config.mk
+# CI doesn't place jce, so its early check takes the synthesized netlist
+EARLY_STEP = synth
+EARLY_INPUT = $(SYNTH_NETLIST)
 else ifeq ($(LEVEL),jce2)
 BUILD := build/jce2
 DESIGN_JSON := designs/jce2.json
 FLOW_CONFIG := flow/jce2.mk
+else ifeq ($(LEVEL),jce2_rev)
+BUILD := build/jce2_rev
+DESIGN_JSON := designs/jce2_rev.json
+FLOW_CONFIG := flow/jce2.mk
+# The layout is jce2's release 1.3 with the change made in flow-rev
+# (flow/revision.mk). No flop changes, so the scan chains are the base's.
+FLOW_WORK := $(BUILD)/flow-rev
+SCAN_CHAINS := build/jce2/flow/scan_chains.txt
+HANDOFF_CHAINS := $(SCAN_CHAINS)
+CHECK_CHAINS := $(SCAN_CHAINS)
+CHECK_DEF := $(FLOW_WORK)/final.odb
+CHECK_NETLIST := $(FLOW_WORK)/final.v
 else
-$(error LEVEL is jce or jce2, not $(LEVEL))
+$(error LEVEL is jce, jce2 or jce2_rev, not $(LEVEL))
 endif
 export DESIGN_JSON
 
@@ -57,6 +73,7 @@ include tools/synth.mk
 -include flow/eco.mk
 include tools/own_checks.mk
 -include flow/handoff.mk
+-include flow/revision.mk
 
 PLACED_DEF ?= $(BUILD)/flow/placed.def
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
@@ -87,23 +104,33 @@ bench:
 model-check:
 	$(PYTHON) -m unittest model.test_model
 
-early: place
-	$(call keyed,$(CI_DIR)/early-stamp,$(PLACED_DEF) constraints signoff $(DESIGN_JSON),\
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early)
+# On the placed layout, or on the synthesized netlist at a level that CI
+# doesn't place (jce, jce2_rev)
+EARLY_STEP ?= place
+EARLY_INPUT ?= $(PLACED_DEF)
+
+early: $(EARLY_STEP)
+	$(call keyed,$(CI_DIR)/early-stamp,$(EARLY_INPUT) constraints signoff $(DESIGN_JSON),\
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(CI_DIR)/early)
 
 # The whole level from a clean checkout: layout to GDS, sign-off, the own
 # checks, the hand-off views with the route trial, and the SRAM path report.
-# Every part runs, and any miss fails the target.
+# Every part runs, and any miss fails the target. jce2_rev sets its own
+# layout steps and final layout, and its comparison with release 1.3, in
+# flow/revision.mk.
+FINAL_LAYOUT ?= $(BUILD)/flow-eco/final
+LAYOUT_STEPS ?= synth final eco
+RELEASE_COMPARE ?=
+
 signoff:
-	$(MAKE) synth
-	$(MAKE) final
-	$(MAKE) eco
+	for step in $(LAYOUT_STEPS); do $(MAKE) $$step; done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks ROUTED_DEF=$(BUILD)/flow-eco/final.def SCAN_NETLIST=$(BUILD)/flow-eco/final.v || status=1; \
+	$(MAKE) -k own-checks ROUTED_DEF=$(FINAL_LAYOUT).def SCAN_NETLIST=$(FINAL_LAYOUT).v || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) handoff handoff-trial HANDOFF_LAYOUT=$(BUILD)/flow-eco/final || status=1; \
-	$(MAKE) sram-timing HANDOFF_LAYOUT=$(BUILD)/flow-eco/final || status=1; \
+	$(MAKE) handoff handoff-trial HANDOFF_LAYOUT=$(FINAL_LAYOUT) || status=1; \
+	$(MAKE) sram-timing HANDOFF_LAYOUT=$(FINAL_LAYOUT) || status=1; \
+	for step in $(RELEASE_COMPARE); do $(MAKE) $$step || status=1; done; \
 	exit $$status
 
 # The release bars on the layout that make signoff built, in a folder of their
@@ -111,10 +138,10 @@ signoff:
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/release
 
-# Everything CI runs. The bench checks of both levels and jce2's flow run side
-# by side, 4 + 4 + 8 threads. They start as separate makes, not under make -j,
+# Everything CI runs. The bench checks of every level and jce2's flow run side
+# by side, 4 + 4 + 4 + 8 threads. They start as separate makes, not under make -j,
 # because the flow's own makefile races for its stage files inside a job server.
-CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-flow
+CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-rev ci-jce2-flow
 
 ci:
 	$(MAKE) model-check
@@ -131,9 +158,15 @@ ci:
 ci-jce:
 	$(MAKE) LEVEL=jce THREADS=4 bench
 	$(MAKE) LEVEL=jce THREADS=4 synth-guard
+	$(MAKE) LEVEL=jce THREADS=4 early
 
 ci-jce2-bench:
 	$(MAKE) LEVEL=jce2 THREADS=4 bench
+
+# Release 1.4 on the patched copies of the RTL and the testbench
+ci-jce2-rev:
+	$(MAKE) LEVEL=jce2_rev THREADS=4 bench
+	$(MAKE) LEVEL=jce2_rev THREADS=4 early
 
 ci-jce2-flow:
 	$(MAKE) LEVEL=jce2 THREADS=8 reset-x
