@@ -6,7 +6,9 @@ through it. The first review gave findings 1 to 20 and a second one findings 21
 to 26. A third reading took the plan of the derivative jce2 (two casters)
 against the RTL and flow of release 1.0 and gave findings 29 to 33, and the
 review of revision 2's plan gave its findings 26 to 29, kept here as 35 to 38.
-The review of release 1.3's plan gave findings 30 to 33, kept as 39 to 42.
+The review of release 1.3's plan gave findings 30 to 33, kept as 39 to 42,
+and the review of the plan for release 1.4 of jce2 gave five findings, kept as
+43 to 47.
 Each finding that held changed the plan as shown here, and the specification
 states the fix. The last column names the testbench run (``+test=``), the
 flow check or the record that covers the finding.
@@ -436,3 +438,82 @@ findings.
        both from the grid: 72 and 75 clusters of ten cells, 1.25% and 1.07% of
        the synthesized cells, 0.24 and 0.23 points.
      - the utilization check and the spare check's count (run 16)
+
+Release 1.4 of jce2
+-------------------
+
+The review of the plan for release 1.4 of jce2 (the ``REVISION`` register as a
+metal-only change) gave five findings, of which 43 is serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 15
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - 43
+     - The plan merged the match (``acc_addr`` = 0x0C) into the D net of
+       ``xrdata[0]``, after the hold. The host reads ``ID`` at jce2 (bit 0 is
+       0) and then 0x0C. At the first core edge after the access starts,
+       ``performed`` is 0, so the patched RTL holds 0, while gates that OR the
+       match into the D net load 1. Equivalence and the RTL comparison fail
+       at ``xrdata[0]``.
+     - The gates compute D' = D | (match & ``performed``), which acts as an
+       OR ahead of the hold, and the RTL patch ORs the match outside the
+       counter branch. Both give the same next state from every register
+       state.
+     - sign-off's equivalence and RTL comparison on the ECO netlist, and
+       ``revision`` in gate simulation (run 17)
+   * - 44
+     - The spares were counted for an XOR2 merge. At the D net an XOR toggles
+       ``xrdata[0]`` every core cycle after a read of 0x0C until the next
+       access, so the reg_clk side copies 0 or 1 depending on phase. Ahead of
+       the hold, the state ``acc_counter`` = 1 and ``acc_addr`` = 0x0C with
+       bit 0 of the counter at 1 gives 0 against the RTL's 1.
+     - The merge is an OR, built from an AO22 with the qualified match on both
+       inputs of one pair and D on both inputs of the other. As built the
+       change takes ten cells (three NOR2, two NAND2, one INV, two OA22, two
+       AO22) rather than the review's four NOR2, one NAND2, one INV, one OA22
+       and two AO22.
+       The registers give only QN, and a NOR2 joins only signals that are low
+       on a match.
+     - equivalence, and the mid-traffic reads of ``revision`` on the ECO
+       netlist (run 17)
+   * - 45
+     - An OA22 used as an AND with its other pair tied low is constant 0,
+       since (A1 + A2)(B1 + B2) with B1 = B2 = 0 is 0. 0x0C would read 0.
+     - An OA22 used as an AND keeps one input of each pair tied low (A2 and
+       B2).
+     - ``revision`` on the RTL bench and in sign-off's gate simulation of the
+       ECO netlist (run 17)
+   * - 46
+     - The plan's net budget of 15 um can't hold, and reach was measured to a
+       box around 80% of all ``u_regs`` cells rather than to the touched
+       registers. The change needs the spares of two clusters whose centres
+       are 19.5 to 21 um apart.
+     - The budget is two neighbouring clusters joined by one net of about
+       20 um. The ECO script picks the clusters by distance to
+       ``acc_addr[7:0]``, ``performed`` and ``xrdata[0]``, and it picked
+       clusters 072 and 073.
+     - the ECO's setup and hold at every corner, and the net lengths in the
+       record (run 17)
+   * - 47
+     - The 1.4 hand-off would list the used spares as free, because its spare
+       list was the plan of release 1.3.
+     - The spare list of release 1.4 is the 1.3 plan with the ten used spares
+       marked, each with its pins and nets, and the spare check holds the
+       layout to it.
+     - the spare check on the ECO layout, and the 1.4 hand-off (run 17)
+
+The reading found the rest of the plan sound. The locked testbench never reads
+0x0C (its reads of unlisted addresses are 0x03, 0x0A, 0x0B, 0x20, 0x3F, 0x80,
+0xC7 and 0xFF), and a write to 0x0C reaches no write decode. The new logic is
+all in core_clk. No flop is added, so the scan chains and the clock tree are
+untouched. The LEF abstract is written with its occupied layers bloated, so a
+change on M1 to M4 leaves it equal. One hazard stayed open until a routed
+database existed: a touched net wired on V4 or above, which the change could
+not reroute without touching a held mask. The rebuilt 1.3 layout showed that
+this does not arise, because the touched nets run on M1 to M4 with vias up to
+V3 only.

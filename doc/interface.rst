@@ -484,11 +484,23 @@ and are acknowledged.
      - RW
      - 0
      - [15:0] software results, saturating. A write subtracts.
+   * - 0x0C
+     - ``REVISION``
+     - RO
+     - 0x0000_0001
+     - [0] revision, 1 at release 1.4 of jce2 and 0 on earlier releases and
+       at jce. Writes are ignored.
    * - 0x40 to 0x7F
      - ``ERROR_COUNT0`` to ``ERROR_COUNT63``
      - RW
      - 0
      - [15:0] null results of the column, saturating. A write subtracts.
+
+``REVISION`` was added at release 1.4 of jce2, the two-caster derivative, by a
+metal-only change (level name ``jce2_rev``). On every earlier release and at
+jce, 0x0C is an unlisted address and reads 0. ``ID`` keeps version 1 in every
+release, so software tells release 1.4 from earlier parts by ``REVISION``
+alone. A write to 0x0C changes nothing in any release.
 
 ``CONTROL.enable`` = 0 stops the engine taking beats and descriptors. Fields
 already accepted complete. ``STATUS.idle`` is 1 when the window, every unit

@@ -644,20 +644,34 @@ and the spare check holds the routed layout to that. A pitch of 22 um gave eight
 clusters across jce2's band, 14.8 um by the same reckoning, and run 14's
 layout measured 14.92 um.
 
-The first change the spares are sized for is an ECO at jce2 that adds a
-``REVISION`` register at word address 0x0C. It reads 1 after the fix and 0
-before, since 0x0C is unlisted, and the locked testbench never reads it.
-``ID`` keeps version 1. The address compare and the read-data OR take nine
-gates beside the register block. Three NOR2 take the pairs that must be 0 (bits
-7 and 6, 5 and 4, 1 and 0) and a NAND2 takes bits 3 and 2. An INV and a fourth
-NOR2 join the NAND2 with the low pair, the OA22 and the AO22 serve as two-input
-ANDs with their other pair tied low, and the XOR2 merges the match into read
-data bit 0, which is 0 at an unlisted address. That is four NOR2, one NAND2,
-one INV, one OA22, one AO22 and one XOR2. Clusters whose centre lies in the box
-of the middle 80% of the register block's cells (``u_regs``), widened by 15 um,
-are within reach. With two NOR2 to a cluster the change needs the NOR2s of two
-clusters, and four clusters to have it twice over. The stage reports the count
-(run 16: six at jce2, nine at jce).
+The first change the spares serve is the metal-only change of release 1.4 of
+jce2, which adds a ``REVISION`` register at word address 0x0C (see Release 1.4
+of jce2). It reads 1 after the change and 0 before, since 0x0C is unlisted,
+and ``ID`` keeps version 1. The gates compare the access address with 0x0C,
+AND the match with ``performed`` and OR the result into the D net of
+``xrdata[0]``. That OR acts ahead of the hold of ``xrdata``, as the OR of the
+RTL patch does. The registers give only QN, so on a match the six bits that
+must be 0 have QN high and bits 3 and 2 have QN low. A NOR2 can only join
+signals that are low on a match, which leaves it bits 3 and 2 and the later
+stages of the compare. The other pairs go through OA22 and AO22 cells used as
+two-input ANDs. An OA22 computes (A1 + A2)(B1 + B2), so it keeps one input of
+each pair tied low (A2 and B2), and an AO22 computes A1A2 + B1B2, so it keeps
+its whole second pair tied low. The merge is an OR, built from an AO22 with the
+qualified match on both inputs of one pair and the old D net on both inputs of
+the other. An XOR2 there would toggle ``xrdata[0]`` every core cycle after a
+read of 0x0C until the next access. As built the change takes ten spares from
+two neighbouring clusters: three NOR2, two NAND2, one INV, two OA22 and two
+AO22.
+
+The flow of release 1.3 reports the clusters whose centre lies in the box of
+the middle 80% of the register block's cells (``u_regs``), widened by 15 um
+(run 16: six at jce2, nine at jce). That box covers most of the block rather
+than the registers that the change touches, and its 15 um margin is shorter
+than the change needs. A cluster holds two NOR2, so the change takes two
+clusters, and neighbouring clusters stand 19.5 to 21 um apart. The ECO script
+therefore picks two neighbouring clusters by their distance to
+``acc_addr[7:0]``, ``performed`` and ``xrdata[0]``, and one net of about 20 um
+joins them.
 
 Every spare input is tied low through its cluster's tie cell, and every output
 is left open. The spare flops hang on the core_clk tree, since a flop with a
@@ -803,3 +817,123 @@ jce2's ``core_clk`` pin is 0.144 um long instead of 0.084 um. With jce2's die
 height the free M6 track next to the north edge starts only 6 nm inside the
 shorter pin, and the router joined the pin from the track below with 0.21 um
 of M5, which rule 1 of the product rules forbids.
+
+Release 1.4 of jce2
+-------------------
+
+Release 1.4 of jce2 (level ``jce2_rev``) adds the read-only register
+``REVISION`` at word address 0x0C, which reads 0x0000_0001. On every earlier
+part and at jce the address is unlisted and reads 0. Writes to 0x0C are
+ignored, because no write decode reaches it. ``ID`` keeps version 1, so
+software tells release 1.4 from earlier parts by ``REVISION`` alone. Nothing
+else seen at the ports or registers changes. The release is a metal-only change
+on the routed database of release 1.3 of jce2, built from its spare cells.
+
+In the RTL, ``jce_regs`` ORs ``acc_addr == 8'h0c`` into read data bit 0 after
+the whole counter and non-counter selection, outside the counter branch.
+``xrdata`` loads only when ``performed`` is set, and synthesis built that hold
+as a mux in front of the flop's D, since the flops have no enable (the D of
+``u_regs.xrdata[0]`` comes from an AO32). The gates therefore sit between that
+mux and the flop and compute::
+
+    D' = D | (acc_addr == 0x0C & performed)
+
+This equals the patched RTL's next state in every register state, not only in
+the reachable ones, which equivalence needs because it compares next states
+from matching states.
+
+Spares used
+~~~~~~~~~~~
+
+The compare takes cluster 073, the nearest to the address bits apart from the
+merge cluster. The merge takes cluster 072, the nearest to ``xrdata[0]``, its D
+driver and ``performed``. Every input not listed stays on its cluster's tie net
+(``spare_072_low`` or ``spare_073_low``). QN7 to QN0 are the QN nets of
+``acc_addr[7]`` to ``acc_addr[0]``.
+
+.. list-table:: Spares of the REVISION change
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_073_nor2_0``
+     - QN3, QN2
+     - ``revision_bits_3_2``, high when bits 3 and 2 are 1
+   * - ``spare_073_oa22_0``
+     - A1 = QN7, B1 = QN6, A2 and B2 tied low
+     - ``revision_bits_7_6``
+   * - ``spare_073_ao22_0``
+     - A1 = QN1, A2 = QN0, B1 and B2 tied low
+     - ``revision_bits_1_0``
+   * - ``spare_073_nand2_0``
+     - ``revision_bits_3_2``, ``revision_bits_7_6``
+     - ``revision_miss_7_2``
+   * - ``spare_073_inv_0``
+     - ``revision_bits_1_0``
+     - ``revision_miss_1_0``
+   * - ``spare_073_nor2_1``
+     - ``revision_miss_7_2``, ``revision_miss_1_0``
+     - ``revision_bits_7_6_3_0``
+   * - ``spare_072_oa22_0``
+     - A1 = QN5, B1 = QN4, A2 and B2 tied low
+     - ``revision_bits_5_4``
+   * - ``spare_072_nand2_0``
+     - ``revision_bits_5_4``, ``revision_bits_7_6_3_0``
+     - ``revision_miss``, low on address 0x0C
+   * - ``spare_072_nor2_0``
+     - ``revision_miss``, QN of ``performed``
+     - ``revision_read``, high when ``performed`` is set and the address is
+       0x0C
+   * - ``spare_072_ao22_0``
+     - A1 and A2 = ``revision_read``, B1 and B2 = the old D net of
+       ``xrdata[0]``
+     - ``revision_xrdata_0_next``, which now drives ``xrdata[0]``/D
+
+The change touches 22 nets: the eight QN nets of ``acc_addr[7:0]``, the QN net
+of ``performed``, the old D net of ``xrdata[0]`` (which loses the flop's pin and
+gains both B inputs of the merge), the ten new ``revision_*`` nets and the two
+tie nets, which lose inputs. No cell is added, removed, moved or resized, and
+no buffer, tie or filler changes.
+
+Masks and routing
+~~~~~~~~~~~~~~~~~
+
+The changed nets are routed on M2 to M4 with pin access on M1, so the masks of
+M1 to M4 and V1 to V3 change. V4 and every layer above it are held: M5, the M6
+and M7 clock trunks and reserved tracks, and the M8 and M9 grid. The chip reuses
+its upper masks.
+
+The router would rip up and move neighbouring wires, so the change is routed
+in a scratch session started from the patched DEF, where every other routed net
+becomes a special net whose shapes are special wires. The router treats those
+as obstacles and never reroutes them. Only the changed nets are routed, and
+their wiring is spliced into the patched layout. The router does not hold
+every end-of-line and spacing rule against special wires, so the spliced
+layout is then checked around the changed wires with every wire as it stands,
+and each violation on a changed net becomes a keep-out for another round,
+three rounds at most.
+
+Building both releases
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, the flow scripts and ``signoff/jce2.toml`` stay as release
+1.3 left them, so ``make signoff LEVEL=jce2`` still rebuilds release 1.3 byte
+for byte. The Makefile applies ``eco/revision_rtl.patch`` and
+``eco/revision_tb.patch`` to copies under ``build/``.
+``make signoff LEVEL=jce2_rev`` builds the 1.3 base of jce2, then the change on
+its routed database, the GDS and the hand-off views, and runs sign-off with
+``signoff/jce2_rev.toml``. That configuration includes jce2's locked limits,
+and its frozen table holds the ports, pins, pin order, outline, placement, base
+layers and clock tree, and the layers V4 to M9, to release 1.3.
+
+The testbench patch adds the run ``revision``. It expects 1 from 0x0C after
+each reset alone, in the first cycle after each reset ends and in mid-traffic.
+It also checks that a write to 0x0C changes nothing, that 0x0B and 0x0D read 0
+and that ``ID`` still reads version 1. The planted fault
+``tests/faults/revision_reverted.patch`` reverses the RTL patch and must fail
+that run.
+
+The spare list handed off with release 1.4 is the plan of release 1.3 with the
+ten used spares marked, each with its pins and nets, and the spare check holds
+the layout to it.
