@@ -17,6 +17,8 @@ views that the same run built from its final layout
 (``build/flow-eco/final.def``). Derivative jce2 gives the figures of release
 1.1, Release 1.2 (revision 2) gives every figure of both levels that moved
 in release 1.2, and Release 1.3 (spare cells) those that moved in release 1.3.
+Release 1.4 of jce2 (metal-only change) covers the ``REVISION`` register that
+release 1.4 adds at jce2 by new masks of M1 to M4 and V1 to V3 only.
 Each table names its source.
 
 Views
@@ -1725,6 +1727,77 @@ corner is 62.6 mW at jce and 64.0 mW at jce2 (*estimate*), 0.4 and 0.2 mW
 more than 1.2, most of it in the clock of the spare flops. IR drop is 1.76%
 and 1.74% (*estimate*).
 
+Release 1.4 of jce2 (metal-only change)
+---------------------------------------
+
+Release 1.4 changes jce2 after release 1.3 the way a taped-out part would be
+changed: by new masks for the lower metal only. It adds the read-only register
+``REVISION`` at word address 0x0C, which reads 0x0000_0001. On release 1.3 and
+every earlier part that address is unlisted and reads 0, so software that
+reads 0 there knows it has 1.3 or older. ``ID`` still reads version 1, and
+nothing else seen at the ports or registers changes (see the interface page).
+jce stays at release 1.3.
+
+The figures below come from run 18, the release run, which built release 1.3
+of jce2 again from the same commit and the change on its routed database.
+Release 1.3's figures are those of run 16, whose jce2 layout run 18 gave again
+byte for byte.
+
+Masks
+~~~~~
+
+The change is wired from ten spare cells of two clusters next to the register
+block (``spare_072`` and ``spare_073``) and routed on M2 to M4 with pin access
+on M1. The masks of M1, V1, M2, V2, M3, V3 and M4 change. V4 and every layer
+above it are those of release 1.3: M5, the M6 and M7 clock trunks and the
+reserved tracks, and the M8 and M9 grid with the bump connections. Sign-off's
+frozen check compared the 1.4 layout with 1.3's and found 0 changes in the
+ports, pins, pin order, outline, placement, base layers, clock tree and each
+layer from V4 to M9, with no cell added, removed, moved or resized and 22 nets
+routed again.
+
+Pins, abstract and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is pin-compatible and timing-compatible with release 1.3 of jce2.
+``make release-compare LEVEL=jce2_rev`` holds the 1.4 views to 1.3's
+(run 18)::
+
+    release compare: jce_top.lef equal (5518 lines)
+    release compare: jce_top_reserved_tracks.txt equal (1297 lines)
+    release compare: scan_chains.txt equal (11895 lines)
+    release compare: jce_top_spares.txt is the old list with 10 used spares marked
+    release compare: ss model, 1060 tables, largest difference 0.00 ps, within 10 ps
+    release compare: tt model, 1060 tables, largest difference 0.00 ps, within 10 ps
+    release compare: ff model, 1060 tables, largest difference 0.00 ps, within 10 ps
+    release compare: PASS
+
+A chip that was closed with the 1.3 abstract, timing models and scan chains
+keeps them for 1.4. The netlist, SPEF and GDS of 1.4 replace 1.3's in flat
+timing and in the chip's GDS merge.
+
+The new logic is all in core_clk, between the registers of the register block.
+The compare runs from ``acc_addr`` to ``xrdata[0]`` with 513.6 ps of setup
+slack at SS, and the paths that already ended at ``xrdata[0]`` (the counter
+and register reads) gained the merge gate and its wire: their worst setup
+slack at SS fell from 184.9 to 103.8 ps. Hold into ``xrdata[0]`` at FF rose
+from 43.3 to 66.8 ps. The block's worst setup and hold paths are those of
+release 1.3.
+
+Spares left for later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``jce_top_spares.txt`` of release 1.4 is 1.3's list with a ``used`` line for
+each spare that the change took, giving every signal pin and its net. The ten
+used cells are ``spare_073_nor2_0``, ``spare_073_nor2_1``,
+``spare_073_nand2_0``, ``spare_073_inv_0``, ``spare_073_oa22_0``,
+``spare_073_ao22_0``, ``spare_072_nor2_0``, ``spare_072_nand2_0``,
+``spare_072_oa22_0`` and ``spare_072_ao22_0``. A later change must not take
+them. The other 665 of jce2's 675 spare gates and flops are free: every
+cluster but 072 and 073 is whole, and those two keep their BUF, XOR2 and scan
+flop (and 072 its second NOR2 and its INV). The tie cells of 072 and 073 still
+hold every input that the change did not take.
+
 Known limits
 ------------
 
@@ -1744,9 +1817,10 @@ Known limits
   draw no longer holds the removed contention logic, catch 26 of 30 at jce
   and 27 of 30 at jce2 and are signed off. The survivors and the reason for
   each are in ``runs/r12_revision2.rst``.
-- The spare cells are sized for the planned ``REVISION`` change (see Release
-  1.3). No ECO has been made with them yet, and the distance rule counts cell
-  centres, not the wire that an ECO adds.
+- The spare cells were sized for the ``REVISION`` change, which release 1.4
+  of jce2 made with ten of them (see Release 1.4 of jce2). jce has made no ECO
+  with its spares, and the distance rule counts cell centres, not the wire
+  that an ECO adds.
 - Release 1.0's SS model is up to 2.2 ps optimistic on the setup of a few
   ``west_desc`` inputs. Release 1.1's views of both levels raise those checks
   to flat timing. The models leave out the scan output bound and the crossing

@@ -3,19 +3,41 @@ Lightship-JCE releases
 
 Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner.
-Release 1.3 is the layout of revision 2 at both levels with spare cells for
-metal-only fixes: jce, with one caster, and jce2, with the two casters that
-give the specification's full number rate. Release 1.2 was revision 2 without
-spares, release 1.1 jce2 and release 1.0 jce, both before revision 2.
-``integration.rst`` tells the chip how to place, power, time and test the
+Release 1.4 is jce2, with the two casters that give the specification's full
+number rate, changed after release 1.3 by new masks of M1 to M4 and V1 to V3
+only: it adds the ``REVISION`` register. jce stays at release 1.3, the layout
+of revision 2 with spare cells for metal-only fixes. Release 1.2 was revision
+2 without spares, release 1.1 jce2 and release 1.0 jce, both before revision
+2. ``integration.rst`` tells the chip how to place, power, time and test the
 block. Its section Derivative jce2 lists what changes when jce is swapped for
-jce2, and its sections Release 1.2 and Release 1.3 what changes from the
-releases before.
+jce2, and its sections Release 1.2, Release 1.3 and Release 1.4 of jce2 what
+changes from the releases before.
 
-Releases 1.3 and 1.2 are signed off at both levels: their release runs gave
-SIGNOFF PASS at jce and jce2, under the release bars too. Releases 1.0 and
+Releases 1.4, 1.3 and 1.2 are signed off at every level they hold: their
+release runs gave SIGNOFF PASS, under the release bars too. Releases 1.0 and
 1.1 were not signed off, because their mutant check caught 25 of 30 mutants
 against 26 needed. Every other check passed there.
+
+Release 1.4 (jce2)
+------------------
+
+Release 1.4 of jce2 (level ``jce2_rev``) is release 1.3's routed database of
+jce2 with ten spare cells wired into a compare of the access address with
+0x0C and an OR into read-data bit 0, so that ``REVISION`` reads 1. Its RTL and
+testbench are release 1.3's with the patches in ``eco/``, which make applies
+to copies, and its sign-off configuration is ``signoff/jce2_rev.toml``. The
+abstract, reserved tracks, timing models and scan chains equal 1.3's, so 1.4
+is pin- and timing-compatible with it (``integration.rst``, Release 1.4 of
+jce2). Its views are built into ``build/jce2_rev/handoff/`` under the same
+names, and its ``jce_top_spares.txt`` marks the ten used spares.
+
+The release run is run 18 (``runs/r17_release_1_4.rst``): in one clean
+checkout of commit 869afd9 with an empty build folder, ``make signoff
+LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side,
+then ``make signoff LEVEL=jce2_rev THREADS=7``, which found jce2's 1.3 layout
+built and made the change on it, then ``make release LEVEL=jce2_rev
+THREADS=7``. jce and jce2 gave release 1.3's layouts byte for byte and passed
+again, since the Makefile had changed.
 
 Release 1.3 (jce and jce2)
 --------------------------
@@ -118,9 +140,10 @@ Views
 and the floorplan check. It then builds the views from the final layout with
 ``make handoff``, routes a trial net across the abstract with
 ``make handoff-trial``, and reports the SRAM paths with ``make sram-timing``.
-Each target builds jce, or jce2 with ``LEVEL=jce2``. The views land in
-``build/handoff/`` for jce and in ``build/jce2/handoff/`` for jce2, with the
-same file names:
+Each target builds jce, jce2 with ``LEVEL=jce2``, or release 1.4 of jce2
+with ``LEVEL=jce2_rev``. The views land in ``build/handoff/`` for jce,
+``build/jce2/handoff/`` for jce2 and ``build/jce2_rev/handoff/`` for 1.4,
+with the same file names:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +181,9 @@ same file names:
      - ``make handoff``
    * - ``jce_top_spares.txt``
      - The spare cells from release 1.3 on: each cluster's grid point, and
-       each spare's master, fixed place and orientation
+       each spare's master, fixed place and orientation. From release 1.4 of
+       jce2, a ``used`` line for each spare that a change took, with every
+       signal pin and its net.
      - ``make handoff``
    * - ``views/model_check_ss.txt``, ``_tt``, ``_ff``
      - Each model against flat timing of the block, by port group, at zero
@@ -184,6 +209,12 @@ same file names:
        reads (window, table and result store), one corner a log
      - ``make sram-timing``
 
+At ``LEVEL=jce2_rev``, ``make signoff`` also runs ``make release-compare``,
+which compares the 1.4 views with 1.3's (its log is
+``build/jce2_rev/checks/release_compare.log``), ``make revision-paths``, the
+slack into ``xrdata[0]`` on both layouts, and ``make eco-picture``, a picture
+of the changed region (``build/jce2_rev/flow-rev/eco_region.png``).
+
 None of these files is committed. The netlist, the GDS and the SPEF come only
 from a build, and the release runs' records give the figures of each.
 
@@ -201,4 +232,7 @@ Open items
 ----------
 
 The known limits of both levels are listed at the end of ``integration.rst``.
-Nothing is open at either level in release 1.3, and there is no pending list.
+Nothing is open in release 1.4 of jce2 or in release 1.3 of jce. The pending
+list holds two rows of the early check that CI runs on synthesized netlists,
+a fault of the sign-off command that the whole runs stand in for (README,
+Status).

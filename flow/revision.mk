@@ -66,6 +66,7 @@ revision-run:
 	  REV_LEFS="$(SPARE_LEFS)" REV_WORK=$(REV_WORK) REV_RESULTS=$(REV_RESULTS) \
 	    $(PNR_SCRIPT) flow/eco_revision_write.tcl > $(REV_WORK)/write_$$round.log 2>&1 || status=$$?; \
 	  grep '^revision views:' $(REV_WORK)/write_$$round.log || true; \
+	  cp $(REV_WORK)/region_drc.rpt $(REV_WORK)/region_drc_$$round.rpt 2>/dev/null || true; \
 	  if [ $$status = 0 ]; then break; fi; \
 	  if [ $$status != 2 ] || [ $$round = 3 ]; then tail -n 20 $(REV_WORK)/write_$$round.log; exit 1; fi; \
 	done
