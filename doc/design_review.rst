@@ -465,7 +465,7 @@ metal-only change) gave five findings, of which 43 is serious.
        counter branch. Both give the same next state from every register
        state.
      - sign-off's equivalence and RTL comparison on the ECO netlist, and
-       ``revision`` in gate simulation (run 17)
+       ``revision`` in gate simulation (runs 17 and 18)
    * - 44
      - The spares were counted for an XOR2 merge. At the D net an XOR toggles
        ``xrdata[0]`` every core cycle after a read of 0x0C until the next
@@ -480,14 +480,14 @@ metal-only change) gave five findings, of which 43 is serious.
        The registers give only QN, and a NOR2 joins only signals that are low
        on a match.
      - equivalence, and the mid-traffic reads of ``revision`` on the ECO
-       netlist (run 17)
+       netlist (runs 17 and 18)
    * - 45
      - An OA22 used as an AND with its other pair tied low is constant 0,
        since (A1 + A2)(B1 + B2) with B1 = B2 = 0 is 0. 0x0C would read 0.
      - An OA22 used as an AND keeps one input of each pair tied low (A2 and
        B2).
      - ``revision`` on the RTL bench and in sign-off's gate simulation of the
-       ECO netlist (run 17)
+       ECO netlist (runs 17 and 18)
    * - 46
      - The plan's net budget of 15 um can't hold, and reach was measured to a
        box around 80% of all ``u_regs`` cells rather than to the touched
@@ -498,14 +498,14 @@ metal-only change) gave five findings, of which 43 is serious.
        ``acc_addr[7:0]``, ``performed`` and ``xrdata[0]``, and it picked
        clusters 072 and 073.
      - the ECO's setup and hold at every corner, and the net lengths in the
-       record (run 17)
+       record (runs 17 and 18)
    * - 47
      - The 1.4 hand-off would list the used spares as free, because its spare
        list was the plan of release 1.3.
      - The spare list of release 1.4 is the 1.3 plan with the ten used spares
        marked, each with its pins and nets, and the spare check holds the
        layout to it.
-     - the spare check on the ECO layout, and the 1.4 hand-off (run 17)
+     - the spare check on the ECO layout, and the 1.4 hand-off (runs 17 and 18)
 
 The reading found the rest of the plan sound. The locked testbench never reads
 0x0C (its reads of unlisted addresses are 0x03, 0x0A, 0x0B, 0x20, 0x3F, 0x80,

@@ -1740,8 +1740,9 @@ jce stays at release 1.3.
 
 The figures below come from run 18, the release run, which built release 1.3
 of jce2 again from the same commit and the change on its routed database.
-Release 1.3's figures are those of run 16, whose jce2 layout run 18 gave again
-byte for byte.
+Release 1.3's figures are those of run 16. Run 18's jce2 layout is
+byte for byte that of a rebuild of release 1.3's commit on the same machine,
+and gave run 16's sign-off figures.
 
 Masks
 ~~~~~

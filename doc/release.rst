@@ -36,8 +36,9 @@ checkout of commit 869afd9 with an empty build folder, ``make signoff
 LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side,
 then ``make signoff LEVEL=jce2_rev THREADS=7``, which found jce2's 1.3 layout
 built and made the change on it, then ``make release LEVEL=jce2_rev
-THREADS=7``. jce and jce2 gave release 1.3's layouts byte for byte and passed
-again, since the Makefile had changed.
+THREADS=7``. jce and jce2 passed again, since the Makefile had changed, and
+their layouts are byte for byte those of a rebuild of release 1.3's commit,
+f0c7c54, on the same machine.
 
 Release 1.3 (jce and jce2)
 --------------------------

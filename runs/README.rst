@@ -10,8 +10,12 @@ standard cells and taps without the macros (11,236 um2): from synthesis in run
 1, from the placement report in run 2 and from sign-off's cell_area_um2 in the
 whole runs. A dash means the run did not reach that stage. Runs 1 to 7 are of
 the level jce, runs 8 to 11 of the derivative jce2 (two casters), and runs 12
-to 16 of both levels after revision 2, one row a level. Run 14 is timed by the
-flow's own final report, since it ran only part of the sign-off.
+to 16 of both levels after revision 2, one row a level. Runs 17 and 18 are
+of release 1.4 of jce2 (level jce2_rev), and run 18 also built jce and jce2
+again. Run 14 is timed by the flow's own final report, since it ran only part
+of the sign-off. At jce2_rev the overflow is that of the change's own global
+route, which held every other wire, and the cells are those synthesized from
+the patched RTL; the layout keeps 1.3's cells.
 
 .. list-table::
    :header-rows: 1
@@ -256,5 +260,49 @@ flow's own final report, since it ran only part of the sign-off.
      - 16
      - 0
      - 70,010
+     - 11,229
+     - 42,132
+   * - ``r17_release_1_4.rst``
+     - working tree, committed as c56f408 to 33789b0
+     - jce2_rev: metal-only change on 1.3, whole sign-off with --record, SIGNOFF PASS
+     - +29.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 70,091
+     - 11,229
+     - 42,132
+   * - ``r17_release_1_4.rst``
+     - 489059a
+     - jce: release 1.3 rebuilt in the release run of 1.4, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +11.1
+     - 192
+     - 0
+     - 57,480
+     - 9,422
+     - 38,616
+   * - ``r17_release_1_4.rst``
+     - 489059a
+     - jce2: release 1.3 rebuilt in the release run of 1.4, SIGNOFF PASS
+     - +28.1
+     - 0
+     - +11.9
+     - 16
+     - 0
+     - 70,010
+     - 11,229
+     - 42,132
+   * - ``r17_release_1_4.rst``
+     - 489059a
+     - jce2_rev: release run of 1.4, SIGNOFF PASS with the release bars
+     - +29.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 70,091
      - 11,229
      - 42,132
