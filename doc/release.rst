@@ -32,13 +32,21 @@ jce2). Its views are built into ``build/jce2_rev/handoff/`` under the same
 names, and its ``jce_top_spares.txt`` marks the ten used spares.
 
 The release run is run 18 (``runs/r17_release_1_4.rst``): in one clean
-checkout of commit 869afd9 with an empty build folder, ``make signoff
+checkout of commit 489059a with an empty build folder, ``make signoff
 LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side,
 then ``make signoff LEVEL=jce2_rev THREADS=7``, which found jce2's 1.3 layout
 built and made the change on it, then ``make release LEVEL=jce2_rev
 THREADS=7``. jce and jce2 passed again, since the Makefile had changed, and
 their layouts are byte for byte those of a rebuild of release 1.3's commit,
-f0c7c54, on the same machine.
+f0c7c54, on the same machine. The release is commit a1e1c6e. The commits from
+489059a to a1e1c6e change only documents, run records, the picture and the
+tools note. Run 18 gave::
+
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
+
+and the release bars at jce2_rev the same line.
 
 Release 1.3 (jce and jce2)
 --------------------------
