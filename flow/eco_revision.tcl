@@ -6,6 +6,8 @@
 # Only spare inputs leave their tie net, and the D net of xrdata[0] is split.
 # No cell is added, removed, moved or resized.
 
+source [file join [file dirname [info script]] eco_revision_shapes.tcl]
+
 read_db $::env(REV_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -220,16 +222,10 @@ foreach name [lsort [dict keys $changed]] {
   if {$wire eq "NULL"} {
     continue
   }
-  set walker [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $walker begin $wire
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        dict incr old_wire [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
-      }
+  foreach shape [wire_shapes $wire] {
+    lassign $shape kind layer x_min y_min x_max y_max
+    if {$kind eq "segment"} {
+      dict incr old_wire [$layer getName] [expr {max($x_max - $x_min, $y_max - $y_min)}]
     }
   }
   odb::dbWire_destroy $wire

@@ -8,6 +8,8 @@
 # layout afterwards. The session starts from the DEF, because starting such
 # a session from the database is reported to crash.
 
+source [file join [file dirname [info script]] eco_revision_shapes.tcl]
+
 set work $::env(REV_WORK)
 foreach lef $::env(REV_LEFS) {
   read_lef $lef
@@ -39,25 +41,15 @@ foreach net [$block getNets] {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
-  set walker [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $walker begin $wire
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        if {[$shape getTechVia] ne "NULL"} {
-          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getVia] $x $y NONE
-        }
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr held_shapes
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      lassign $shape -> layer x_min y_min x_max y_max
+      odb::dbSBox_create $special $layer $x_min $y_min $x_max $y_max NONE
     }
+    incr held_shapes
   }
   odb::dbWire_destroy $wire
   $net setSpecial
@@ -94,26 +86,18 @@ foreach net $changed {
   if {$wire eq "NULL"} {
     error "revision route: [$net getName] has no wire"
   }
-  set walker [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $walker begin $wire
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set layer [[$via getBottomLayer] getName]
-        set top [[$via getTopLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        set top $layer
-        set length [expr {$length + max([$shape getDX], [$shape getDY])}]
-        dict incr layers_used $layer [expr {max([$shape getDX], [$shape getDY])}]
-      }
-      if {$top ni {M1 M2 M3 M4}} {
-        error "revision route: [$net getName] has a shape on $top"
-      }
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      set top [[[lindex $shape 1] getTopLayer] getName]
+    } else {
+      lassign $shape -> layer x_min y_min x_max y_max
+      set top [$layer getName]
+      set piece [expr {max($x_max - $x_min, $y_max - $y_min)}]
+      set length [expr {$length + $piece}]
+      dict incr layers_used $top $piece
+    }
+    if {$top ni {M1 M2 M3 M4}} {
+      error "revision route: [$net getName] has a shape on $top"
     }
   }
 }

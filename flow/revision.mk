@@ -9,7 +9,7 @@ REV_PATCHES := $(sort $(wildcard eco/revision_*.patch))
 REV_WORK := build/jce2_rev/flow-rev
 REV_RESULTS := $(REV_WORK)/results/asap7/jce/base
 REV_SCRIPTS := flow/eco_revision.tcl flow/eco_revision_route.tcl flow/eco_revision_write.tcl \
-  flow/eco_revision_splice.py
+  flow/eco_revision_shapes.tcl flow/eco_revision_splice.py
 
 .PHONY: base eco-sources revision
 
