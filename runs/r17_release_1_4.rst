@@ -105,6 +105,11 @@ M2 to M4. The stage took about 40 seconds, and four runs of it (three in run
 1197c831 and 84bf282f). The GDS does not repeat byte for byte. We did not
 compare its shapes between runs, and sign-off's DRC and LVS judged run 18's.
 
+After the release, commit adc1c45 moved the three walks over a wire's
+shapes in the edit and route sessions into one proc. The stage then gave
+run 18's DEF, netlist and 1.4 spare list byte for byte (sha256 1197c831,
+84bf282f and 634ab5bd), so the release's figures hold for it.
+
 The patched layout without its route passed sign-off's equivalence check on
 its own (``--only equiv``, 6 of 6 items, 45 s), the check that fails the two
 wrong merges below.
