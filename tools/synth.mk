@@ -48,6 +48,6 @@ eq-run:
 sim-4state:
 	mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(BENCH) $(MODELS) $(RTL) > $(FOUR_STATE_DIR)/files.f
-	poppy sim -f $(FOUR_STATE_DIR)/files.f $(addprefix -D,$(DEFINES)) --top jce_tb +test=$(TEST) +period_ns=0.943 \
+	poppy sim -f $(FOUR_STATE_DIR)/files.f $(addprefix -D,$(DEFINES)) --top jce_tb +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) \
 	  | tee $(FOUR_STATE_DIR)/$(TEST).log
 	$(PYTHON) scripts/bench_verdict.py $(FOUR_STATE_DIR)/$(TEST).log
