@@ -9,8 +9,9 @@ PYTHON ?= python3
 THREADS ?= 8
 export NUM_CORES := $(THREADS)
 
-# The level: jce (one caster), its derivative jce2 (two casters), or jce2_rev,
-# release 1.4 of jce2, made by a metal-only change on jce2's routed database.
+# The level: jce (one caster), its derivative jce2 (two casters), jce2_rev,
+# release 1.4 of jce2, made by a metal-only change on jce2's routed database,
+# or jce2_fast, jce2 with release 1.4's function at 855 ps.
 # Each has its own design description, sign-off configuration and build folder;
 # every step takes its files and defines from the description.
 LEVEL ?= jce
@@ -37,8 +38,21 @@ HANDOFF_CHAINS := $(SCAN_CHAINS)
 CHECK_CHAINS := $(SCAN_CHAINS)
 CHECK_DEF := $(FLOW_WORK)/final.odb
 CHECK_NETLIST := $(FLOW_WORK)/final.v
+else ifeq ($(LEVEL),jce2_fast)
+BUILD := build/jce2_fast
+DESIGN_JSON := designs/jce2_fast.json
+FLOW_CONFIG := flow/jce2_fast.mk
+# The grade at 855 ps (flow/fast.mk): the constraints read the period from
+# the environment
+export JCE_CORE_PERIOD := 855
+EARLY_STEP = synth
+EARLY_INPUT = $(SYNTH_NETLIST)
 else
-$(error LEVEL is jce, jce2 or jce2_rev, not $(LEVEL))
+$(error LEVEL is jce, jce2, jce2_rev or jce2_fast, not $(LEVEL))
+endif
+# Every other level is timed at 943 ps, whatever a calling make exported
+ifneq ($(LEVEL),jce2_fast)
+unexport JCE_CORE_PERIOD
 endif
 export DESIGN_JSON
 
@@ -53,6 +67,7 @@ design_list = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN
 RTL := $(call design_list,["files"])
 BENCH := $(call design_list,["bench"]["files"])
 DEFINES := $(call design_list,.get("defines") or [])
+SIM_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 MODELS := $(wildcard tb/models/*.sv)
 
 # The constraints source the port budget helper that comes with the sign-off command
@@ -74,6 +89,7 @@ include tools/synth.mk
 include tools/own_checks.mk
 -include flow/handoff.mk
 -include flow/revision.mk
+-include flow/fast.mk
 
 PLACED_DEF ?= $(BUILD)/flow/placed.def
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
@@ -91,7 +107,7 @@ sim:
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module jce_tb $(addprefix -D,$(DEFINES)) \
 	  --Mdir $(SIM_DIR)/obj -o jce_tb $(BENCH) $(MODELS) $(RTL)
-	$(SIM_DIR)/obj/jce_tb +test=$(TEST) +period_ns=0.943 | tee $(SIM_DIR)/$(TEST).log
+	$(SIM_DIR)/obj/jce_tb +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_DIR)/$(TEST).log
 	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(TEST).log
 
 # Mutants and coverage repeat the bench many times, so they can be left out

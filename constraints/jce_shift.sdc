@@ -1,5 +1,15 @@
 # Lightship-JCE scan shift mode (ps, fF)
 
+# The level's core clock period (ps): 943 at jce, jce2 and jce2_rev, 855 at
+# jce2_fast. The level's make settings and sign-off configuration give it as
+# JCE_CORE_PERIOD; without it the period is 943.
+if {![info exists jce_core_period]} {
+    set jce_core_period 943
+    if {[info exists ::env(JCE_CORE_PERIOD)]} {
+        set jce_core_period $::env(JCE_CORE_PERIOD)
+    }
+}
+
 # Core clock
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
@@ -37,20 +47,28 @@ if {[info commands at_mean_arrival] eq ""} {
 set core_reference [at_mean_arrival core_clk]
 set reg_reference [at_mean_arrival reg_clk]
 
+# Port budgets: the neighbours' share of the period, 380, 470 and 425 ps at
+# 943 ps, scaled with the period at 855 ps
+switch -- $jce_core_period {
+    943 { lassign {380 470 425} west_input_budget west_output_budget east_budget }
+    855 { lassign {345 426 385} west_input_budget west_output_budget east_budget }
+    default { error "no port budgets for a core clock period of $jce_core_period ps" }
+}
+
 # West edge
 set west_inputs [get_ports {west_data_valid west_data west_data_last west_data_end west_data_flush west_desc_valid west_desc west_desc_last}]
 set west_outputs [get_ports {west_data_ready west_desc_ready}]
-set_input_delay {*}$core_reference -max 380 $west_inputs
+set_input_delay {*}$core_reference -max $west_input_budget $west_inputs
 set_input_delay {*}$core_reference -min 0 $west_inputs
-set_output_delay {*}$core_reference -max 470 $west_outputs
+set_output_delay {*}$core_reference -max $west_output_budget $west_outputs
 set_output_delay {*}$core_reference -min 0 $west_outputs
 
 # East edge
 set east_inputs [get_ports {east_str_ready east_val_ready}]
 set east_outputs [get_ports {east_str_valid east_str_data east_val_valid east_val_data east_val_tag east_val_column east_val_kind east_val_status}]
-set_input_delay {*}$core_reference -max 425 $east_inputs
+set_input_delay {*}$core_reference -max $east_budget $east_inputs
 set_input_delay {*}$core_reference -min 0 $east_inputs
-set_output_delay {*}$core_reference -max 425 $east_outputs
+set_output_delay {*}$core_reference -max $east_budget $east_outputs
 set_output_delay {*}$core_reference -min 0 $east_outputs
 
 # Register port
@@ -84,8 +102,8 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # The register port's request and acknowledge cross through synchronizers, and the
 # address, data and read data they qualify are held while they cross.
 # Keep the functional bound of one core cycle on every crossing.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $jce_core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $jce_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Crossings have no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

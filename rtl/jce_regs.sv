@@ -238,7 +238,13 @@ module jce_regs #(
   // Held through core reset so that reg_clk never samples a moving value
   always_ff @(posedge clk) begin
     if (performed) begin
+`ifdef JCE_REVISION
+      // REVISION (0x0c) reads 1 at a level with release 1.4's function
+      // (jce2_fast), the same read data as eco/revision_rtl.patch gives
+      xrdata <= {read_data[31:1], read_data[0] | (acc_addr == 8'h0c)};
+`else
       xrdata <= read_data;
+`endif
     end
   end
 

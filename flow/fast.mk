@@ -1,0 +1,25 @@
+# The grade jce2_fast: jce2 with release 1.4's function at 855 ps, in jce2's
+# outline. The RTL is rtl/ with the level's defines; the bench is a copy of
+# tb/ with the revision run of eco/revision_tb.patch, so tb/ stays as it is.
+
+ifeq ($(LEVEL),jce2_fast)
+
+# The layout may hold SLVT cells, so every script that reads it loads their LEF
+FLOW_LEFS += $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SPARE_LEFS = $(FLOW_LEFS)
+
+FAST_SOURCES := $(BUILD)/src
+FAST_PATCHES := eco/revision_tb.patch
+
+.PHONY: bench-sources
+
+bench-sources:
+	@$(call keyed,$(FAST_SOURCES),$(sort $(wildcard tb/*.sv)) $(FAST_PATCHES),\
+	  rm -rf $(FAST_SOURCES); mkdir -p $(FAST_SOURCES); \
+	  cp -r tb $(FAST_SOURCES)/; \
+	  for patch in $(FAST_PATCHES); do patch -d $(FAST_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch; done; \
+	  echo "bench-sources: $(FAST_SOURCES) patched with $(FAST_PATCHES)")
+
+sim sim-4state bench reset-x signoff: bench-sources
+
+endif
