@@ -237,7 +237,8 @@ Found later
        either level. The totals moved by -43 cells and -49.4 um2 at one
        caster and by +266 cells and -13.1 um2 at two, within the variation
        that any logic change gives the untouched units (up to 590 cells and
-       42 um2). The README lists it as a known weakness of both releases.
+       42 um2). ``integration.rst``, Known limits, lists it for releases 1.0
+       and 1.1.
      - scratch synthesis at both levels, and the 11 testbench runs on the
        tied RTL, all passing
 

@@ -11,25 +11,41 @@ of revision 2 with spare cells for metal-only fixes. Release 1.2 was revision
 2. ``integration.rst`` tells the chip how to place, power, time and test the
 block. Its section Derivative jce2 lists what changes when jce is swapped for
 jce2, and its sections Release 1.2, Release 1.3 and Release 1.4 of jce2 what
-changes from the releases before.
+changes from the releases before. An ECO team finds in Release 1.3 where the
+spares stand, and in Release 1.4 of jce2 which of them the ``REVISION``
+change took.
 
 Releases 1.4, 1.3 and 1.2 are signed off at every level they hold: their
-release runs gave SIGNOFF PASS, under the release bars too. Releases 1.0 and
-1.1 were not signed off, because their mutant check caught 25 of 30 mutants
-against 26 needed. Every other check passed there.
+release runs gave SIGNOFF PASS, under the release bars too, and every own
+check passed at each level. Releases 1.0 and 1.1 were not signed off, because
+their mutant check caught 25 of 30 mutants against 26 needed. Every other
+check passed there. Revision 2, whose draw no longer holds the removed logic,
+catches 26 at jce and 27 at jce2.
+
+Release history
+---------------
+
+Each release run ran ``make signoff`` in a clean checkout with an empty build
+folder, then the sign-off command's release bars. The commits from the built
+commit to the release commit change mostly documents and run records, and
+each release below names what they change.
 
 Release 1.4 (jce2)
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Release 1.4 of jce2 (level ``jce2_rev``) is release 1.3's routed database of
 jce2 with ten spare cells wired into a compare of the access address with
-0x0C and an OR into read-data bit 0, so that ``REVISION`` reads 1. Its RTL and
-testbench are release 1.3's with the patches in ``eco/``, which make applies
-to copies, and its sign-off configuration is ``signoff/jce2_rev.toml``. The
-abstract, reserved tracks, timing models and scan chains equal 1.3's, so 1.4
-is pin- and timing-compatible with it (``integration.rst``, Release 1.4 of
-jce2). Its views are built into ``build/jce2_rev/handoff/`` under the same
-names, and its ``jce_top_spares.txt`` marks the ten used spares.
+0x0C and an OR into read-data bit 0, so that ``REVISION`` reads 1
+(``spec.rst``, Release 1.4 of jce2). Its RTL and testbench are release 1.3's
+with the patches in ``eco/``, which make applies to copies, and its sign-off
+configuration is ``signoff/jce2_rev.toml``, with a frozen table and its own
+goals. The gate change and its route on M2 to M4 are a scripted stage on
+1.3's routed database. The abstract, reserved tracks, timing models and scan
+chains equal 1.3's, so 1.4 is pin- and timing-compatible with it
+(``integration.rst``, Release 1.4 of jce2). Its views are built into
+``build/jce2_rev/handoff/`` under the same names and compared with 1.3's, and
+its ``jce_top_spares.txt`` marks the ten used spares. Every own check runs on
+the ECO layout, the spare check with the used spares among them.
 
 The release run is run 18 (``runs/r17_release_1_4.rst``): in one clean
 checkout of commit 489059a with an empty build folder, ``make signoff
@@ -46,19 +62,34 @@ tools note. Run 18 gave::
     SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
 
-and the release bars at jce2_rev the same line.
+and the release bars at jce2_rev, under which nothing may be open, the same
+line. Every own check passed at each level.
 
 Release 1.3 (jce and jce2)
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds 72 clusters of spare cells at jce and 75 at jce2, each with
-two NOR2, a NAND2, an INV, a BUF, an AO22, an OA22, an XOR2 and a scan flop,
-tied low by a tie cell of its own. The flow creates them right after the scan
-stitch, which now runs on the main global placement. The RTL, the synthesized
-netlists, the testbench, the outlines, pins, macros, bumps and grid are those
-of release 1.2, so 1.3 is pin-compatible with it. The placement, scan chains,
-clock tree and routing were built again, and a chip must time 1.3 with its own
-views (``integration.rst``, Release 1.3).
+Release 1.3 is revision 2 of the RTL laid out with spare cells for metal-only
+fixes (``spec.rst``, Spare cells). It adds 72 clusters of spare cells at jce
+and 75 at jce2, each with two NOR2, a NAND2, an INV, a BUF, an AO22, an OA22,
+an XOR2 and a scan flop, tied low by a tie cell of its own. The flow creates
+them right after the scan stitch, which now runs on the main global
+placement. The RTL, the synthesized netlists, the testbench, the outlines,
+pins, macros, bumps and grid are those of release 1.2, so 1.3 is
+pin-compatible with it. The placement, scan chains, clock tree and routing
+were built again, and a chip must time 1.3 with its own views
+(``integration.rst``, Release 1.3).
+
+At both levels release 1.3 holds the specification, the reference model and
+its cases, the full RTL of every unit with all nine SRAMs, revision 2 with its
+four assertions, the testbench (eleven runs, all passing at one and two
+casters), the planted faults, constraints for both modes and synthesis. The
+layout goes to a routed and filled GDS with a fixed pin plan, scan in 16
+chains, clock trunks on M6 and M7 with the trunk ECO, and the spare cells with
+their own check. Every sign-off check and every own check passes, and the
+hand-off views come with their model checks at two input transitions, the
+spare plan, the route trial and the SRAM path report. The west and east pins
+of both levels stand where release 1.0's do, within 1 nm, which the floorplan
+check holds.
 
 The release run is run 16 (``runs/r14_release_1_3.rst``): ``make signoff
 LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side
@@ -72,23 +103,23 @@ THREADS=7``. The release is commit 62531fc. The commits from f0c7c54 to
     SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Both lines came from the whole runs and again from the release bars.
-``make signoff`` took 73 minutes for jce and 83 for jce2 side by side, and the
-release bars 38 and 41 minutes. Run 16's layouts are those of run 15, which
-renewed the record, byte for byte.
+Both lines came from the whole runs and again from the release bars, and
+every own check passed at both levels. ``make signoff`` took 73 minutes for
+jce and 83 for jce2 side by side, and the release bars 38 and 41 minutes. Run
+16's layouts are those of run 15, which renewed the record, byte for byte.
 
 Release 1.2 (jce and jce2)
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 2 removes the contention logic that never acted (the table
 arbiter's grant and pointer, the caster's late-grant bypass, and the merge's
-held slots and candidate logic) and asserts in its place that no two casters
-meet at a table bank or at the merge, that no table read meets a load write,
-and that no caster input follows the previous one within three cycles. Ports,
-registers, clocks, outlines, pins, bumps and the grid are those of releases
-1.0 and 1.1, so 1.2 is pin-compatible with them. Its port timing moved, and a
-chip must time it again with the 1.2 views (``integration.rst``, Release
-1.2).
+held slots and candidate logic), for finding 34 of ``design_review.rst``, and
+asserts in its place that no two casters meet at a table bank or at the
+merge, that no table read meets a load write, and that no caster input
+follows the previous one within three cycles. Ports, registers, clocks,
+outlines, pins, bumps and the grid are those of releases 1.0 and 1.1, so 1.2
+is pin-compatible with them. Its port timing moved, and a chip must time it
+again with the 1.2 views (``integration.rst``, Release 1.2).
 
 The release run is run 13 (``runs/r13_release_1_2.rst``): ``make signoff
 LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side
@@ -96,8 +127,8 @@ in one clean checkout of commit 42a9e8d with an empty build folder, then
 ``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
 THREADS=7``. The release is commit 3d2194b. The commits from 42a9e8d to
 3d2194b change only documents, run records, the layout pictures and the tool
-table. Run 13's netlists,
-routed DEFs and scan chains are those of run 12 byte for byte.
+table. Run 13's netlists, routed DEFs and scan chains are those of run 12
+byte for byte.
 
 ::
 
@@ -105,11 +136,12 @@ routed DEFs and scan chains are those of run 12 byte for byte.
     SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Both lines came from the whole runs and again from the release bars, under
-which nothing may stay open. ``make signoff`` took 85 minutes for jce and 99
-for jce2 side by side, and the release bars 51 and 55 minutes.
+which nothing may stay open, and every own check passed at both levels.
+``make signoff`` took 85 minutes for jce and 99 for jce2 side by side, and the
+release bars 51 and 55 minutes.
 
 Release 1.1 (jce2)
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The release run is run 11 (``runs/r11_release_jce2.rst``): ``make signoff
 LEVEL=jce2 THREADS=8`` in a clean checkout of commit e71040a with an empty
@@ -128,7 +160,7 @@ synthesized netlist and its routed DEF are those of release 1.0, byte for
 byte, and its views were built again with the corrected timing models.
 
 Release 1.0 (jce)
------------------
+~~~~~~~~~~~~~~~~~
 
 The release run is run 7 (``runs/r07_release.rst``): ``make signoff`` in a
 clean checkout of commit 479be07 with an empty build folder, then
@@ -237,11 +269,129 @@ To build the views from another layout into a folder of their own::
 
     make handoff handoff-trial HANDOFF_DIR=build/handoff-dev HANDOFF_LAYOUT=build/flow-eco/final
 
+Rebuilding a release
+--------------------
+
+Every release rebuilds from its built commit, in a clean checkout with an
+empty ``build`` folder (a link to a folder outside the checkout serves):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commands
+   * - 1.4
+     - ``git checkout 489059a``, then ``make signoff LEVEL=jce THREADS=7``
+       and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then
+       ``make signoff LEVEL=jce2_rev THREADS=7`` and ``make release
+       LEVEL=jce2_rev THREADS=7``. ``make signoff LEVEL=jce2_rev`` alone also
+       builds release 1.3 of jce2 first, in jce2's folder.
+   * - 1.3
+     - ``git checkout f0c7c54``, then ``make signoff LEVEL=jce THREADS=7``
+       and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then
+       ``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
+       THREADS=7``. The same commands at 489059a give 1.3's layouts byte for
+       byte (run 18).
+   * - 1.2
+     - ``git checkout 42a9e8d``, then ``make signoff LEVEL=jce THREADS=7``
+       and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then
+       ``make release LEVEL=jce THREADS=7`` and ``make release LEVEL=jce2
+       THREADS=7``
+   * - 1.1
+     - ``git checkout e71040a``, then ``make signoff LEVEL=jce2 THREADS=8``
+       and ``make release LEVEL=jce2 THREADS=8``
+   * - 1.0
+     - ``git checkout 479be07``, then ``make signoff THREADS=8`` and
+       ``signoff run signoff/jce.toml --release``
+
+``THREADS`` sets only the sign-off command's jobs. The layout runs at a fixed
+8 threads whatever it says, so each rebuild gives its release's layout byte
+for byte. Run 11 rebuilt release 1.0 at e71040a and gave its netlist and
+routed DEF byte for byte, and run 16 gave run 15's layouts of 1.3 byte for
+byte. Run 18 gave 1.3's layouts of both levels again at 489059a, the same
+routed DEF, netlist, scan chains and spare plan as a rebuild of f0c7c54 on
+the same machine.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bd385c9. A later RTL change needs a reason from a
+report, a review or a failing test, and two were made. For the derivative
+jce2, commit daa472f makes ``jce_top`` take its caster count from the level's
+define, with 1 as before when none is given, and jce's synthesized netlist
+stayed byte for byte the same. Revision 2, commit c3b46f5, removes the
+contention logic that never acted, for finding 34 of the design review, and
+adds four assertions. It removed 98 flops at jce and 118 at jce2 and kept
+both outlines.
+
+Release 1.3 changed only the flow, with the spare cells and the scan stitch on
+the main global placement. Its synthesized netlists are revision 2's byte for
+byte, which CI's netlist guard holds. Release 1.4 of jce2 leaves ``rtl/`` and
+``tb/`` as they are. Its RTL change is ``eco/revision_rtl.patch``, which make
+applies to a copy, so the guard still holds revision 2's netlists.
+
+jce's outline is frozen with the RTL. The core is 167.994 by 219.780 um
+(36,922 um2) and the die 172.314 by 224.100 um (38,616 um2), with a 2.16 um
+margin on every side. The flow derived that core from the synthesized cell
+area of the frozen RTL (8,010 um2), with 15% allowed for scan, clock tree and
+repair, plus 216 um2 of taps and 11,236 um2 of macros, at 56% utilization.
+jce2's outline was derived by the same rule from its own synthesis and frozen
+in ``flow/jce2.mk`` before its first placement, with a core of 175.662 by
+229.770 um and a die of 179.982 by 234.090 um (42,132 um2). The section
+Derivative jce2 of ``spec.rst`` gives the derivation.
+
+Known weaknesses
+----------------
+
+- The SRAMs have a typical-only view, so their paths and power are estimates.
+- Releases 1.2 and 1.3 are pin-compatible with 1.0 and 1.1 but not
+  timing-compatible at the ports. The port registers were placed and clocked
+  again in each, and single ports moved by up to 85 ps (jce) and 100 ps
+  (jce2) at SS from 1.2 to 1.3. A chip must time 1.3 again with its own views
+  (``integration.rst``, Release 1.3).
+- Release 1.4's change sits ahead of the hold of ``xrdata[0]``, so the
+  counter and register reads into that bit gained a gate and about 20 um of
+  wire. Their setup slack at SS fell from 184.9 to 103.8 ps (run 18). The
+  compare path has 513.6 ps.
+- The route of a metal-only change holds every other wire as a special wire,
+  and the router does not hold every end-of-line and spacing rule against
+  those. The stage therefore checks the spliced layout around the changed
+  wires and routes again with keep-outs, and the first round of runs 17 and
+  18 left seven violations that the second round cleared. Beyond that box
+  only sign-off's DRC, which runs on a draw of windows, and the frozen check
+  look at the layout.
+- The ``revision`` run checks bit 0 of ``REVISION`` against a fixed value and
+  reads 0x0B, 0x0D and the eight one-bit neighbours of 0x0C. A decode that
+  also matched an address two or more bits away that no run reads (0x1D,
+  say) would pass it. Equivalence and the RTL comparison of sign-off would
+  not.
+- jce's spares are unused. The distance rule counts cell centres, not the
+  wire that an ECO adds, and jce2's largest distance is 14.1 um against the
+  15 um allowed.
+- jce's port skew rose from 26.7 to 37.4 ps in 1.3 (limit 47.2 ps), and its
+  global routes end with 192 gcells over the derated capacity against 163 in
+  1.2, all but 10 on M6. The detailed router left no violation.
+- Release 1.0's SS model gives the setup of nine ``west_desc`` inputs up to
+  2.2 ps short, because the model builder does not follow a full adder's
+  ``CON`` to ``SN`` arc. Later views raise such checks to flat timing, and
+  from release 1.2 a second model check at the driving cell's transition
+  tests them where they were not set. At FF that transition moves the input
+  checks by less than the 10 ps tolerance, so only SS and TT would catch a
+  model that ignored input slew.
+- With one caster, jce's number rate is one every four cycles. jce2 gives the
+  specification's one every two.
+- The ID register's version field reads 1 in every release, because the
+  locked testbench expects it. Software tells the levels apart by
+  ``ID.casters``, and release 1.4 of jce2 from earlier parts by ``REVISION``,
+  which reads 1 there and 0 before. It cannot tell jce's 1.3 from its 1.2,
+  1.1 or 1.0.
+
 Open items
 ----------
 
-The known limits of both levels are listed at the end of ``integration.rst``.
 Nothing is open in release 1.4 of jce2 or in release 1.3 of jce. The pending
 list holds two rows of the early check that CI runs on synthesized netlists,
-a fault of the sign-off command that the whole runs stand in for (README,
-Status).
+a fault of the sign-off command that the whole runs stand in for
+(``README.rst``, Status). The weaknesses above are what the releases leave
+for later, and the known limits that a chip must plan for are listed at the
+end of ``integration.rst``.
