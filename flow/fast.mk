@@ -22,4 +22,15 @@ bench-sources:
 
 sim sim-4state bench reset-x signoff: bench-sources
 
+# Failing setup endpoints of the placed layout by class, at SS
+.PHONY: timing-profile
+timing-profile:
+	mkdir -p $(FLOW_WORK)/profile
+	PROFILE_LIBS="$(HANDOFF_LIBS_ss)" PROFILE_DB=$(FLOW_RESULTS)/3_place.odb PROFILE_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  PROFILE_PARASITICS=flow/parasitics.tcl PLATFORM_DIR=$(FLOW_PLATFORM) PROFILE_OUT=$(FLOW_WORK)/profile \
+	  $(PNR_SCRIPT) scripts/timing_profile.tcl > $(FLOW_WORK)/profile/profile.log 2>&1 \
+	  || { tail -n 20 $(FLOW_WORK)/profile/profile.log; exit 1; }
+	tail -n 1 $(FLOW_WORK)/profile/profile.log
+	cat $(FLOW_WORK)/profile/profile.txt
+
 endif

@@ -16,7 +16,8 @@ export ASAP7_USE_VT = $(FAST_VT)
 # setup paths
 override export DONT_USE_CELLS += *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
-# Filler and decap cells as at jce2, RVT and LVT: the platform adds SLVT ones
-# for each flavour listed, which would leak for no timing gain
+# The filler placer needs fillers of each implant, SLVT's too, but decaps
+# only in RVT and LVT, since an SLVT decap leaks more for the same charge
 override export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
-  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt)) \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
