@@ -8,7 +8,7 @@
    localparam logic [7:0] ADDR_ERROR    = 8'h40;
  
    // Ports
-@@ -2316,6 +2317,134 @@
+@@ -2316,6 +2317,151 @@
      run_case(numbers);
    endtask
  
@@ -19,7 +19,8 @@
 +    logic [31:0] value;
 +    logic [31:0] id_word;
 +    logic [7:0] neighbour [2];
-+    logic [7:0] near;
++    logic [7:0] address;
++    logic [31:0] want;
 +    logic [7:0] watched [7];
 +    logic [31:0] kept [7];
 +    logic [31:0] junk [4];
@@ -40,10 +41,26 @@
 +      reg_expect(neighbour[k], 32'h0, "address next to REVISION after a write");
 +    end
 +
-+    // Addresses one bit away from 0x0c, all 0 out of reset
-+    for (int b = 0; b < 8; b++) begin
-+      near = ADDR_REVISION ^ (8'h1 << b);
-+      reg_expect(near, 32'h0, "address one bit away from REVISION");
++    // Every word address against the register map
++    // No table is loaded yet, so STATUS reads idle with table_ready low.
++    for (int a = 0; a < 256; a++) begin
++      address = 8'(a);
++      if (address == ADDR_ID) begin
++        want = id_word;
++      end else if (address == ADDR_CONTROL || address == ADDR_STATUS || address == ADDR_REVISION) begin
++        want = 32'h1;
++      end else if (address[7:2] == ADDR_TYPE_MAP[7:2]) begin
++        want = type_map_now[address[1:0]];
++      end else if (address == ADDR_DESC_ERR) begin
++        want = 32'(expected_counter[DESC_COUNTER]);
++      end else if (address == ADDR_SOFTWARE) begin
++        want = 32'(expected_counter[SOFT_COUNTER]);
++      end else if (address[7:6] == ADDR_ERROR[7:6]) begin
++        want = 32'(expected_counter[int'(address[5:0])]);
++      end else begin
++        want = 32'h0;
++      end
++      reg_expect(address, want, "register map after start-up");
 +    end
 +
 +    load_case("reset_traffic", 1'b0, traffic);
@@ -143,7 +160,7 @@
    // Run selection
    bit tests_start = 1'b0;
    bit tests_done = 1'b0;
-@@ -2324,7 +2453,7 @@
+@@ -2324,7 +2470,7 @@
      wait (tests_start);
      case (test_name)
        "workload", "strings", "numbers", "timestamps", "errors", "stalls", "core_reset", "reg_reset",
@@ -152,7 +169,7 @@
        default: begin
          fail({"unknown test ", test_name});
          tests_done = 1'b1;
-@@ -2419,6 +2548,14 @@
+@@ -2419,6 +2565,14 @@
        tests_done = 1'b1;
      end
    end

@@ -111,6 +111,12 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 patch = "tests/faults/revision_reverted.patch"
 fails = "bench:run/test=revision"
 
+# Planted fault: the REVISION decode also takes 0x0f, two address bits from
+# 0x0c (the revision run's read of every word address)
+[[fault]]
+patch = "tests/faults/revision_decode_two_bits.patch"
+fails = "bench:run/test=revision"
+
 [power]
 mode = "func"
 # Bump feed points on M9 for the IR analysis, one for each M9 strap under a
