@@ -165,6 +165,8 @@ source [file join [file dirname [info script]] stage_report.tcl]
 report_stage 4_tree
 
 repair_timing_helper
+source [file join [file dirname [info script]] register_vt.tcl]
+restore_register_vt
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

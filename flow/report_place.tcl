@@ -10,6 +10,8 @@ set reports $::env(REPORTS_DIR)
 # stage has no dont-use list of its own.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -repair_tns 100
+source [file join [file dirname [info script]] register_vt.tcl]
+restore_register_vt
 detailed_placement
 check_placement
 

@@ -19,18 +19,46 @@ if {[info exists ::env(DEF)]} {
 }
 set block [ord::get_db_block]
 
-# Count logic cells
+# Count logic cells, by unit too
 set cells 0
 set slvt 0
+set unit_cells [dict create]
+set unit_slvt [dict create]
+set misplaced {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![regexp {^[ug]_} $unit]} {
+    set unit top
   }
+  dict incr unit_cells $unit
+  if {![string match *_SL [$master getName]]} {
+    continue
+  }
+  incr slvt
+  dict incr unit_slvt $unit
+
+  # Never on a register, latch, clock gate or a cell that drives a clock net
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_driver 1
+    }
+  }
+  if {$clock_driver || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+    lappend misplaced "[$inst getName] ([$master getName])"
+  }
+}
+dict for {unit count} $unit_cells {
+  set share [expr {[dict exists $unit_slvt $unit] ? 100.0 * [dict get $unit_slvt $unit] / $count : 0.0}]
+  puts [format "slvt: %-16s %6d cells, %5.1f%% SLVT" $unit $count $share]
+}
+foreach name [lrange $misplaced 0 19] {
+  puts "slvt: SLVT on a register or clock cell: $name"
 }
 if {$cells == 0} {
   puts "slvt: FAIL, no standard cells in $source"
@@ -39,6 +67,7 @@ if {$cells == 0} {
 
 set share [expr {100.0 * $slvt / $cells}]
 set limit 32.0
-set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
-puts [format "slvt: %.1f%% of %d cells are SLVT (%d), limit %.0f%%: %s" $share $cells $slvt $limit $verdict]
+set verdict [expr {$share <= $limit && [llength $misplaced] == 0 ? "PASS" : "FAIL"}]
+puts [format "slvt: %.1f%% of %d cells are SLVT (%d), limit %.0f%%, %d on registers or clock cells: %s" \
+  $share $cells $slvt $limit [llength $misplaced] $verdict]
 exit [expr {$verdict ne "PASS"}]
