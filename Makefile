@@ -155,9 +155,9 @@ release:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/release
 
 # Everything CI runs. The bench checks of every level and jce2's flow run side
-# by side, 4 + 4 + 4 + 8 threads. They start as separate makes, not under make -j,
+# by side, 4 + 4 + 4 + 4 + 8 threads. They start as separate makes, not under make -j,
 # because the flow's own makefile races for its stage files inside a job server.
-CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-rev ci-jce2-flow
+CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-rev ci-jce2-fast ci-jce2-flow
 
 ci:
 	$(MAKE) model-check
@@ -183,6 +183,11 @@ ci-jce2-bench:
 ci-jce2-rev:
 	$(MAKE) LEVEL=jce2_rev THREADS=4 bench
 	$(MAKE) LEVEL=jce2_rev THREADS=4 early
+
+# The grade at 855 ps, on its synthesized netlist
+ci-jce2-fast:
+	$(MAKE) LEVEL=jce2_fast THREADS=4 bench
+	$(MAKE) LEVEL=jce2_fast THREADS=4 early
 
 ci-jce2-flow:
 	$(MAKE) LEVEL=jce2 THREADS=8 reset-x

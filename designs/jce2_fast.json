@@ -91,7 +91,6 @@
   },
   "defines": [
     "JCE_N_CASTERS=2",
-    "JCE_REVISION",
-    "JCE_FAST"
+    "JCE_REVISION"
   ]
 }

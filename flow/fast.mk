@@ -22,6 +22,16 @@ bench-sources:
 
 sim sim-4state bench reset-x signoff: bench-sources
 
+# The chip swaps the grade for jce2, so its abstract, reserved tracks and
+# model arcs must be jce2's. jce2's layout must be built first.
+RELEASE_COMPARE := grade-compare
+
+.PHONY: grade-compare
+grade-compare:
+	$(MAKE) LEVEL=jce2 handoff
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/compare_release.py --swap build/jce2/handoff $(HANDOFF_DIR) | tee $(CHECKS_DIR)/grade_compare.log
+
 # Failing setup endpoints of the placed layout by class, at SS
 .PHONY: timing-profile
 timing-profile:

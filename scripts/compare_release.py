@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Compare the hand-off views of a metal-only release with those of its base.
+"""Compare the hand-off views of a release with those of the block it replaces.
 
 usage: compare_release.py OLD_DIR NEW_DIR TOLERANCE_PS
+       compare_release.py --swap OLD_DIR NEW_DIR
 
-The abstract, the reserved-track list and the scan chains must be equal, the
-new spare list must be the old one with used spares added, and every table of
-the timing models at SS, TT and FF must lie within TOLERANCE_PS of the old.
+For a metal-only release, the abstract, the reserved-track list and the scan
+chains must be equal, the new spare list must be the old one with used spares
+added, and every table of the timing models at SS, TT and FF must lie within
+TOLERANCE_PS of the old. With --swap (a block laid out again for the same
+slot), the abstract and the reserved-track list must be equal and the models
+must have the same arcs; their values are reported only.
 """
 
 import re
@@ -81,13 +85,18 @@ def arcs(text, path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail_now("usage: compare_release.py OLD_DIR NEW_DIR TOLERANCE_PS")
-    old_dir, new_dir, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    swap = sys.argv[1:2] == ["--swap"]
+    if swap and len(sys.argv) == 4:
+        old_dir, new_dir, tolerance = sys.argv[2], sys.argv[3], None
+    elif not swap and len(sys.argv) == 4:
+        old_dir, new_dir, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    else:
+        fail_now("usage: compare_release.py OLD_DIR NEW_DIR TOLERANCE_PS, or --swap OLD_DIR NEW_DIR")
     failed = []
 
-    # Views that a metal-only change leaves as they were
-    for name in (f"{TOP}.lef", f"{TOP}_reserved_tracks.txt", "scan_chains.txt"):
+    # Views that must stay as they were
+    equal_views = [f"{TOP}.lef", f"{TOP}_reserved_tracks.txt"] + ([] if swap else ["scan_chains.txt"])
+    for name in equal_views:
         old = read(f"{old_dir}/{name}")
         new = read(f"{new_dir}/{name}")
         if old == new:
@@ -97,6 +106,10 @@ def main():
             print(f"release compare: {name} differs, first at {first_difference(old, new)}")
 
     # Spare list: the old one, then the used spares
+    if swap:
+        compare_models(old_dir, new_dir, None, failed)
+        finish(failed)
+        return
     old = read(f"{old_dir}/{TOP}_spares.txt")
     new = read(f"{new_dir}/{TOP}_spares.txt")
     added = new[len(old):].splitlines() if new.startswith(old) else None
@@ -107,7 +120,12 @@ def main():
     else:
         print(f"release compare: {TOP}_spares.txt is the old list with {len(used)} used spares marked")
 
-    # Timing models, table by table
+    compare_models(old_dir, new_dir, tolerance, failed)
+    finish(failed)
+
+
+def compare_models(old_dir, new_dir, tolerance, failed):
+    """Timing models, table by table. Without a tolerance only the arcs must match."""
     for corner in CORNERS:
         old_path = f"{old_dir}/{TOP}_{corner}.lib"
         new_path = f"{new_dir}/{TOP}_{corner}.lib"
@@ -128,13 +146,18 @@ def main():
             for a, b in zip(values, new[key]):
                 if abs(a - b) > worst[0]:
                     worst = (abs(a - b), key)
-        verdict = "within" if worst[0] <= tolerance else "beyond"
         where = "" if worst[1] is None else f" at {worst[1][0]} ({worst[1][2] or 'arc'} from {worst[1][1] or '-'}, {worst[1][5]})"
+        if tolerance is None:
+            print(f"release compare: {corner} model, the same {len(old)} tables, largest difference {worst[0]:.2f} ps{where}")
+            continue
+        verdict = "within" if worst[0] <= tolerance else "beyond"
         print(f"release compare: {corner} model, {len(old)} tables, largest difference {worst[0]:.2f} ps{where}, "
               f"{verdict} {tolerance:g} ps")
         if worst[0] > tolerance:
             failed.append(f"{corner} model")
 
+
+def finish(failed):
     if failed:
         print(f"release compare: FAIL, {', '.join(failed)}")
         sys.exit(1)

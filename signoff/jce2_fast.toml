@@ -98,6 +98,18 @@ fails = "bench"
 patch = "tests/faults/busy_one_stage_short.patch"
 fails = "bench:run/test=numbers"
 
+# REVISION left out under its define, so 0x0c reads 0 (the revision run's
+# reads of REVISION)
+[[fault]]
+patch = "tests/faults/revision_define_dropped.patch"
+fails = "bench:run/test=revision"
+
+# The REVISION decode also matches 0x0f, two bits away (the revision run's
+# sweep of every word address)
+[[fault]]
+patch = "tests/faults/revision_define_decode_two_bits.patch"
+fails = "bench:run/test=revision"
+
 [power]
 mode = "func"
 # Bump feed points on M9 for the IR analysis, one for each M9 strap under a
