@@ -7,8 +7,9 @@ to 26. A third reading took the plan of the derivative jce2 (two casters)
 against the RTL and flow of release 1.0 and gave findings 29 to 33, and the
 review of revision 2's plan gave its findings 26 to 29, kept here as 35 to 38.
 The review of release 1.3's plan gave findings 30 to 33, kept as 39 to 42,
-and the review of the plan for release 1.4 of jce2 gave five findings, kept as
-43 to 47.
+the review of the plan for release 1.4 of jce2 gave five findings, kept as
+43 to 47, and the review of the grade jce2_fast gave findings 39 to 43, kept
+as 48 to 52.
 Each finding that held changed the plan as shown here, and the specification
 states the fix. The last column names the testbench run (``+test=``), the
 flow check or the record that covers the finding.
@@ -518,3 +519,80 @@ database existed: a touched net wired on V4 or above, which the change could
 not reroute without touching a held mask. The rebuilt 1.3 layout showed that
 this does not arise, because the touched nets run on M1 to M4 with vias up to
 V3 only.
+
+Release 1.5 (grade jce2_fast)
+-----------------------------
+
+The review of the plan for the grade jce2_fast (jce2 with release 1.4's
+function at 855 ps) gave five findings. The timing profile at placement
+(run 19) settled four of them before any RTL work: no class needed a stage,
+so the loops, ports and SRAM reads keep jce2's cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 30 15
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - 48
+     - The descriptor check is a loop of two cycles: an offer is held,
+       checked and taken the next cycle, one every two cycles, which gives
+       500 numbers and 500 timestamps per 1,000 cycles. A register stage on
+       the check or on ready makes it three cycles, 333 of each. jce2's worst
+       path, ``west_desc[16]`` to ``u_fetch.in_window_q`` at +28.1 ps, is in
+       that loop and comes to about -25 ps at 855 ps.
+     - The loop keeps its two cycles. The profile timed its cone first: -2.0
+       ps with RVT and LVT (``west_desc[36]`` to ``u_fetch.unit_ok_q``) and
+       +24.4 ps with SLVT at placement (``west_desc[17]`` to
+       ``in_window_q``), so SLVT and sizing close it with no RTL change.
+     - the workload run's number and timestamp rates at jce2_fast, and the
+       profile's path table (run 19)
+   * - 49
+     - A plain register stage on a valid/ready port loses and repeats
+       results: with ready registered, a result offered as ready falls is
+       passed over and the next one is taken twice. A registered ready into
+       ``accept_ok`` also admits one descriptor after a stall begins.
+     - No port gains a stage. The east inputs have +36.6 ps with RVT and LVT
+       and +51.1 ps with SLVT at placement (``east_val_ready`` into
+       ``u_result``), so the ports keep jce2's registers and acceptance
+       rules, and the 264-entry admission and 32-field window stand.
+     - the stalls run's tag and order checks and the result store's
+       admission assertion at jce2_fast, and the profile (run 19)
+   * - 50
+     - The window read of W0, at +89.8 ps (estimate) at 943 ps, comes to
+       about +2 ps at 855 ps. The SRAMs' view is typical-only, and a macro
+       that slowed like the kit's cells at SS would lose about 75 ps that
+       sign-off does not see.
+     - Every path into and out of a macro must keep 80 ps in the SRAM path
+       report. SLVT and sizing on the logic behind the read data keep the W0
+       read above it, with no register stage and no float cycle added.
+     - ``make sram-timing`` on the routed grade
+   * - 51
+     - Built from ``rtl/`` with only the caster count, the grade reads 0 at
+       0x0C, which tells software it has release 1.3 or older, and the
+       revision run fails.
+     - ``JCE_REVISION`` in the grade's design description ORs the 0x0C match
+       into read data bit 0 as the 1.4 patch does. Without the define the
+       code is absent, so jce's and jce2's netlists and the 1.4 patch stay
+       byte for byte.
+     - the revision run at jce2_fast on the RTL and in gate simulation, two
+       planted faults on the define's logic, and CI's netlist guard
+   * - 52
+     - A class brought to -40 ps at placement by SLVT and sizing is inside
+       5% of the period and gets no RTL change, but the flow loses 11 to 13
+       ps at global route and gains little after it, so it would route near
+       -50 ps with the SLVT budget spent.
+     - The 5% figure picks RTL candidates only in the profile without SLVT.
+       With SLVT and sizing every class must reach +10 ps at placement, or go
+       to the RTL before any further flow tuning. Every class reached +19.3
+       ps or more.
+     - the profile's class tables with and without SLVT (run 19)
+
+The reading found the rest of the plan sound: the scaled budgets (344.5, 426.1
+and 385.3 ps, locked as 345, 426 and 385), the scaled SRAM power (3.31 and
+2.21 mW), the room in the fixed outline (0.57 x 40,361.9 - 22,693.0 = 313 um2
+of cells before utilization passes 57%), 22 + 2 = 24 float cycles, and the
+register-port crossing, whose held words the core uses at least two cycles
+after the request is captured.

@@ -488,8 +488,8 @@ and are acknowledged.
      - ``REVISION``
      - RO
      - 0x0000_0001
-     - [0] revision, 1 at release 1.4 of jce2 and 0 on earlier releases and
-       at jce. Writes are ignored.
+     - [0] revision, 1 at release 1.4 of jce2 and at jce2_fast, 0 on earlier
+       releases and at jce. Writes are ignored.
    * - 0x40 to 0x7F
      - ``ERROR_COUNT0`` to ``ERROR_COUNT63``
      - RW
@@ -501,6 +501,12 @@ metal-only change (level name ``jce2_rev``). On every earlier release and at
 jce, 0x0C is an unlisted address and reads 0. ``ID`` keeps version 1 in every
 release, so software tells release 1.4 from earlier parts by ``REVISION``
 alone. A write to 0x0C changes nothing in any release.
+
+The grade jce2_fast (release 1.5) is jce2 with release 1.4's function at a
+core clock of 855 ps. Every port, protocol, register and cycle count on this
+page holds for it unchanged. Only the period and the outside budgets that
+scale with it differ (see the integration notes), and software tells it from
+release 1.4 of jce2 by nothing at the register port.
 
 ``CONTROL.enable`` = 0 stops the engine taking beats and descriptors. Fields
 already accepted complete. ``STATUS.idle`` is 1 when the window, every unit

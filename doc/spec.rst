@@ -303,33 +303,48 @@ computed here into the registered ``accept_ok``.
 Float budget
 ------------
 
-.. list-table::
+.. list-table:: Cycle after acceptance
    :header-rows: 1
 
-   * - Cycle after acceptance
-     - Step
-   * - 0
-     - ``west_desc`` handshake
-   * - 1
-     - descriptor in the fetch, beat addresses
-   * - 2 to 4
-     - up to three window beats read
-   * - 5 to 6
-     - last beat registered, text aligned into the caster's input register
-   * - 7 to 9
-     - grammar, significand, exponent, normalize
-   * - 10 to 12
-     - table strobe, read, register
-   * - 13 to 16
-     - multiply
-   * - 17 to 18
-     - round, pack, flags
-   * - 19
-     - merge
-   * - 20
-     - flop queue head, output register
-   * - 21
-     - ``east_val`` handshake
+   * - Step
+     - jce, jce2, jce2_rev (943 ps)
+     - jce2_fast (855 ps)
+   * - ``west_desc`` handshake
+     - 0
+     - 0
+   * - descriptor in the fetch, beat addresses
+     - 1
+     - 1
+   * - up to three window beats read
+     - 2 to 4
+     - 2 to 4
+   * - last beat registered, text aligned into the caster's input register
+     - 5 to 6
+     - 5 to 6
+   * - grammar, significand, exponent, normalize
+     - 7 to 9
+     - 7 to 9
+   * - table strobe, read, register
+     - 10 to 12
+     - 10 to 12
+   * - multiply
+     - 13 to 16
+     - 13 to 16
+   * - round, pack, flags
+     - 17 to 18
+     - 17 to 18
+   * - merge
+     - 19
+     - 19
+   * - flop queue head, output register
+     - 20
+     - 20
+   * - ``east_val`` handshake
+     - 21
+     - 21
+
+The grade jce2_fast keeps every cycle. Its profile at 855 ps sent no stage
+to the RTL (Grade jce2_fast below), so its float latency is that of jce2.
 
 Only the window read port can add a cycle. A number accepted while the field
 ahead of it still has a window read left reaches its caster in cycle 8
@@ -937,3 +952,83 @@ that run.
 The spare list handed off with release 1.4 is the plan of release 1.3 with the
 ten used spares marked, each with its pins and nets, and the spare check holds
 the layout to it.
+
+Grade jce2_fast
+---------------
+
+A variant of the chip carries faster DRAM, about 150 GB/s for its eight
+engines, so each engine must take about 18.7 GB/s of record bytes. At 16 bytes
+a cycle that is a core clock of 855 ps (1.17 GHz) at the SS corner. The level
+``jce2_fast`` is jce2 with release 1.4's function at that clock, built to drop
+into jce2's place on the chip. It keeps the top module, ports, pin plan,
+outline, macro placement, modes, scan ports and product rules, and
+behaves at the ports exactly as jce2 does. Only the clock, the budgets that
+scale with it and the cells that timing repair chooses differ.
+
+.. list-table:: jce2 and the grade
+   :header-rows: 1
+
+   * - Item
+     - jce2 (releases 1.3 and 1.4)
+     - jce2_fast (release 1.5)
+   * - core_clk, functional mode
+     - 943 ps
+     - 855 ps, with the same uncertainty (28 ps setup, 8 ps hold)
+   * - reg_clk, shift mode, register port and scan budgets
+     - 4.0 ns, 5.0 ns, 2.0 ns
+     - unchanged
+   * - West budgets (inputs, outputs)
+     - 380 ps, 470 ps
+     - 345 ps, 426 ps
+   * - East budgets (both ways)
+     - 425 ps
+     - 385 ps
+   * - SRAM power for the IR analysis (256x128, 256x64)
+     - 3 mW, 2 mW
+     - 3.31 mW, 2.21 mW
+   * - ``REVISION`` at 0x0C
+     - 0 at 1.3, 1 at 1.4
+     - 1
+   * - Float latency, rates per 1,000 cycles
+     - at most 24 cycles; 16,000 bytes, 500 numbers, 500 timestamps
+     - the same
+   * - Cell flavours
+     - RVT and LVT
+     - RVT and LVT, and SLVT where timing repair chooses it, at most 32% of
+       the cells
+
+The budgets keep the neighbours' share of the period. A west input, for
+example, leaves the tokenizer 380 / 943 of the cycle at jce2 and 345 / 855 at
+the grade, so the block's own share of that path shrinks by 53 ps while the
+period shrinks by 88 ps. The constraints take the period from
+``JCE_CORE_PERIOD`` (855 here, 943 when it is unset) and pick the budgets of
+that period. A period with no budgets stops the constraints with an error.
+
+The RTL is ``rtl/`` with the defines ``JCE_N_CASTERS=2`` and
+``JCE_REVISION`` (``designs/jce2_fast.json``). ``JCE_REVISION`` makes
+``jce_regs`` OR ``acc_addr == 8'h0c`` into bit 0 of the read data as it is
+loaded into ``xrdata``, which is the read data of ``eco/revision_rtl.patch``
+in every state. Without the define the code is absent, so the netlists of jce
+and jce2 and the patched copy of release 1.4 stay as they were. The testbench
+is a copy of ``tb/`` with ``eco/revision_tb.patch``, which adds the run
+``revision``.
+
+We placed jce2's netlist at 855 ps before any RTL work and grouped the setup
+endpoints by class (run 19, ``runs/r19_jce2_fast_profile.rst``). No class was
+worse than 5% of the period with RVT and LVT only, and with SLVT open to the
+repair every class had +19 ps or more at placement, so no stage of the RTL
+changed for the grade. The descriptor check stays a loop of two cycles, no
+port gained a stage, and the window reads keep their cycle.
+
+The layout is jce2's floorplan with SLVT open to setup repair. Repair chooses
+SLVT cell by cell on failing paths. The flow keeps it off registers, latches,
+clock gates and clock buffers, because the repair's threshold swap does not
+consult the dont-use list (``flow/register_vt.tcl``), and the SLVT check
+fails on any such cell. The filler placer needs fillers of every implant, so
+SLVT fillers are allowed, but decaps stay RVT and LVT.
+
+Every path into and out of an SRAM must keep 80 ps of setup slack at SS in
+the project's SRAM path report, because the macros' view is typical-only and
+their own delay at SS is not in it. The cells of the kit are about 1.5 times
+slower at SS than at TT, so a macro access that slowed alike would lose about
+75 ps unseen.
