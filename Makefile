@@ -146,8 +146,15 @@ signoff:
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) handoff handoff-trial HANDOFF_LAYOUT=$(FINAL_LAYOUT) || status=1; \
 	$(MAKE) sram-timing HANDOFF_LAYOUT=$(FINAL_LAYOUT) || status=1; \
+	$(MAKE) leakage || status=1; \
 	for step in $(RELEASE_COMPARE); do $(MAKE) $$step || status=1; done; \
 	exit $$status
+
+# Leakage by cell flavour at sign-off's power corner, from its power table
+.PHONY: leakage
+leakage:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/leakage.py build/signoff/$(LEVEL)/power/instances.tsv | tee $(CHECKS_DIR)/leakage.log
 
 # The release bars on the layout that make signoff built, in a folder of their
 # own so that the whole run's reports stay
