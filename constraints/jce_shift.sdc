@@ -1,14 +1,9 @@
 # Lightship-JCE scan shift mode (ps, fF)
 
 # The level's core clock period (ps): 943 at jce, jce2 and jce2_rev, 855 at
-# jce2_fast. The level's make settings and sign-off configuration give it as
-# JCE_CORE_PERIOD; without it the period is 943.
-if {![info exists jce_core_period]} {
-    set jce_core_period 943
-    if {[info exists ::env(JCE_CORE_PERIOD)]} {
-        set jce_core_period $::env(JCE_CORE_PERIOD)
-    }
-}
+# jce2_fast, which its make settings and sign-off configuration give as
+# JCE_CORE_PERIOD. One line, because the model check evaluates it alone.
+set jce_core_period [expr {[info exists ::env(JCE_CORE_PERIOD)] ? $::env(JCE_CORE_PERIOD) : 943}]
 
 # Core clock
 create_clock -name core_clk -period 5000 [get_ports core_clk]

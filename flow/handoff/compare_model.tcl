@@ -345,6 +345,7 @@ proc model_side {} {
   set lines [split [read $sdc] \n]
   close $sdc
   set kept [concat \
+    [lsearch -all -inline -regexp $lines {^\s*set jce_core_period\s}] \
     [lsearch -all -inline -regexp $lines {^\s*(create_clock|set_timing_derate)\s[^\[]*(\[get_ports [^\]]+\])?\s*$}] \
     [lsearch -all -inline -regexp $lines {^\s*set_load\s+\S+\s+\[all_outputs\]\s*$}]]
   if {[llength [lsearch -all -regexp $kept {^\s*create_clock}]] != 2 || [llength [lsearch -all -regexp $kept {^\s*set_load}]] != 1} {
