@@ -217,8 +217,10 @@ synth-guard: synth
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(CI_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(FLOW_WORK)
 
-# Slack and clock arrival at the SRAMs from the hand-off SPEF, one corner a session
+# Slack and clock arrival at the SRAMs from the hand-off SPEF, one corner a
+# session. The worst setup at SS must reach the level's goal.
 SRAM_TIMING_DIR := $(BUILD)/checks/sram_timing
+SRAM_SETUP_GOAL_PS ?= 0
 
 sram-timing: $(HANDOFF_SPEFS)
 	mkdir -p $(SRAM_TIMING_DIR)
@@ -231,3 +233,8 @@ sram-timing: $(HANDOFF_SPEFS)
 	  grep -q '^sram timing' $(SRAM_TIMING_DIR)/$$corner.log || { tail -n 5 $(SRAM_TIMING_DIR)/$$corner.log; exit 1; }; \
 	  grep -h '^float path\|^sram timing' $(SRAM_TIMING_DIR)/$$corner.log; \
 	done
+	@awk -v goal=$(SRAM_SETUP_GOAL_PS) '/^sram timing ss: worst setup/ { found = 1; slack = $$6 } \
+	  END { if (!found) { print "sram timing: FAIL, no SS summary"; exit 1 } \
+	    verdict = slack >= goal ? "PASS" : "FAIL"; \
+	    printf "sram timing: worst setup at SS %.1f ps, goal %s ps: %s\n", slack, goal, verdict; exit verdict != "PASS" }' \
+	  $(SRAM_TIMING_DIR)/ss.log | tee $(SRAM_TIMING_DIR)/verdict.txt

@@ -22,6 +22,10 @@ bench-sources:
 
 sim sim-4state bench reset-x signoff: bench-sources
 
+# The SRAMs' view is typical-only, so every path into and out of them keeps
+# 80 ps at SS for their own slowing there
+SRAM_SETUP_GOAL_PS := 80
+
 # The chip swaps the grade for jce2, so its abstract, reserved tracks and
 # model arcs must be jce2's. jce2's layout must be built first.
 RELEASE_COMPARE := grade-compare

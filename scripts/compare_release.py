@@ -8,8 +8,9 @@ For a metal-only release, the abstract, the reserved-track list and the scan
 chains must be equal, the new spare list must be the old one with used spares
 added, and every table of the timing models at SS, TT and FF must lie within
 TOLERANCE_PS of the old. With --swap (a block laid out again for the same
-slot), the abstract and the reserved-track list must be equal and the models
-must have the same arcs; their values are reported only.
+slot), the abstract, apart from its implant-layer obstructions, and the
+reserved-track list must be equal and the models must have the same arcs,
+whatever their values.
 """
 
 import re
@@ -40,6 +41,28 @@ def first_difference(old, new):
         if a != b:
             return f"line {number}: '{a.strip()}' against '{b.strip()}'"
     return f"{len(old_lines)} lines against {len(new_lines)}"
+
+
+def routing_obstructions(text):
+    """The abstract without its obstructions on layers other than metals and cuts."""
+    kept = []
+    implants = []
+    in_obstruction = False
+    skipping = False
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obstruction = True
+        elif words[:1] == ["END"]:
+            in_obstruction = False
+            skipping = False
+        elif in_obstruction and words[:1] == ["LAYER"]:
+            skipping = not re.fullmatch(r"[MV]\d+", words[1])
+            if skipping:
+                implants.append(words[1])
+        if not skipping:
+            kept.append(line)
+    return "\n".join(kept) + "\n", implants
 
 
 def arcs(text, path):
@@ -94,11 +117,18 @@ def main():
         fail_now("usage: compare_release.py OLD_DIR NEW_DIR TOLERANCE_PS, or --swap OLD_DIR NEW_DIR")
     failed = []
 
-    # Views that must stay as they were
+    # Views that must stay as they were. A block laid out again may use other
+    # cell flavours, whose implant layers the abstract covers, so there only
+    # the routing layers' obstructions are compared.
     equal_views = [f"{TOP}.lef", f"{TOP}_reserved_tracks.txt"] + ([] if swap else ["scan_chains.txt"])
     for name in equal_views:
         old = read(f"{old_dir}/{name}")
         new = read(f"{new_dir}/{name}")
+        if swap and name.endswith(".lef"):
+            old, old_implants = routing_obstructions(old)
+            new, new_implants = routing_obstructions(new)
+            print(f"release compare: {name} implant obstructions set aside, {' '.join(old_implants) or 'none'} "
+                  f"against {' '.join(new_implants) or 'none'}")
         if old == new:
             print(f"release compare: {name} equal ({len(new.splitlines())} lines)")
         else:
@@ -137,6 +167,9 @@ def compare_models(old_dir, new_dir, tolerance, failed):
             extra = sorted(new.keys() - old.keys())[:3]
             print(f"release compare: {corner} model arcs differ, only in the old {missing}, only in the new {extra}")
             continue
+        if tolerance is None:
+            print(f"release compare: {corner} model, the same {len(old)} tables of the same arcs")
+            continue
         worst = (0.0, None)
         for key, values in old.items():
             if len(values) != len(new[key]):
@@ -147,9 +180,6 @@ def compare_models(old_dir, new_dir, tolerance, failed):
                 if abs(a - b) > worst[0]:
                     worst = (abs(a - b), key)
         where = "" if worst[1] is None else f" at {worst[1][0]} ({worst[1][2] or 'arc'} from {worst[1][1] or '-'}, {worst[1][5]})"
-        if tolerance is None:
-            print(f"release compare: {corner} model, the same {len(old)} tables, largest difference {worst[0]:.2f} ps{where}")
-            continue
         verdict = "within" if worst[0] <= tolerance else "beyond"
         print(f"release compare: {corner} model, {len(old)} tables, largest difference {worst[0]:.2f} ps{where}, "
               f"{verdict} {tolerance:g} ps")
