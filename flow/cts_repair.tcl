@@ -164,10 +164,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] stage_report.tcl]
 report_stage 4_tree
 
-source [file join [file dirname [info script]] sram_derate.tcl]
-sram_repair_derate on
 repair_timing_helper
-sram_repair_derate off
 source [file join [file dirname [info script]] register_vt.tcl]
 restore_register_vt
 detailed_placement

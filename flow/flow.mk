@@ -22,7 +22,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 PLACE_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/parasitics.tcl flow/rules.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_vias.tcl flow/bumps.tcl flow/pins.tcl flow/scan_stitch.tcl \
-  flow/report_global_place.tcl flow/repair_place.tcl flow/report_place.tcl flow/register_vt.tcl flow/sram_derate.tcl flow/spares.tcl \
+  flow/report_global_place.tcl flow/repair_place.tcl flow/report_place.tcl flow/register_vt.tcl flow/spares.tcl \
   flow/spares_fix.tcl
 
 place:
@@ -81,12 +81,12 @@ $(TREE_SDC): $(FLOW_SDC)
 
 cts: place $(TREE_SDC)
 	@$(call keyed,$(FLOW_WORK)/stamp-cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-	  $(TREE_SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/register_vt.tcl flow/sram_derate.tcl $(STAGE_INPUTS),$(ROUTE_FLOW) do-cts)
+	  $(TREE_SDC) flow/cts_prepare.tcl flow/cts_repair.tcl flow/register_vt.tcl $(STAGE_INPUTS),$(ROUTE_FLOW) do-cts)
 
 # Global route, with repair on its parasitics; judge overflow and timing here
 route-check: cts
 	@$(call keyed,$(FLOW_WORK)/stamp-grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
-	  flow/global_route.tcl flow/clock_trunks.tcl flow/report_global_route.tcl flow/register_vt.tcl flow/sram_derate.tcl $(STAGE_INPUTS),\
+	  flow/global_route.tcl flow/clock_trunks.tcl flow/report_global_route.tcl flow/register_vt.tcl $(STAGE_INPUTS),\
 	  $(ROUTE_FLOW) do-5_1_grt)
 
 route: route-check

@@ -7,7 +7,3 @@ source [file join [file dirname [info script]] rules.tcl]
 set_global_routing_layer_adjustment M6-M7 0.20
 
 source [file join [file dirname [info script]] clock_trunks.tcl]
-
-# The repair after global routing runs in this session
-source [file join [file dirname [info script]] sram_derate.tcl]
-sram_repair_derate on

@@ -16,15 +16,6 @@ export ASAP7_USE_VT = $(FAST_VT)
 # setup paths
 override export DONT_USE_CELLS += *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
-# Repair times the SRAMs 1.5 times slower than their typical view, as the
-# kit's cells are at SS against TT (flow/sram_derate.tcl)
-export JCE_SRAM_REPAIR_DERATE = 1.50
-
-# Hold margin above jce2's 15 ps. With the faster cells 15 ps left 5.6 ps at
-# FF on a scan input, 18 ps leaves 14.4 ps at 56.8% utilization, and 21 ps
-# goes over 57%.
-export HOLD_SLACK_MARGIN = 18
-
 # The filler placer needs fillers of each implant, SLVT's too, but decaps
 # only in RVT and LVT, since an SLVT decap leaks more for the same charge
 override export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

@@ -1,7 +1,5 @@
 # Timing on the global routes, after their repair
 
-source [file join [file dirname [info script]] sram_derate.tcl]
-sram_repair_derate off
 source [file join [file dirname [info script]] register_vt.tcl]
 restore_register_vt
 

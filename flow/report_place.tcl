@@ -9,10 +9,7 @@ set reports $::env(REPORTS_DIR)
 # Legalization moves the repaired cells, so setup is repaired once more. This
 # stage has no dont-use list of its own.
 set_dont_use $::env(DONT_USE_CELLS)
-source [file join [file dirname [info script]] sram_derate.tcl]
-sram_repair_derate on
 repair_timing -setup -repair_tns 100
-sram_repair_derate off
 source [file join [file dirname [info script]] register_vt.tcl]
 restore_register_vt
 detailed_placement
