@@ -42,20 +42,20 @@ jce2_fast,bench_float_latency_cycles,22
 jce2_fast,bench_numbers_per_kcycle,500
 jce2_fast,bench_string_bytes_per_kcycle,16000
 jce2_fast,bench_timestamps_per_kcycle,500
-jce2_fast,cell_area_um2,11455.4
+jce2_fast,cell_area_um2,11338.3
 jce2_fast,core_area_um2,40361.9
 jce2_fast,die_area_um2,42132
 jce2_fast,excepted_endpoints,5898
 jce2_fast,exceptions,18
-jce2_fast,hold_slack_ns,0.014473
+jce2_fast,hold_slack_ns,0.005781
 jce2_fast,max_delays_ns,3.855
 jce2_fast,number_rate_per_caster,250
 jce2_fast,period_ns,0.855
-jce2_fast,power_mw,70.558
-jce2_fast,setup_slack_ns,0.030799
+jce2_fast,power_mw,70.5057
+jce2_fast,setup_slack_ns,0.035029
 jce2_fast,synth_cells,70789
 jce2_fast,timed_endpoints,50290
-jce2_fast,wire_length_um,592511
+jce2_fast,wire_length_um,590636
 jce2_rev,bench_casters,2
 jce2_rev,bench_float_latency_cycles,22
 jce2_rev,bench_numbers_per_kcycle,500
