@@ -566,9 +566,10 @@ so the loops, ports and SRAM reads keep jce2's cycles.
        that slowed like the kit's cells at SS would lose about 75 ps that
        sign-off does not see.
      - Every path into and out of a macro must keep 80 ps in the SRAM path
-       report. SLVT and sizing on the logic behind the read data keep the W0
-       read above it, with no register stage and no float cycle added.
-     - ``make sram-timing`` on the routed grade
+       report, which now fails below the level's goal. SLVT and sizing on
+       the logic behind the read data keep the W0 read at 85.8 ps, with no
+       register stage and no float cycle added.
+     - ``make sram-timing`` on the routed grade (runs 20 and 21)
    * - 51
      - Built from ``rtl/`` with only the caster count, the grade reads 0 at
        0x0C, which tells software it has release 1.3 or older, and the

@@ -1799,6 +1799,131 @@ cluster but 072 and 073 is whole, and those two keep their BUF, XOR2 and scan
 flop (and 072 its second NOR2 and its INV). The tie cells of 072 and 073 still
 hold every input that the change did not take.
 
+Release 1.5 (grade jce2_fast)
+-----------------------------
+
+Release 1.5 is the grade ``jce2_fast``: jce2 with release 1.4's function
+(``REVISION`` reads 1) at a core clock of 855 ps, for a chip whose faster
+DRAM gives each engine about 18.7 GB/s of record bytes. It drops into jce2's
+place. Its ports, pins, outline, macros, bumps, power grid, reserved tracks,
+scan ports and register map are jce2's, and it behaves at the ports exactly
+as jce2 does, cycle for cycle, so the interface page holds unchanged. It is
+built with ``make signoff LEVEL=jce2_fast`` into ``build/jce2_fast/``.
+
+The figures below come from run 20, the trial whose figures sign-off
+recorded, and run 21, the release run, which built the same layout byte for
+byte from a clean checkout. jce2's figures are those of run 18 (release 1.3
+of jce2, the base of 1.4).
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - jce2
+     - jce2_fast
+   * - core_clk period, functional mode
+     - 943 ps
+     - 855 ps
+   * - West input and output budgets
+     - 380 ps, 470 ps
+     - 345 ps, 426 ps
+   * - East budgets, both ways
+     - 425 ps
+     - 385 ps
+   * - reg_clk, shift mode, register port and scan budgets
+     - 4.0 ns, 5.0 ns, 2.0 ns
+     - unchanged
+   * - Clock uncertainty
+     - 28 ps setup, 8 ps hold
+     - unchanged
+
+The budgets keep the neighbours' share of the period, and count from the mean
+clock arrival at the port registers as before. The hand-off SDC files of the
+grade carry the period and budgets as plain numbers.
+
+Swapping the blocks
+~~~~~~~~~~~~~~~~~~~
+
+``make grade-compare`` holds the grade's views to jce2's. The abstract is
+jce2's on every line but two obstructions on the SLVT implant layers
+(``SLVTN`` and ``SLVTP``, over the whole block, as the RVT and LVT ones
+already are), which no router uses. The reserved tracks are the same, and the
+timing models have the same arcs at every corner, with the grade's values.
+From run 20::
+
+    release compare: jce_top.lef implant obstructions set aside, LVTN LVTP RVTN RVTP against LVTN LVTP RVTN RVTP SLVTN SLVTP
+    release compare: jce_top.lef equal (5510 lines)
+    release compare: jce_top_reserved_tracks.txt equal (1297 lines)
+    release compare: ss model, the same 1060 tables of the same arcs
+
+A chip closed with jce2 keeps its floorplan, pins, power connections and
+reserved-track routing for the grade, and must time it again with the
+grade's models, SPEF and SDC at its own faster clock. The scan chains were
+stitched again on the grade's placement: 16 chains as at jce2, with their
+own order (``scan_chains.txt``).
+
+Timing at the ports and inside
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off timing, jce2 (run 18) and jce2_fast (run 20)
+   :header-rows: 1
+
+   * - Figure
+     - jce2 at 943 ps
+     - jce2_fast at 855 ps
+   * - Setup slack at SS, functional mode
+     - +28.1 ps, ``west_desc[16]`` to ``u_fetch.in_window_q``
+     - +35.0 ps, ``west_desc[1]`` to ``u_fetch.in_window_q``
+   * - Setup slack at SS, shift mode
+     - +582.2 ps
+     - +472.3 ps
+   * - Hold slack at FF
+     - +11.9 ps, inside the casters
+     - +5.8 ps, ``scan_in[13]`` to a counter flop of ``u_regs``
+   * - Port registers' spread from their mean clock arrival (port skew)
+     - 22.8 ps
+     - 32.0 ps (limit 42.75 ps)
+   * - Worst SRAM path at SS (*estimate*)
+     - +89.8 ps, read of W0
+     - +85.8 ps, read of W0 (goal 80 ps)
+
+The grade's worst hold path is a scan input. Hold at a block's port can come
+out a few ps worse in flat timing at the top than in the block alone, so the
+chip should time ``scan_in`` at the grade's FF corner with its own scan
+drivers rather than rely on the 5.8 ps.
+
+Power, leakage and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off's power (workload, TT corner) and static IR drop
+   :header-rows: 1
+
+   * - Figure
+     - jce2 (run 18)
+     - jce2_fast (run 20)
+   * - Total power (*estimate*)
+     - 64.0 mW
+     - 70.5 mW
+   * - of which the SRAMs (*estimate*)
+     - 47.7 mW
+     - 52.5 mW
+   * - Leakage
+     - 1.20 mW, 36 uW of it in cells
+     - 1.31 mW, 153 uW of it in cells (124 uW in SLVT)
+   * - Static IR drop, worst rail (*estimate*)
+     - 1.74%
+     - 1.91%
+
+Dynamic power grows with the clock, about 10%, and the SRAM power for the
+IR analysis is scaled to 3.31 and 2.21 mW per macro. The grid is jce2's and
+keeps the drop under the 3% limit. 13.7% of the grade's cells are SLVT, put
+there by timing repair on failing paths only, and none of them is a
+register or clock cell. Their leakage is small beside the SRAMs', so the
+block's leakage rises by about a tenth.
+
 Known limits
 ------------
 

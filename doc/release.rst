@@ -2,8 +2,10 @@ Lightship-JCE releases
 ======================
 
 Each release hands a routed ``jce_top`` block to the chip. All are the flat
-ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner.
-Release 1.4 is jce2, with the two casters that give the specification's full
+ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner,
+but for release 1.5. Release 1.5 is the grade ``jce2_fast``: jce2 with
+release 1.4's function, closed at 855 ps in jce2's outline, which drops into
+jce2's place (``integration.rst``, Release 1.5). Release 1.4 is jce2, with the two casters that give the specification's full
 number rate, changed after release 1.3 by new masks of M1 to M4 and V1 to V3
 only: it adds the ``REVISION`` register. jce stays at release 1.3, the layout
 of revision 2 with spare cells for metal-only fixes. Release 1.2 was revision
@@ -15,7 +17,7 @@ changes from the releases before. An ECO team finds in Release 1.3 where the
 spares stand, and in Release 1.4 of jce2 which of them the ``REVISION``
 change took.
 
-Releases 1.4, 1.3 and 1.2 are signed off at every level they hold: their
+Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level they hold: their
 release runs gave SIGNOFF PASS, under the release bars too, and every own
 check passed at each level. Releases 1.0 and 1.1 were not signed off, because
 their mutant check caught 25 of 30 mutants against 26 needed. Every other
@@ -29,6 +31,38 @@ Each release run ran ``make signoff`` in a clean checkout with an empty build
 folder, then the sign-off command's release bars. The commits from the built
 commit to the release commit change mostly documents and run records, and
 each release below names what they change.
+
+Release 1.5 (jce2_fast)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is the grade ``jce2_fast``, built from ``rtl/`` with the
+defines of ``designs/jce2_fast.json`` (two casters and ``REVISION``), timed
+at 855 ps with the port budgets scaled to the period, and laid out in jce2's
+floorplan with SLVT cells where timing repair chose them (``spec.rst``,
+Grade jce2_fast). Its sign-off configuration is ``signoff/jce2_fast.toml``,
+which includes the locked limits of the grade. The timing profile of run 19
+sent no stage to the RTL, so every cycle at the ports is jce2's. The abstract
+and reserved tracks equal jce2's but for the SLVT implant obstructions, and
+the models have jce2's arcs, so the chip can swap the blocks and must time
+the grade with its own views.
+
+The release run is run 21 (``runs/r20_release_1_5.rst``): in one clean
+checkout of commit 956f750 with an empty build folder, ``make signoff
+LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side,
+then ``make signoff LEVEL=jce2_rev THREADS=7`` and ``make signoff
+LEVEL=jce2_fast THREADS=7`` side by side, and ``make release
+LEVEL=jce2_fast THREADS=7``. jce and jce2 gave release 1.3's routed DEFs
+and jce2_rev release 1.4's routed DEF and netlist, byte for byte by the
+sha256 that run 18 recorded. Sign-off's lines in run 21::
+
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Run 21's ``make release LEVEL=jce2_fast`` had not given its verdict line
+when this page was committed, so the grade's release bars are not yet
+shown to pass (``runs/r20_release_1_5.rst``).
 
 Release 1.4 (jce2)
 ~~~~~~~~~~~~~~~~~~
@@ -181,8 +215,8 @@ Views
 and the floorplan check. It then builds the views from the final layout with
 ``make handoff``, routes a trial net across the abstract with
 ``make handoff-trial``, and reports the SRAM paths with ``make sram-timing``.
-Each target builds jce, jce2 with ``LEVEL=jce2``, or release 1.4 of jce2
-with ``LEVEL=jce2_rev``. The views land in ``build/handoff/`` for jce,
+Each target builds jce, jce2 with ``LEVEL=jce2``, release 1.4 of jce2
+with ``LEVEL=jce2_rev``, or the grade with ``LEVEL=jce2_fast``. The views land in ``build/handoff/`` for jce,
 ``build/jce2/handoff/`` for jce2 and ``build/jce2_rev/handoff/`` for 1.4,
 with the same file names:
 
@@ -256,6 +290,16 @@ which compares the 1.4 views with 1.3's (its log is
 slack into ``xrdata[0]`` on both layouts, and ``make eco-picture``, a picture
 of the changed region (``build/jce2_rev/flow-rev/eco_region.png``).
 
+At ``LEVEL=jce2_fast`` the views land in ``build/jce2_fast/handoff/`` under
+the same names, timed at 855 ps, and the SRAM path report must reach 80 ps
+at SS. ``make signoff`` also runs ``make leakage``
+(``build/jce2_fast/checks/leakage.log``, leakage by cell flavour at the power
+corner) and ``make grade-compare``
+(``build/jce2_fast/checks/grade_compare.log``), which holds the grade's
+abstract (without its implant-layer obstructions) and reserved tracks equal
+to jce2's and its models to jce2's arcs, so that the chip can swap the
+blocks. jce2's layout and views must be built first.
+
 None of these files is committed. The netlist, the GDS and the SPEF come only
 from a build, and the release runs' records give the figures of each.
 
@@ -280,6 +324,13 @@ empty ``build`` folder (a link to a folder outside the checkout serves):
 
    * - Release
      - Commands
+   * - 1.5
+     - ``git checkout 956f750``, then ``make signoff LEVEL=jce THREADS=7``
+       and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then
+       ``make signoff LEVEL=jce2_rev THREADS=7`` and ``make signoff
+       LEVEL=jce2_fast THREADS=7`` (side by side), then ``make release
+       LEVEL=jce2_fast THREADS=7``. The grade's comparison with jce2's views
+       needs jce2's layout first.
    * - 1.4
      - ``git checkout 489059a``, then ``make signoff LEVEL=jce THREADS=7``
        and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then
