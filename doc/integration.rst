@@ -1811,7 +1811,7 @@ as jce2 does, cycle for cycle, so the interface page holds unchanged. It is
 built with ``make signoff LEVEL=jce2_fast`` into ``build/jce2_fast/``.
 
 The figures below come from run 20, the trial whose figures sign-off
-recorded, and run 21, the release run from a clean checkout, whose
+recorded, and runs 21 and 22, the release runs from clean checkouts, whose
 sign-off's record check found run 20's figures again. jce2's figures are those of run 18 (release 1.3
 of jce2, the base of 1.4).
 

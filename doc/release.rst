@@ -46,23 +46,28 @@ and reserved tracks equal jce2's but for the SLVT implant obstructions, and
 the models have jce2's arcs, so the chip can swap the blocks and must time
 the grade with its own views.
 
-The release run is run 21 (``runs/r20_release_1_5.rst``): in one clean
-checkout of commit 956f750 with an empty build folder, ``make signoff
-LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2 THREADS=7`` side by side,
-then ``make signoff LEVEL=jce2_rev THREADS=7`` and ``make signoff
-LEVEL=jce2_fast THREADS=7`` side by side, and ``make release
-LEVEL=jce2_fast THREADS=7``. jce and jce2 gave release 1.3's routed DEFs
-and jce2_rev release 1.4's routed DEF and netlist, byte for byte by the
-sha256 that run 18 recorded. Sign-off's lines in run 21::
+The release run is run 22 (``runs/r20_release_1_5.rst``): in one clean
+checkout of commit a0a5623 with an empty build folder, ``make signoff
+LEVEL=jce2 THREADS=7`` and ``make signoff LEVEL=jce2_fast THREADS=7`` side
+by side, then ``make signoff LEVEL=jce2_rev THREADS=7`` and ``make signoff
+LEVEL=jce THREADS=7`` side by side, ``make signoff LEVEL=jce2 THREADS=7``
+once more (its first sign-off was stopped for want of memory), and ``make
+release LEVEL=jce2_fast THREADS=7``. jce and jce2 gave release 1.3's routed
+DEFs, jce2_rev release 1.4's routed DEF and netlist, and jce2_fast the
+routed DEF of run 21, the first release run from 956f750, byte for byte by
+sha256. Sign-off's lines in run 22, ``make signoff`` at each level::
 
-    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and of ``make release LEVEL=jce2_fast``, the release bars::
+
     SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Run 21's ``make release LEVEL=jce2_fast`` had not given its verdict line
-when this page was committed, so the grade's release bars are not yet
-shown to pass (``runs/r20_release_1_5.rst``).
+Run 21 had given SIGNOFF PASS at every level too, but the machine was
+replaced before its ``make release`` gave a verdict.
 
 Release 1.4 (jce2)
 ~~~~~~~~~~~~~~~~~~
@@ -325,12 +330,14 @@ empty ``build`` folder (a link to a folder outside the checkout serves):
    * - Release
      - Commands
    * - 1.5
-     - ``git checkout 956f750``, then ``make signoff LEVEL=jce THREADS=7``
-       and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then
+     - ``git checkout a0a5623``, then ``make signoff LEVEL=jce2 THREADS=7``
+       and ``make signoff LEVEL=jce2_fast THREADS=7`` (side by side), then
        ``make signoff LEVEL=jce2_rev THREADS=7`` and ``make signoff
-       LEVEL=jce2_fast THREADS=7`` (side by side), then ``make release
+       LEVEL=jce THREADS=7`` (side by side), then ``make release
        LEVEL=jce2_fast THREADS=7``. The grade's comparison with jce2's views
-       needs jce2's layout first.
+       reads jce2's views and builds them if they are missing; in run 22
+       jce2's were built first. Two sign-offs side by side fit in 47 GB;
+       four did not.
    * - 1.4
      - ``git checkout 489059a``, then ``make signoff LEVEL=jce THREADS=7``
        and ``make signoff LEVEL=jce2 THREADS=7`` (side by side), then

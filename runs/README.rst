@@ -12,9 +12,9 @@ whole runs. A dash means the run did not reach that stage. Runs 1 to 7 are of
 the level jce, runs 8 to 11 of the derivative jce2 (two casters), and runs 12
 to 16 of both levels after revision 2, one row a level. Runs 17 and 18 are
 of release 1.4 of jce2 (level jce2_rev), and run 18 also built jce and jce2
-again. Runs 19 to 21 are of the grade jce2_fast (release 1.5, 855 ps), and
-run 21 also built jce, jce2 and jce2_rev again, with run 18's routed DEFs
-byte for byte and its figures. Run 19 is timed at placement, once without SLVT and once
+again. Runs 19 to 22 are of the grade jce2_fast (release 1.5, 855 ps), and
+runs 21 and 22 also built jce, jce2 and jce2_rev again, with run 18's routed
+DEFs byte for byte and its figures. Run 19 is timed at placement, once without SLVT and once
 with it. Run 14 is timed by the flow's own final report, since it ran only part
 of the sign-off. At jce2_rev the overflow is that of the change's own global
 route, which held every other wire, and the cells are those synthesized from
@@ -333,6 +333,18 @@ the patched RTL; the layout keeps 1.3's cells.
      - 42,132
    * - ``r20_release_1_5.rst``
      - 956f750
+     - jce2_fast: first release run of 1.5, SIGNOFF PASS; the release bars
+       gave no verdict before the machine was replaced
+     - +35.0
+     - 0
+     - +5.8
+     - 51
+     - 0
+     - 70,789
+     - 11,338
+     - 42,132
+   * - ``r20_release_1_5.rst``
+     - a0a5623
      - jce2_fast: release run of 1.5, SIGNOFF PASS with the release bars
      - +35.0
      - 0

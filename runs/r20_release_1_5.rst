@@ -1,5 +1,5 @@
-Runs 20 and 21: release 1.5, the grade jce2_fast at 855 ps
-===========================================================
+Runs 20 to 22: release 1.5, the grade jce2_fast at 855 ps
+=========================================================
 
 Release 1.5 is the grade ``jce2_fast``: jce2 with release 1.4's function at
 a core clock of 855 ps, in jce2's outline, with SLVT open to timing repair.
@@ -8,12 +8,17 @@ the RTL, so the grade is revision 2's RTL with ``REVISION`` under its define,
 and the work was the layout's. Run 20 is the trial in the working tree: the
 layout of df89d10, the whole sign-off with ``--record`` (committed as
 956f750), the own checks, the views and their comparison with jce2's. Run 21
-is the release run: one clean checkout of 956f750 with an empty build folder,
-``make signoff LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2
+was the first release run: one clean checkout of 956f750 with an empty build
+folder, ``make signoff LEVEL=jce THREADS=7`` and ``make signoff LEVEL=jce2
 THREADS=7`` side by side, then ``make signoff LEVEL=jce2_rev THREADS=7`` and
-``make signoff LEVEL=jce2_fast THREADS=7`` side by side, and ``make release
-LEVEL=jce2_fast THREADS=7``. The layout steps run at the router's fixed 8
-threads.
+``make signoff LEVEL=jce2_fast THREADS=7`` side by side. Its ``make release
+LEVEL=jce2_fast THREADS=7`` had not ended when this record was first
+committed. Run 22 is the release run: one clean checkout of a0a5623 with an
+empty build folder, every level's ``make signoff`` again and then ``make
+release LEVEL=jce2_fast THREADS=7`` (section Run 22). The commits from
+956f750 to a0a5623 change only documents, run records and the reason text
+of a pending row, so run 22 builds the layouts of run 21. The layout steps
+run at the router's fixed 8 threads.
 
 .. image:: r21_jce2_fast.png
    :width: 420
@@ -114,11 +119,11 @@ Run 21, normal and release::
     SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-``make release LEVEL=jce2_fast THREADS=7`` was still running when this
-record was committed: its sign-off with ``--release`` had passed corners,
-LVS and bench, and had not yet given its verdict line. The release verdict
-of the grade is therefore not in this record, and release 1.5 is not yet
-signed off for release.
+Run 21's ``make release LEVEL=jce2_fast THREADS=7`` was still running when
+this record was first committed: its sign-off with ``--release`` had passed
+corners, LVS and bench, and had not given its verdict line. The machine was
+replaced before it ended, so run 21 has no release verdict, and run 22 was
+made to give one.
 
 jce2_fast's record check passes in run 21 against run 20's row, and its
 routed DEF is the trial's of run 20. Run 21's routed DEFs of jce and jce2
@@ -130,6 +135,51 @@ netlists, scan chains and spare plans of jce and jce2 were not compared file
 by file in this run. Their sha256 in run 21, for the next rebuild: netlists
 0b1ddcbf and ec7726d4, scan chains a27df7b2 and 2d80dde9, spare plans
 f3979de8 and bd4bbab8 (jce, jce2); jce2_fast's routed DEF d46610f4.
+
+Run 22
+~~~~~~
+
+Run 22 ran from one clean checkout of a0a5623 with an empty build folder, on
+a machine of 15 cores and 47 GB, with the layout steps at the router's fixed
+8 threads and sign-off at ``THREADS=7``: ``make signoff LEVEL=jce2`` and
+``make signoff LEVEL=jce2_fast`` side by side, then ``LEVEL=jce2_rev`` and
+``LEVEL=jce``, each started as one of the first two ended, then
+``LEVEL=jce2`` once more beside the end of ``LEVEL=jce``, and ``make release
+LEVEL=jce2_fast``, whose sign-off with ``--release`` wrote its report with
+the release flag set and no check left out.
+
+An earlier start of run 22, from a checkout that had no locked limits beside
+it, gave SIGNOFF PASS at jce, jce2, jce2_rev and jce2_fast with the lock check
+not applicable (29 passed, 30 at jce2_rev), and its routed DEFs had the same
+sha256 as those below. It was set aside, but two of its sign-offs, run again
+there with the limits in place, were left running beside run 22's first two:
+four sign-offs at once. The machine's out-of-memory killer then stopped one
+of the leftover sign-offs and run 22's first sign-off of jce2 (the process
+held 9 GB), so that ``make signoff LEVEL=jce2`` failed at its leakage step,
+which reads sign-off's power table. The second ``make signoff LEVEL=jce2`` in
+run 22's checkout found every layout step's inputs unchanged, kept their
+results, and ran the sign-off and the own checks again. Two sign-offs side by
+side, as in every other step of runs 21 and 22, ran within the memory.
+
+Sign-off's lines in run 22, ``make signoff`` at each level::
+
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and of ``make release LEVEL=jce2_fast``, the release bars::
+
+    SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Byte for byte, by sha256: jce2_fast's routed DEF is run 21's (d46610f4),
+jce2_rev's routed DEF and netlist are release 1.4's (1197c831, 84bf282f),
+and jce's and jce2's routed DEFs (3d9c9fbf, 57c8d52a), final netlists
+(0b1ddcbf, ec7726d4), scan chains (a27df7b2, 2d80dde9) and spare plans
+(f3979de8, bd4bbab8) are run 21's, so release 1.3's. Their synthesized
+netlists are the ones that CI's guard holds. jce2_fast's final netlist has
+sha256 47f2b799. Every figure and own check of run 22's jce2_fast equals run
+21's in the tables of this record.
 
 Own checks on run 21's routed grade::
 
@@ -236,7 +286,24 @@ builds its level from synthesis to the views and own checks:
    * - ``make signoff LEVEL=jce2_rev`` beside ``LEVEL=jce2_fast``
      - 5,810 s and 5,485 s, the last hour beside a CI run at 8 threads
    * - ``make release LEVEL=jce2_fast``
-     - not finished when this record was committed (over 1,150 s)
+     - not finished when the machine was replaced (over 1,150 s)
+
+Run 22 ran on a machine of the same size, with the same thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - ``make signoff LEVEL=jce2`` beside ``LEVEL=jce2_fast``
+     - 1,521 s to the failed leakage step (sign-off stopped for want of
+       memory), and 2,779 s
+   * - ``make signoff LEVEL=jce2_rev`` beside ``LEVEL=jce``
+     - 2,538 s and 1,889 s
+   * - ``make signoff LEVEL=jce2`` again, beside the end of ``LEVEL=jce``
+     - 1,908 s, with every layout step kept
+   * - ``make release LEVEL=jce2_fast``
+     - 1,536 s, alone
 
 CI on 5f25242, as ``.ci/run`` with an empty HOME on the same machine beside
 the two sign-offs above, passed in 1,038 s.
