@@ -292,7 +292,10 @@ module jce_compact (
   assign rollback = take & closes_open & q_bad;
   assign drop = take & same & q_bad;
   assign append = take & ~rollback & ~drop;
-  assign pad_now = take & q_finish & q_pad;
+
+  // A string that adds no bytes (empty or malformed) pads as well, so that
+  // the beat holding the string before it is never held by it
+  assign pad_now = take & q_finish & (q_pad | q_bad | (same & (q_count == 5'd0)));
 
   // Beat written out this cycle leaves the accumulator
   logic [383:0] acc_shifted;

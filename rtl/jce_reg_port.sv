@@ -78,4 +78,13 @@ module jce_reg_port (
     end
   end
 
+  // The core must hold its read data for a whole reg_clk period before it is
+  // captured, or flops sampling it could take a word the register never held
+  always_ff @(posedge clk) begin
+    if (rst_n && done) begin
+      assert (xrdata == $past(xrdata))
+        else $error("jce_reg_port: xrdata changed within a reg_clk period of its capture");
+    end
+  end
+
 endmodule

@@ -46,6 +46,10 @@ module jce_regs #(
   );
 
   // Access sequencing
+  // A core reset drops an access that is not performed yet, which starts
+  // again once the reset ends. One already performed keeps its read data and
+  // its acknowledge, which falls only with the request, because a cut
+  // acknowledge could be caught or missed by reg_clk depending on phase.
   logic        started;
   logic        pending;
   logic        perform;
@@ -53,22 +57,14 @@ module jce_regs #(
   logic        read_captured;
   logic        start;
 
-  assign start = xreq_sync & ~started & ~pending;
+  assign start = rst_n & xreq_sync & ~started;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      started       <= 1'b0;
-      pending       <= 1'b0;
-      performed     <= 1'b0;
-      read_captured <= 1'b0;
-      xack          <= 1'b0;
-    end else begin
-      started       <= xreq_sync & (started | start);
-      pending       <= start | (pending & ~perform);
-      performed     <= perform;
-      read_captured <= performed;
-      xack          <= xreq_sync & (xack | read_captured);
-    end
+    started       <= xreq_sync & (start | (started & (rst_n | ~pending)));
+    pending       <= rst_n & (start | (pending & ~perform));
+    performed     <= perform;
+    read_captured <= performed;
+    xack          <= xreq_sync & (xack | read_captured);
   end
 
   // Access copy and decode
@@ -111,7 +107,7 @@ module jce_regs #(
   end
 
   // A counter access may meet an increment of the same counter, never another
-  assign perform = pending & (~acc_counter | ~increment | (increment_index == acc_index));
+  assign perform = rst_n & pending & (~acc_counter | ~increment | (increment_index == acc_index));
 
   // Counter operation
   // The counter is selected one-hot from a register, so the read mux is an
