@@ -524,7 +524,11 @@ Port timing
 The port delays count from the mean clock arrival at the block's port
 registers, not from the clock pin. The constraints assume that every port is
 driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The port registers on
-all three edges are ungated and sit on branches balanced against each other.
+all three edges sit on branches balanced against each other. They are ungated,
+except ``east_str_valid`` and the output entries that drive ``east_str_data``,
+which run on the string path's gated clock behind ``u_string_gate``. Its enable
+includes the compactor's busy flag, so the gate is open while a beat is
+offered.
 Times are in ps from the launching or capturing edge.
 
 .. list-table::

@@ -81,7 +81,8 @@ Ports
      - in
      - 1
      - west
-     - A record beat is offered.
+     - A record beat is offered. An offered beat need not be held; only a
+       beat taken with valid and ready high counts.
    * - ``west_data_ready``
      - out
      - 1
@@ -255,6 +256,13 @@ A record keeps its first 4,096 bytes. Later bytes are taken and dropped up to
 ``west_data_last``, and each field that reaches past byte 4,095 returns a
 descriptor error. Every record holds at least one byte.
 
+The window holds 512 beats and at most six records. A record leaves it once
+its last descriptor has been accepted and its fields have been read. While
+five ended records are held, ``west_data_ready`` is low, although a sixth
+record of one beat can still be taken as ready falls. So the tokenizer must
+never make a record's descriptors wait for the bytes of the records after it,
+or both west ports stall for good.
+
 While ``CONTROL.table_load`` is set, beats are not records: see the
 power-of-five table below.
 
@@ -262,7 +270,7 @@ Descriptor stream
 -----------------
 
 One descriptor is sent per value, in record order, and every record has at
-least one descriptor. ``west_desc_last`` marks a record's last descriptor. The
+least one descriptor. Within a record the descriptors may come in any order. ``west_desc_last`` marks a record's last descriptor. The
 descriptor's offset counts from the record's first byte. For a string or a
 timestamp, offset and length cover the characters between the quotes, and for
 a number the number's text.
@@ -392,8 +400,8 @@ through the queue. A descriptor is accepted only while:
   last both empty.
 
 So after any stall of ``east_val_ready`` the engine takes no descriptor until
-the backlog has left, and a float accepted with ``east_val_ready`` high leaves
-within 24 cycles.
+the backlog has left, and a float accepted with ``east_val_ready`` high in
+every cycle from the acceptance to the result leaves within 24 cycles.
 
 Latency and throughput
 ----------------------
@@ -404,7 +412,8 @@ Latency and throughput
    * - Figure
      - Value
    * - Float latency, from the ``west_desc`` handshake to the ``east_val``
-       handshake, with ``east_val_ready`` high
+       handshake, with ``east_val_ready`` high in every cycle from the
+       acceptance to the result
      - at most 24 cycles
    * - Descriptors
      - one every two cycles at most
@@ -430,7 +439,11 @@ the table in-band:
    bit in bit 127. ``west_data_last``, ``west_data_end`` and
    ``west_data_flush`` are ignored. Beats after the 651st are taken and
    dropped.
-4. ``STATUS.table_ready`` rises after the 651st beat. Write ``table_load`` = 0.
+4. ``STATUS.table_ready`` rises after the 651st beat. Write ``table_load`` = 0,
+   and send no record beat until that write is acknowledged.
+
+Clearing ``enable`` during a load pauses it, and the load goes on when
+``enable`` is set again.
 
 The entries follow Lemire, "Number Parsing at a Gigabyte per Second". For
 q >= 0 an entry is 5^q shifted left or right, truncating, until it has exactly
@@ -443,7 +456,7 @@ Registers
 ---------
 
 Word addresses on ``reg_addr``. Unlisted addresses read 0 and ignore writes,
-and are acknowledged.
+and are acknowledged. Bits that no field names read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +536,14 @@ performed, with ``reg_rdata`` valid. ``reg_req`` falls, then ``reg_ack``
 falls. Each access is performed exactly once. ``reg_rdata`` holds its value
 between accesses.
 
+At the rated clocks ``reg_ack`` rises at most five ``reg_clk`` cycles and six
+``core_clk`` cycles after ``reg_req`` rises (26 ns). A counter access can wait
+up to 65 more ``core_clk`` cycles for a cycle in which no other counter is
+incremented, 87 ns in all. The wait is bounded because at most 32 fields are
+in flight and descriptors are accepted one every two cycles at most, so
+results are counted in at most 65 cycles in a row. ``reg_ack`` falls at most
+two ``reg_clk`` cycles after ``reg_req`` falls.
+
 Where requests meet
 -------------------
 
@@ -541,7 +562,7 @@ Where requests meet
        keep the old one, and a descriptor accepted while the write is in
        flight may see either.
    * - ``CONTROL.table_load`` write while not idle
-     - Ignored. ``table_load`` stays 0.
+     - ``table_load`` stays 0, and ``enable`` takes the written value.
    * - Numbers against a table load
      - No descriptor is accepted while ``table_load`` is set. A number accepted
        while ``table_ready`` is 0 returns software.

@@ -735,8 +735,12 @@ most 3% for each rail, counting 3 mW for each 256x128 macro and 2 mW for each
 
 core_clk enters at the middle of the north edge. Its trunk runs on M6 and M7
 to the centre of each macro column channel. The port registers on the west,
-east and north edges are ungated and sit on branches balanced against each
-other, because port budgets count from the mean arrival at the port registers.
+east and north edges sit on branches balanced against each other, because port
+budgets count from the mean arrival at the port registers. They are ungated,
+except ``east_str_valid`` and the output entries that drive ``east_str_data``,
+which run on the string path's gated clock behind ``u_string_gate``. Its enable
+includes the compactor's busy flag, so the gate is open while a beat is
+offered.
 The SRAMs' clock pins are taken off the tree for clock tree synthesis and hung
 on the register tree afterwards, slightly ahead of the flops that drive them,
 because the typical-only SRAM model asks 50 ps of hold at every corner. reg_clk
