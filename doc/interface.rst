@@ -54,9 +54,11 @@ What a reset of one domain does:
        from the cycle the synchronized reset acts until it ends. A transfer
        accepted on a west port in the two cycles between the pin falling and
        the synchronized reset acting is discarded with everything else in
-       flight. A register access that is pending or arrives during the reset is
-       performed on the cleared registers after the reset ends, and only then
-       acknowledged. ``reg_ack`` that was already high stays high until
+       flight. A register access that the core has not performed when the
+       reset acts, or that arrives during the reset, is performed once on the
+       cleared registers after the reset ends, and only then acknowledged. One
+       that the core has already performed is not performed again (see Where
+       requests meet). ``reg_ack`` that was already high stays high until
        ``reg_req`` falls.
    * - ``reg_rst_n`` alone
      - Clears only the register port's handshake logic. ``reg_ack`` is low
@@ -379,10 +381,12 @@ A malformed string leaves no bytes. A string's result may leave before or
 after its bytes.
 
 The partial beat is padded with zero bytes to the beat boundary, so that a
-string's bytes never wait behind later fields, when a string commits and the
-next field that the fetch starts is not a string, or no next field is ready.
-It is not padded between strings that follow each other directly, within a
-record or across a record end.
+string's bytes never wait behind later fields. It is padded when a string
+commits and the next field that the fetch starts is not a string or has not
+been accepted yet, and when a string that adds no bytes (empty or malformed)
+commits. So two strings that follow each other directly, within a record or
+across a record end, share a beat only when the second was accepted in time.
+Each result's offset gives where its bytes start.
 
 Fields in flight and output stalls
 ----------------------------------
@@ -589,8 +593,9 @@ Where requests meet
    * - A register access during ``core_rst_n``
      - Performed on the cleared registers after the reset, then acknowledged.
    * - ``core_rst_n`` after the core performed an access but before ``reg_ack``
-     - The access is performed again on the cleared registers after the reset.
-       A subtracting write then leaves 0. ``reg_ack`` rises once.
+     - The access is not performed again. The core's acknowledge stays up
+       until the request falls, so ``reg_ack`` rises once, with the data read
+       before the reset, and the reset clears what a write wrote.
    * - ``reg_rst_n`` during an access
      - The core performs it once, and its read data is dropped. ``reg_ack``
        stays low until a new request.

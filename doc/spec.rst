@@ -175,7 +175,9 @@ string takes about four cycles, not five. It never carries two string ends:
 the fetch then presents the beat again for the second string. A zero-length
 string is a token with no lanes that carries both marks. The fetch marks a
 string "pad after" when, as it presents the string's last beat, the next
-field is not a string or no next descriptor is ready.
+field is not a string or no next descriptor is ready. The compactor also pads
+after a string that adds no bytes (empty or malformed), so the bytes of the
+string before it never wait for a later string.
 
 Escape decoder
 --------------
@@ -413,11 +415,15 @@ data on the synchronized acknowledge, raises ``reg_ack`` and withdraws the
 crossing request. ``reg_ack`` then stays high until ``reg_req`` falls, whatever
 the core does. The core drops its acknowledge when the request falls.
 
-A core reset that lands after the core performed an access but before the
-acknowledge crossed leaves the request standing, so the access is performed
-again after the reset, on cleared registers. Counters stop at zero, so a
-repeated subtracting write leaves 0. After ``reg_rst_n`` the reg_clk side takes
-a request only once it has seen ``reg_req`` low.
+A core reset drops an access that the core has not performed yet, and the
+standing request starts it again once the reset ends. An access that the core
+has already performed keeps its read data and its acknowledge through the
+reset, and the acknowledge falls only with the request. A pulse cut short by
+the reset could be caught or missed by reg_clk depending on phase, and a
+restarted access would reload the read data while reg_clk captures it. Such an
+access is therefore not performed again, and the reset clears what it wrote.
+After ``reg_rst_n`` the reg_clk side takes a request only once it has seen
+``reg_req`` low.
 
 Clocks, resets and test
 -----------------------
