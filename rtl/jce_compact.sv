@@ -19,6 +19,8 @@ module jce_compact (
   input  logic         dec_bad,
   input  logic [5:0]   dec_tag,
   input  logic [5:0]   dec_column,
+  input  logic [5:0]   dec_end_tag,
+  input  logic [5:0]   dec_end_column,
   input  logic         dec_pad,
 
   output logic         east_str_valid,
@@ -65,24 +67,35 @@ module jce_compact (
   // Split a presentation whose ending string is malformed or padded and is
   // followed by a new string. The rollback or padding moves the new string's
   // start, so its lanes go through one cycle later. The first half keeps all
-  // lanes and counts only the old string's bytes, which come first.
+  // lanes and counts only the old string's bytes, which come first. The
+  // ending string may also start here (a whole one), and the first half then
+  // starts it as well.
   logic [15:0] dec_in_new;
   logic        dec_old_then_new;
+  logic        dec_whole_then_new;
   logic        split;
   logic        second_half;
   logic [15:0] keep_lanes;
   logic [15:0] held_in_new;
 
+  // Lanes of the last string that starts here
   always_comb begin
     logic seen;
+    logic later;
     seen = 1'b0;
     for (int i = 0; i < 16; i++) begin
       seen = seen | dec_first[i];
       dec_in_new[i] = seen;
     end
+    later = 1'b0;
+    for (int i = 15; i >= 0; i--) begin
+      dec_in_new[i] = dec_in_new[i] & ~later;
+      later = later | dec_first[i];
+    end
   end
 
   assign dec_old_then_new = |dec_first & |dec_last & ~|(dec_last & dec_in_new);
+  assign dec_whole_then_new = |(dec_first & ~dec_in_new);
   assign split = dec_valid & dec_old_then_new & (dec_bad | dec_pad);
   assign keep_lanes = second_half ? held_in_new : 16'hffff;
   assign dec_ready = advance & ~(split & ~second_half);
@@ -145,8 +158,11 @@ module jce_compact (
   logic        p_before;
   logic        p_bad;
   logic        p_pad;
+  logic        p_whole;
   logic [5:0]  p_tag;
   logic [5:0]  p_column;
+  logic [5:0]  p_end_tag;
+  logic [5:0]  p_end_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,13 +185,16 @@ module jce_compact (
         p_quad_old_count[k] <= quad_old_count[k];
       end
       p_first_half <= split & ~second_half;
-      p_start <= (|dec_first | dec_empty) & ~(split & ~second_half);
+      p_start <= (|dec_first | dec_empty) & ~(split & ~second_half & ~dec_whole_then_new);
       p_finish <= (|dec_last | dec_empty) & ~(split & second_half);
       p_before <= dec_old_then_new & ~split;
       p_bad <= dec_bad & ~(split & second_half);
       p_pad <= dec_pad & ~(split & second_half);
-      p_tag <= dec_tag;
-      p_column <= dec_column;
+      p_whole <= dec_whole_then_new & ~split;
+      p_tag <= (split & ~second_half & dec_whole_then_new) ? dec_end_tag : dec_tag;
+      p_column <= (split & ~second_half & dec_whole_then_new) ? dec_end_column : dec_column;
+      p_end_tag <= dec_end_tag;
+      p_end_column <= dec_end_column;
     end
   end
 
@@ -209,8 +228,11 @@ module jce_compact (
   logic         q_before;
   logic         q_bad;
   logic         q_pad;
+  logic         q_whole;
   logic [5:0]   q_tag;
   logic [5:0]   q_column;
+  logic [5:0]   q_end_tag;
+  logic [5:0]   q_end_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,8 +252,11 @@ module jce_compact (
       q_before <= p_before;
       q_bad <= p_bad;
       q_pad <= p_pad;
+      q_whole <= p_whole;
       q_tag <= p_tag;
       q_column <= p_column;
+      q_end_tag <= p_end_tag;
+      q_end_column <= p_end_column;
     end
   end
 
@@ -390,6 +415,7 @@ module jce_compact (
   logic [31:0] offset_before_pad;
   logic [31:0] write_offset_next;
   logic [31:0] old_end;
+  logic [31:0] result_start;
   logic [15:0] length;
 
   always_comb begin
@@ -410,7 +436,8 @@ module jce_compact (
   assign commit_beat_next = !(take && q_finish) ? commit_beat
                           : q_before ? old_end[13:4] : write_offset_next[13:4];
   assign old_end = write_offset + {27'b0, q_before ? q_old_count : q_count};
-  assign length = same ? {11'b0, q_count} : old_end[15:0] - start_offset[15:0];
+  assign result_start = q_whole ? write_offset : start_offset;
+  assign length = same ? {11'b0, q_count} : old_end[15:0] - result_start[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,14 +479,19 @@ module jce_compact (
   assign result_count_next = result_count + {1'b0, result_push} - {1'b0, result_pop};
 
   always_comb begin
-    result_new[77:72] = same ? q_tag : open_tag;
-    result_new[71:66] = same ? q_column : open_column;
+    if (same) begin
+      result_new[77:66] = {q_tag, q_column};
+    end else if (q_whole) begin
+      result_new[77:66] = {q_end_tag, q_end_column};
+    end else begin
+      result_new[77:66] = {open_tag, open_column};
+    end
     if (q_bad) begin
       result_new[65:64] = 2'd1;
       result_new[63:0] = '0;
     end else begin
       result_new[65:64] = 2'd0;
-      result_new[63:0] = {16'b0, length, same ? write_offset : start_offset};
+      result_new[63:0] = {16'b0, length, same ? write_offset : result_start};
     end
   end
 

@@ -18,6 +18,8 @@ module jce_escape (
   input  logic         str_empty,
   input  logic [5:0]   str_tag,
   input  logic [5:0]   str_column,
+  input  logic [5:0]   str_end_tag,
+  input  logic [5:0]   str_end_column,
   input  logic         str_pad,
 
   output logic         dec_valid,
@@ -30,6 +32,8 @@ module jce_escape (
   output logic         dec_bad,
   output logic [5:0]   dec_tag,
   output logic [5:0]   dec_column,
+  output logic [5:0]   dec_end_tag,
+  output logic [5:0]   dec_end_column,
   output logic         dec_pad,
 
   output logic         busy
@@ -43,6 +47,8 @@ module jce_escape (
     logic         empty;
     logic [5:0]   tag;
     logic [5:0]   column;
+    logic [5:0]   end_tag;
+    logic [5:0]   end_column;
     logic         pad;
   } beat_t;
 
@@ -56,7 +62,8 @@ module jce_escape (
   logic  valid2;
 
   assign advance = ~dec_valid | dec_ready;
-  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_pad};
+  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_end_tag,
+                       str_end_column, str_pad};
 
   // Input skid, so that str_ready comes from a flop
   assign str_ready = ~skid_valid;
@@ -205,18 +212,39 @@ module jce_escape (
     end
   end
 
-  // Lanes of the string that starts here
+  // Lanes of the strings that start here, and of the last of them. Two
+  // strings start here when one lies wholly in the beat and the next one
+  // goes on past it.
   logic [15:0] in_new;
+  logic [15:0] in_last;
   logic [15:0] escaped_u;
 
   always_comb begin
     logic seen;
+    logic later;
     seen = 1'b0;
+    later = 1'b0;
     for (int i = 0; i < 16; i++) begin
       seen = seen | beat2.first[i];
       in_new[i] = seen;
     end
+    for (int i = 15; i >= 0; i--) begin
+      in_last[i] = ~later;
+      later = later | beat2.first[i];
+    end
   end
+
+  // Lane i may look back k lanes only within its own string, that is, when
+  // no string starts after the lane looked at. Lanes of the previous
+  // presentation belong to the string carried into this one.
+  function automatic logic same_string(input logic [15:0] first, input int i, input int k);
+    same_string = 1'b1;
+    for (int j = i - k + 1; j <= i; j++) begin
+      if (j >= 0 && first[j]) begin
+        same_string = 1'b0;
+      end
+    end
+  endfunction
 
   assign escaped_u = escaped & is_u & beat2.lane;
 
@@ -224,16 +252,13 @@ module jce_escape (
   // this one. We rely on a string that goes on past a presentation holding its
   // lanes up to 15 there, so an escape cut by the beat edge finds its first
   // bytes in the previous presentation.
-  logic [31:0] window_new;
   logic [31:0] window_escaped_u;
   logic [3:0]  window_nibble [32];
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
-      window_new[w] = 1'b0;
       window_escaped_u[w] = prev_escaped_u[w];
       window_nibble[w] = prev_nibbles[4*w +: 4];
-      window_new[w+16] = in_new[w];
       window_escaped_u[w+16] = escaped_u[w];
       window_nibble[w+16] = nibble[w];
     end
@@ -253,7 +278,7 @@ module jce_escape (
     for (int i = 0; i < 16; i++) begin
       logic [4:1] link;
       for (int k = 1; k <= 4; k++) begin
-        link[k] = window_escaped_u[i+16-k] & (~in_new[i] | window_new[i+16-k]);
+        link[k] = window_escaped_u[i+16-k] & same_string(beat2.first, i, k);
       end
       digit1[i] = link[1];
       digit2[i] = ~link[1] & link[2];
@@ -292,9 +317,9 @@ module jce_escape (
       logic [10:0] plane;
       logic        error;
 
-      after_high1 = window_high_end[i+15] & (~in_new[i] | window_new[i+15]);
-      after_high2 = window_high_end[i+14] & (~in_new[i] | window_new[i+14]);
-      pair = window_high_end[i+10] & (~in_new[i] | window_new[i+10]);
+      after_high1 = window_high_end[i+15] & same_string(beat2.first, i, 1);
+      after_high2 = window_high_end[i+14] & same_string(beat2.first, i, 2);
+      pair = window_high_end[i+10] & same_string(beat2.first, i, 6);
       unit = {window_nibble[i+13], window_nibble[i+14], window_nibble[i+15], window_nibble[i+16]};
       high = {window_nibble[i+8][1:0], window_nibble[i+9], window_nibble[i+10]};
       plane = {1'b0, high} + 11'h040;
@@ -356,8 +381,10 @@ module jce_escape (
   // Errors of the string that ends here and of the one left open
   logic has_first;
   logic has_last;
+  logic two_starts;
   logic starts_and_ends;
   logic old_error;
+  logic whole_error;
   logic new_error;
   logic end_error;
   logic bad;
@@ -365,14 +392,18 @@ module jce_escape (
 
   assign has_first = |beat2.first;
   assign has_last = |beat2.last;
+  assign two_starts = |(in_new & ~in_last);
   assign starts_and_ends = |(beat2.last & in_new);
   assign old_error = |(lane_error & ~in_new);
-  assign new_error = |(lane_error & in_new);
+  assign whole_error = |(lane_error & in_new & ~in_last);
+  assign new_error = |(lane_error & in_new & in_last);
   assign end_error = |(beat2.last & open_at_end);
 
   always_comb begin
     if (beat2.empty) begin
       bad = 1'b0;
+    end else if (two_starts) begin
+      bad = whole_error | end_error;
     end else if (starts_and_ends) begin
       bad = new_error | end_error;
     end else begin
@@ -391,18 +422,14 @@ module jce_escape (
   end
 
   // Carry the tail of the string left open into the next presentation
-  logic [15:0] tail;
-
-  assign tail = has_first ? in_new : 16'hffff;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prev_escaped_u <= '0;
       prev_high_end <= '0;
       open_bad <= 1'b0;
     end else if (take2) begin
-      prev_escaped_u <= escaped_u & tail;
-      prev_high_end <= high_end & tail;
+      prev_escaped_u <= escaped_u & in_last;
+      prev_high_end <= high_end & in_last;
       open_bad <= open_bad_next;
     end
   end
@@ -438,6 +465,8 @@ module jce_escape (
       dec_bad <= bad;
       dec_tag <= beat2.tag;
       dec_column <= beat2.column;
+      dec_end_tag <= beat2.end_tag;
+      dec_end_column <= beat2.end_column;
       dec_pad <= beat2.pad;
     end
   end

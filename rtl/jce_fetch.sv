@@ -2,7 +2,9 @@
 // and hands them to the string path, the casters or the timestamp parser.
 // A descriptor is copied, checked from registers in the next cycle and then
 // accepted, so every field starts in the cycle after its handshake. Accepted
-// fields become jobs that issue one window operation a cycle in field order.
+// fields become jobs that issue one window operation a cycle in field order,
+// and up to seven jobs wait behind the one in progress, so that the fields
+// after a long string are accepted while it is read.
 // Number and timestamp text is gathered into a ring of three 35-byte buffers.
 // Numbers leave seven cycles after acceptance (eight after a wait for the
 // read port), timestamps as soon as they are complete. Strings pass through a
@@ -45,6 +47,8 @@ module jce_fetch #(
   output logic         str_empty,
   output logic [5:0]   str_tag,
   output logic [5:0]   str_column,
+  output logic [5:0]   str_end_tag,
+  output logic [5:0]   str_end_column,
   output logic         str_pad,
 
   output logic [N_CASTERS-1:0] num_valid,
@@ -80,6 +84,12 @@ module jce_fetch #(
   localparam int TEXT_BYTES = 35;
   localparam int TEXT_BUFFERS = 3;
   localparam int QUEUE_DEPTH = 4;
+  // A run of short strings is read faster than descriptors are accepted, so
+  // the reads live on jobs accepted while the long string before it was read
+  localparam int PENDING_DEPTH = 7;
+  localparam int BACKLOG_DEPTH = PENDING_DEPTH - 1;
+  localparam int BACKLOG_BITS = $clog2(BACKLOG_DEPTH);
+  localparam int WAITING_BITS = $clog2(PENDING_DEPTH + 5);
 
   typedef struct packed {
     logic [1:0]           kind;
@@ -390,9 +400,12 @@ module jce_fetch #(
 
   // Job sequencer
   job_t  current;
-  job_t  pending [2];
+  job_t  pending;
+  job_t  backlog [BACKLOG_DEPTH];
   logic  current_valid;
-  logic [1:0] pending_valid;
+  logic [PENDING_DEPTH-1:0] pending_valid;
+  logic [BACKLOG_BITS-1:0] backlog_read;
+  logic [BACKLOG_BITS-1:0] backlog_write;
   op_t   op_q;
   op_t   data_q;
   logic  last_read_valid;
@@ -418,8 +431,11 @@ module jce_fetch #(
   op_t   op_next;
   job_t  current_next;
   logic  current_valid_next;
-  job_t  pending_next [2];
-  logic [1:0] pending_valid_next;
+  job_t  pending_next;
+  logic [PENDING_DEPTH-1:0] pending_valid_next;
+  logic  pending_pop;
+  logic  pending_push;
+  logic  backlog_keep;
 
   logic       recent_valid;
   logic [8:0] recent_beat;
@@ -427,7 +443,7 @@ module jce_fetch #(
   logic [1:0] record_distance;
   logic       reuse;
 
-  assign job_in = pending_valid[0] ? pending[0] : f1_job;
+  assign job_in = pending_valid[0] ? pending : f1_job;
   assign job_in_valid = pending_valid[0] | f1_valid;
   assign source = current_valid ? current : job_in;
   assign source_valid = current_valid | job_in_valid;
@@ -467,11 +483,11 @@ module jce_fetch #(
   // goes on past it, skips that beat. Its next operation carries the start
   // lane, and the presenter adds the start to the previous string's last
   // beat, which is still queued because the presenter holds a string end
-  // while a directly following string is on its way.
+  // while a directly following string is on its way. The previous string may
+  // lie wholly in that beat.
   logic       last_string_valid;
   logic [8:0] last_string_beat;
   logic [3:0] last_string_high;
-  logic       last_string_first;
   logic       end_queued;
   logic       string_carry;
   logic       text_carry;
@@ -489,7 +505,7 @@ module jce_fetch #(
                     | (data_q.valid & (data_q.kind == KIND_STRING))
                     | (queue_count != 3'd0);
   assign string_carry = (source.kind == KIND_STRING) & source.first & source.direct & ~source.empty
-                      & (source.remaining != 9'd0) & last_string_valid & ~last_string_first & end_queued
+                      & (source.remaining != 9'd0) & last_string_valid & end_queued
                       & (source.beat == last_string_beat) & (source.lane > last_string_high);
   assign text_carry = (source.kind == KIND_TEXT) & source.first & ~source.empty
                     & (source.remaining != 9'd0) & reuse;
@@ -548,28 +564,61 @@ module jce_fetch #(
       current_next = job_in;
       current_valid_next = 1'b1;
     end
+  end
 
-    pending_next = pending;
-    pending_valid_next = pending_valid;
-    if (take_in & pending_valid[0]) begin
-      pending_next[0] = pending[1];
-      pending_valid_next = {1'b0, pending_valid[1]};
+  // Pending jobs
+  // The next job waits in its own register, and the later ones in a ring
+  // that is written only from the accepted field. The ring write does not
+  // wait for this cycle's take, which steers the head register alone. When
+  // the head leaves with the ring empty, the field written into the ring
+  // goes to the head instead and the ring keeps nothing.
+  assign pending_pop = take_in & pending_valid[0];
+  assign pending_push = f1_valid & ~(take_in & ~pending_valid[0]);
+  assign backlog_keep = f1_valid & pending_valid[0] & ~(pending_pop & ~pending_valid[1]);
+
+  always_comb begin
+    if (pending_pop & pending_valid[1]) begin
+      pending_next = backlog[backlog_read];
+    end else if (pending_pop | ~pending_valid[0]) begin
+      pending_next = f1_job;
+    end else begin
+      pending_next = pending;
     end
-    if (f1_valid & ~(take_in & ~pending_valid[0])) begin
-      if (pending_valid_next[0]) begin
-        pending_next[1] = f1_job;
-        pending_valid_next[1] = 1'b1;
-      end else begin
-        pending_next[0] = f1_job;
-        pending_valid_next[0] = 1'b1;
+
+    pending_valid_next = pending_pop ? pending_valid >> 1 : pending_valid;
+    if (pending_push) begin
+      pending_valid_next = {pending_valid_next[PENDING_DEPTH-2:0], 1'b1};
+    end
+  end
+
+  function automatic logic [BACKLOG_BITS-1:0] backlog_step(input logic [BACKLOG_BITS-1:0] slot);
+    backlog_step = (slot == BACKLOG_BITS'(BACKLOG_DEPTH - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog_read <= '0;
+      backlog_write <= '0;
+    end else begin
+      if (pending_pop & pending_valid[1]) begin
+        backlog_read <= backlog_step(backlog_read);
       end
+      if (backlog_keep) begin
+        backlog_write <= backlog_step(backlog_write);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f1_valid & pending_valid[0]) begin
+      backlog[backlog_write] <= f1_job;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      pending_valid <= 2'd0;
+      pending_valid <= '0;
       op_q <= '0;
       data_q <= '0;
       last_read_valid <= 1'b0;
@@ -578,7 +627,6 @@ module jce_fetch #(
       last_string_valid <= 1'b0;
       last_string_beat <= 9'd0;
       last_string_high <= 4'd0;
-      last_string_first <= 1'b0;
     end else begin
       current_valid <= current_valid_next;
       pending_valid <= pending_valid_next;
@@ -591,7 +639,6 @@ module jce_fetch #(
         last_string_valid <= ~target.empty;
         last_string_beat <= target.beat;
         last_string_high <= op_next.high;
-        last_string_first <= target.first;
       end
     end
   end
@@ -860,9 +907,10 @@ module jce_fetch #(
   // A number starts reading two cycles after acceptance, or three when the
   // job ahead of it still has one operation left after that cycle. Every
   // other earlier job must be done by then, and none may be a timestamp still
-  // waiting for its buffer. A timestamp only needs a place in the job queue
-  // and may wait behind earlier jobs, because its release follows its last
-  // beat and not the acceptance.
+  // waiting for its buffer. A timestamp needs one of the first two places in
+  // the job queue, which keeps the order slots from filling, and may wait
+  // behind earlier jobs, because its release follows its last beat and not
+  // the acceptance. A string or a descriptor error needs any place.
   logic       sequencer_free;
   logic       sequencer_late;
   logic       current_wait_next;
@@ -874,16 +922,16 @@ module jce_fetch #(
 
   assign current_wait_next = (current_next.kind == KIND_TEXT) & current_next.first
                            & time_busy_next[(current_next.buffer == 2'd3) ? 2'd2 : current_next.buffer];
-  assign sequencer_free = (pending_valid_next == 2'd0)
+  assign sequencer_free = (pending_valid_next == '0)
                         & (~current_valid_next
                            | ((current_next.kind != KIND_STRING) & (current_next.remaining == 9'd0) & ~current_wait_next));
-  assign sequencer_late = (pending_valid_next == 2'd0) & current_valid_next
+  assign sequencer_late = (pending_valid_next == '0) & current_valid_next
                         & (current_next.kind != KIND_STRING) & (current_next.remaining == 9'd1) & ~current_wait_next;
 
   assign buffer_next = accept_text ? buffer_after : buffer_q;
   assign buffer_free = ~time_busy_next[(buffer_next == 2'd3) ? 2'd2 : buffer_next];
 
-  assign string_ok = ~pending_valid_next[1];
+  assign string_ok = ~pending_valid_next[PENDING_DEPTH-1];
   assign number_ok = (sequencer_free | sequencer_late) & buffer_free & |(turn_next & caster_free);
   assign time_ok = ~pending_valid_next[1];
 
@@ -901,7 +949,7 @@ module jce_fetch #(
         default:     unit_ok_q <= time_ok;
       endcase
       column_error_q <= column_big_next | (type_next == TYPE_RESERVED);
-      error_ok_q <= ~pending_valid_next[1] & ~derr_valid_next;
+      error_ok_q <= ~pending_valid_next[PENDING_DEPTH-1] & ~derr_valid_next;
     end
   end
 
@@ -912,7 +960,7 @@ module jce_fetch #(
   logic       queue_push;
   entry_t     head;
   entry_t     second;
-  logic [2:0] direct_waiting;
+  logic [WAITING_BITS-1:0] direct_waiting;
 
   assign queue_push = data_q.valid & (data_q.kind == KIND_STRING);
   assign head = queue[queue_read];
@@ -940,20 +988,22 @@ module jce_fetch #(
       queue_read <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
-      direct_waiting <= 3'd0;
+      direct_waiting <= '0;
     end else begin
       queue_read <= queue_read + queue_pop;
       queue_write <= queue_write + {1'b0, queue_push};
       queue_count <= queue_count + {2'd0, queue_push} - {1'b0, queue_pop};
-      direct_waiting <= direct_waiting + {2'd0, accept & accept_direct}
-                      - {2'd0, queue_push & (data_q.first | data_q.carry) & data_q.direct};
+      direct_waiting <= direct_waiting + {{(WAITING_BITS-1){1'b0}}, accept & accept_direct}
+                      - {{(WAITING_BITS-1){1'b0}}, queue_push & (data_q.first | data_q.carry) & data_q.direct};
     end
   end
 
   // String presentation
   // A string end waits for the next queue entry while a string that directly
   // follows is on its way, so that a shared beat can be presented once and
-  // the pad mark is known.
+  // the pad mark is known. A carried start joins a string that ends in the
+  // head entry, even one that also starts there, so a presentation may hold
+  // two string starts. The end tag and column name the string that ends.
   logic        present_load;
   logic        have_one;
   logic        have_two;
@@ -972,7 +1022,7 @@ module jce_fetch #(
   assign have_one = queue_count != 3'd0;
   assign have_two = queue_count >= 3'd2;
   assign head_open = head.last & ~head.first & ~head.empty;
-  assign merge_carry = have_two & head_open & second.carry;
+  assign merge_carry = have_two & head.last & ~head.empty & second.carry;
   assign merge = merge_carry
                | (have_two & head_open & second.first & ~second.last & ~second.empty & second.direct
                   & (second.beat == head.beat) & (second.low > head.high));
@@ -985,7 +1035,7 @@ module jce_fetch #(
     if (present_load & have_one) begin
       if (merge & ~merge_carry) begin
         queue_pop = 2'd2;
-      end else if (merge | ~head.last | have_two | (direct_waiting == 3'd0)) begin
+      end else if (merge | ~head.last | have_two | (direct_waiting == '0)) begin
         queue_pop = 2'd1;
       end
     end
@@ -1003,9 +1053,11 @@ module jce_fetch #(
     if (present_load & (queue_pop != 2'd0)) begin
       str_data <= head.data;
       str_empty <= head.empty;
+      str_end_tag <= head.tag;
+      str_end_column <= head.column;
       if (merge) begin
         str_lane <= head_lanes | start_lanes;
-        str_first <= 16'd1 << start_lane;
+        str_first <= (head.first ? 16'd1 << head.low : 16'd0) | (16'd1 << start_lane);
         str_last <= 16'd1 << head.high;
         str_tag <= second.tag;
         str_column <= second.column;
@@ -1021,7 +1073,7 @@ module jce_fetch #(
     end
   end
 
-  assign idle = ~held & ~f1_valid & ~current_valid & (pending_valid == 2'd0) & ~op_q.valid & ~data_q.valid
+  assign idle = ~held & ~f1_valid & ~current_valid & (pending_valid == '0) & ~op_q.valid & ~data_q.valid
               & (queue_count == 3'd0) & ~str_valid & (line_valid == 4'd0) & (time_busy == '0)
               & ~derr_valid;
 

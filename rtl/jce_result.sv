@@ -89,7 +89,6 @@ module jce_result #(
   logic [5:0] derr_slot_tag;
 
   assign tres_ready = ~ts_full;
-  assign sres_ready = ~str_full;
   assign derr_ready = ~derr_full;
 
   // Caster results. The fetch spaces numbers so that no two casters deliver
@@ -127,6 +126,10 @@ module jce_result #(
   assign derr_chosen = ~caster_any & ~ts_full & ~str_full & derr_full;
   assign merge_take  = caster_any | ts_full | str_full | derr_full;
 
+  // The string slot refills in the cycle it is chosen, so that a run of short
+  // strings passes at one result a cycle
+  assign sres_ready = ~str_full | str_chosen;
+
   always_comb begin
     merge_next = caster_result;
     if (ts_chosen) begin
@@ -146,7 +149,7 @@ module jce_result #(
       derr_full <= 1'b0;
     end else begin
       ts_full   <= (tres_valid & ~ts_full) | (ts_full & ~ts_chosen);
-      str_full  <= (sres_valid & ~str_full) | (str_full & ~str_chosen);
+      str_full  <= (sres_valid & sres_ready) | (str_full & ~str_chosen);
       derr_full <= (derr_valid & ~derr_full) | (derr_full & ~derr_chosen);
     end
   end
@@ -155,7 +158,7 @@ module jce_result #(
     if (!ts_full) begin
       ts_slot <= {tres_data, tres_tag, tres_column, KIND_TIMESTAMP, tres_status};
     end
-    if (!str_full) begin
+    if (sres_ready) begin
       str_slot <= {sres_data, sres_tag, sres_column, KIND_STRING, sres_status};
     end
     if (!derr_full) begin

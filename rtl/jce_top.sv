@@ -115,6 +115,8 @@ module jce_top #(
   logic         str_empty;
   logic [5:0]   str_tag;
   logic [5:0]   str_column;
+  logic [5:0]   str_end_tag;
+  logic [5:0]   str_end_column;
   logic         str_pad;
 
   // Fetch to casters and timestamp parser
@@ -148,6 +150,8 @@ module jce_top #(
   logic         dec_bad;
   logic [5:0]   dec_tag;
   logic [5:0]   dec_column;
+  logic [5:0]   dec_end_tag;
+  logic [5:0]   dec_end_column;
   logic         dec_pad;
   logic         escape_busy;
   logic         compact_busy;
@@ -276,6 +280,8 @@ module jce_top #(
     .str_empty       (str_empty),
     .str_tag         (str_tag),
     .str_column      (str_column),
+    .str_end_tag     (str_end_tag),
+    .str_end_column  (str_end_column),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
     .num_text        (num_text),
@@ -297,30 +303,34 @@ module jce_top #(
   );
 
   jce_escape u_escape (
-    .clk        (string_clk),
-    .rst_n      (core_rst_n_int),
-    .str_valid  (str_valid),
-    .str_ready  (str_ready),
-    .str_data   (str_data),
-    .str_lane   (str_lane),
-    .str_first  (str_first),
-    .str_last   (str_last),
-    .str_empty  (str_empty),
-    .str_tag    (str_tag),
-    .str_column (str_column),
-    .str_pad    (str_pad),
-    .dec_valid  (dec_valid),
-    .dec_ready  (dec_ready),
-    .dec_bytes  (dec_bytes),
-    .dec_count  (dec_count),
-    .dec_first  (dec_first),
-    .dec_last   (dec_last),
-    .dec_empty  (dec_empty),
-    .dec_bad    (dec_bad),
-    .dec_tag    (dec_tag),
-    .dec_column (dec_column),
-    .dec_pad    (dec_pad),
-    .busy       (escape_busy)
+    .clk            (string_clk),
+    .rst_n          (core_rst_n_int),
+    .str_valid      (str_valid),
+    .str_ready      (str_ready),
+    .str_data       (str_data),
+    .str_lane       (str_lane),
+    .str_first      (str_first),
+    .str_last       (str_last),
+    .str_empty      (str_empty),
+    .str_tag        (str_tag),
+    .str_column     (str_column),
+    .str_end_tag    (str_end_tag),
+    .str_end_column (str_end_column),
+    .str_pad        (str_pad),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_bytes      (dec_bytes),
+    .dec_count      (dec_count),
+    .dec_first      (dec_first),
+    .dec_last       (dec_last),
+    .dec_empty      (dec_empty),
+    .dec_bad        (dec_bad),
+    .dec_tag        (dec_tag),
+    .dec_column     (dec_column),
+    .dec_end_tag    (dec_end_tag),
+    .dec_end_column (dec_end_column),
+    .dec_pad        (dec_pad),
+    .busy           (escape_busy)
   );
 
   jce_compact u_compact (
@@ -336,6 +346,8 @@ module jce_top #(
     .dec_bad        (dec_bad),
     .dec_tag        (dec_tag),
     .dec_column     (dec_column),
+    .dec_end_tag    (dec_end_tag),
+    .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid_int),
     .east_str_ready (east_str_ready),
