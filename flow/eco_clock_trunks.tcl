@@ -97,13 +97,19 @@ proc block_low_wires {net shapes} {
       set spans [list [list $y_min $y_max]]
     }
 
-    # Spans along the wire outside every pin window
+    # Spans along the wire outside every pin window that it passes
     foreach pin $pins {
       lassign $pin pin_x_min pin_y_min pin_x_max pin_y_max
       if {$horizontal} {
+        if {$y_max < $pin_y_min || $y_min > $pin_y_max} {
+          continue
+        }
         set from $pin_x_min
         set to $pin_x_max
       } else {
+        if {$x_max < $pin_x_min || $x_min > $pin_x_max} {
+          continue
+        }
         set from $pin_y_min
         set to $pin_y_max
       }
@@ -200,7 +206,11 @@ foreach name [dict keys [find_offenders]] {
     }
     set box [$inst getBBox]
     set target ""
-    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set steps {}
+    for {set step 1} {$step <= 40} {incr step} {
+      lappend steps $step [expr {-$step}]
+    }
+    foreach step $steps {
       set shift [expr {$step * $site_width}]
       if {[under_straps [expr {[$pin xMin] + $shift}] [expr {[$pin xMax] + $shift}]]} {
         continue

@@ -86,7 +86,7 @@ module jce_fetch #(
   localparam int QUEUE_DEPTH = 4;
   // A run of short strings is read faster than descriptors are accepted, so
   // the reads live on jobs accepted while the long string before it was read
-  localparam int PENDING_DEPTH = 7;
+  localparam int PENDING_DEPTH = 6;
   localparam int BACKLOG_DEPTH = PENDING_DEPTH - 1;
   localparam int BACKLOG_BITS = $clog2(BACKLOG_DEPTH);
   localparam int WAITING_BITS = $clog2(PENDING_DEPTH + 5);
@@ -111,8 +111,25 @@ module jce_fetch #(
     logic                 direct;
     logic                 free;
     logic [1:0]           record;
-    logic [8:0]           record_beat;
+    logic                 record_first;
   } job_t;
+
+  // A job past the next one is a string or a descriptor error that has not
+  // started, so the ring keeps only what those need. Its tag follows the
+  // tag of the job before it.
+  typedef struct packed {
+    logic                 is_string;
+    logic [8:0]           beat;
+    logic [8:0]           remaining;
+    logic [3:0]           lane;
+    logic [3:0]           end_lane;
+    logic                 empty;
+    logic [5:0]           column;
+    logic                 direct;
+    logic                 free;
+    logic [1:0]           record;
+    logic                 record_first;
+  } waiting_t;
 
   typedef struct packed {
     logic                 valid;
@@ -366,7 +383,7 @@ module jce_fetch #(
     accept_job.direct = accept_direct;
     accept_job.free = held_last;
     accept_job.record = record_q;
-    accept_job.record_beat = rec_start[12:4];
+    accept_job.record_first = start[12:4] == rec_start[12:4];
     accept_job.bytes = accept_bytes;
     case (accept_kind)
       KIND_STRING: begin
@@ -401,7 +418,7 @@ module jce_fetch #(
   // Job sequencer
   job_t  current;
   job_t  pending;
-  job_t  backlog [BACKLOG_DEPTH];
+  waiting_t backlog [BACKLOG_DEPTH];
   logic  current_valid;
   logic [PENDING_DEPTH-1:0] pending_valid;
   logic [BACKLOG_BITS-1:0] backlog_read;
@@ -476,7 +493,7 @@ module jce_fetch #(
   assign recent_record = op_q.valid & op_q.read ? op_q.record : last_read_record;
   assign record_distance = source.record - recent_record;
   assign reuse = recent_valid & (source.beat == recent_beat)
-               & ((record_distance == 2'd0) | ((record_distance == 2'd1) & (source.beat == source.record_beat)));
+               & ((record_distance == 2'd0) | ((record_distance == 2'd1) & source.record_first));
 
   // Carried string start
   // A string that starts in the beat where the previous string ended, and
@@ -578,7 +595,7 @@ module jce_fetch #(
 
   always_comb begin
     if (pending_pop & pending_valid[1]) begin
-      pending_next = backlog[backlog_read];
+      pending_next = from_waiting(backlog[backlog_read], pending.tag + 6'd1);
     end else if (pending_pop | ~pending_valid[0]) begin
       pending_next = f1_job;
     end else begin
@@ -590,6 +607,37 @@ module jce_fetch #(
       pending_valid_next = {pending_valid_next[PENDING_DEPTH-2:0], 1'b1};
     end
   end
+
+  function automatic waiting_t to_waiting(input job_t job);
+    to_waiting.is_string = job.kind == KIND_STRING;
+    to_waiting.beat = job.beat;
+    to_waiting.remaining = job.remaining;
+    to_waiting.lane = job.lane;
+    to_waiting.end_lane = job.end_lane;
+    to_waiting.empty = job.empty;
+    to_waiting.column = job.column;
+    to_waiting.direct = job.direct;
+    to_waiting.free = job.free;
+    to_waiting.record = job.record;
+    to_waiting.record_first = job.record_first;
+  endfunction
+
+  function automatic job_t from_waiting(input waiting_t entry, input logic [5:0] tag);
+    from_waiting = '0;
+    from_waiting.kind = entry.is_string ? KIND_STRING : KIND_NULL;
+    from_waiting.beat = entry.beat;
+    from_waiting.remaining = entry.remaining;
+    from_waiting.first = 1'b1;
+    from_waiting.lane = entry.lane;
+    from_waiting.end_lane = entry.end_lane;
+    from_waiting.empty = entry.empty;
+    from_waiting.tag = tag;
+    from_waiting.column = entry.column;
+    from_waiting.direct = entry.direct;
+    from_waiting.free = entry.free;
+    from_waiting.record = entry.record;
+    from_waiting.record_first = entry.record_first;
+  endfunction
 
   function automatic logic [BACKLOG_BITS-1:0] backlog_step(input logic [BACKLOG_BITS-1:0] slot);
     backlog_step = (slot == BACKLOG_BITS'(BACKLOG_DEPTH - 1)) ? '0 : slot + 1'b1;
@@ -611,7 +659,14 @@ module jce_fetch #(
 
   always_ff @(posedge clk) begin
     if (f1_valid & pending_valid[0]) begin
-      backlog[backlog_write] <= f1_job;
+      backlog[backlog_write] <= to_waiting(f1_job);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && backlog_keep) begin
+      assert (f1_job.kind != KIND_TEXT)
+        else $error("jce_fetch: a number or timestamp joined the job ring");
     end
   end
 
@@ -907,10 +962,10 @@ module jce_fetch #(
   // A number starts reading two cycles after acceptance, or three when the
   // job ahead of it still has one operation left after that cycle. Every
   // other earlier job must be done by then, and none may be a timestamp still
-  // waiting for its buffer. A timestamp needs one of the first two places in
-  // the job queue, which keeps the order slots from filling, and may wait
-  // behind earlier jobs, because its release follows its last beat and not
-  // the acceptance. A string or a descriptor error needs any place.
+  // waiting for its buffer. A timestamp needs an empty job queue, so it never
+  // joins the ring and the order slots never fill, and may wait behind the
+  // job in progress, because its release follows its last beat and not the
+  // acceptance. A string or a descriptor error needs any place.
   logic       sequencer_free;
   logic       sequencer_late;
   logic       current_wait_next;
@@ -933,7 +988,7 @@ module jce_fetch #(
 
   assign string_ok = ~pending_valid_next[PENDING_DEPTH-1];
   assign number_ok = (sequencer_free | sequencer_late) & buffer_free & |(turn_next & caster_free);
-  assign time_ok = ~pending_valid_next[1];
+  assign time_ok = pending_valid_next == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
