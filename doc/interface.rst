@@ -426,8 +426,9 @@ Latency and throughput
    * - Timestamps
      - one every two cycles
    * - Strings
-     - 16 record bytes a cycle, where string fields average at least 32
-       record bytes each
+     - 16 record bytes a cycle, where every 12 consecutive string fields hold
+       at least 384 record bytes (32 a field), except that a beat holding the
+       end of one string and all of the next costs one cycle more
 
 Power-of-five table
 -------------------

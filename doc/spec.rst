@@ -127,9 +127,9 @@ accepted when:
   error (column 64 or more, reserved type, past the record's end or byte 4,095);
 - the unit that it needs can start it in the next cycle: for a number, the
   caster next in turn will be free when the number reaches it (see below); for a
-  timestamp, a place in the job queue (it takes one of three text buffers with
-  its first window read); for a string, the string path will take the field's
-  first beat;
+  timestamp, an empty job queue (it takes one of three text buffers with its
+  first window read); for a string or a descriptor error, a place in the job
+  queue;
 - the window read port is free for the field's beats;
 - ``accept_ok`` from the result unit is high, and ``CONTROL.enable`` is set
   and ``CONTROL.table_load`` is clear.
@@ -142,9 +142,17 @@ window-port wait. This early acceptance (``sequencer_late``) is allowed only
 behind a number or a timestamp and only when no other field is queued. It is
 never allowed behind a string, because a string's last beat can wait on a full
 string store for any number of cycles, and the number would wait with it. A
-timestamp may wait behind earlier fields for the window read port or the
-parser, which its rate allows because only floats have a latency bound. The
-type is read from the map in the cycle of acceptance.
+timestamp may wait behind the field in progress for the window read port or
+the parser, which its rate allows because only floats have a latency bound.
+The type is read from the map in the cycle of acceptance.
+
+Behind the field in progress, six accepted fields can wait: the next one in a
+register and five in a ring. The window delivers a beat a cycle and the read
+port reads a beat a cycle, so the reads have no slack, while descriptors are
+accepted one every two cycles at most. A run of short strings after a long
+one is therefore read from fields accepted while the long one was read, and
+the queue must hold them. Numbers and timestamps enter only an empty queue,
+so the ring holds strings and descriptor errors alone, in 39 bits each.
 
 A caster's multiply array serves a number for four cycles, so a caster takes a
 new number only when its previous input is at least four cycles back. The
@@ -168,11 +176,12 @@ with a flag and returns software (number) or null (timestamp). A beat that the
 previous field already read is reused without a read.
 
 A string is streamed to the escape decoder one beat a cycle. Each presentation
-carries the beat, a mask of the lanes that hold string content, the lane where
-a string starts and the lane where one ends. One presentation can carry the end
-of one string and the start of the next, so a record with one 49-character
-string takes about four cycles, not five. It never carries two string ends:
-the fetch then presents the beat again for the second string. A zero-length
+carries the beat, a mask of the lanes that hold string content, the lanes where
+strings start and the lane where one ends. One presentation can carry the end
+of one string, or a whole string, and the start of the next, so a record with
+one 49-character string takes about four cycles, not five. It carries the
+ending string's column too. It never carries two string ends, so a beat that
+holds the end of one string and all of the next is presented twice. A zero-length
 string is a token with no lanes that carries both marks. The fetch marks a
 string "pad after" when, as it presents the string's last beat, the next
 field is not a string or no next descriptor is ready. The compactor also pads
