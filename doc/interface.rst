@@ -427,8 +427,8 @@ Latency and throughput
      - one every two cycles
    * - Strings
      - 16 record bytes a cycle, where every 12 consecutive string fields hold
-       at least 384 record bytes (32 a field), except that a beat holding the
-       end of one string and all of the next costs one cycle more
+       at least 384 record bytes (32 a field) and no beat holds parts of
+       three strings
 
 Power-of-five table
 -------------------

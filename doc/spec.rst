@@ -177,11 +177,14 @@ previous field already read is reused without a read.
 
 A string is streamed to the escape decoder one beat a cycle. Each presentation
 carries the beat, a mask of the lanes that hold string content, the lanes where
-strings start and the lane where one ends. One presentation can carry the end
-of one string, or a whole string, and the start of the next, so a record with
-one 49-character string takes about four cycles, not five. It carries the
-ending string's column too. It never carries two string ends, so a beat that
-holds the end of one string and all of the next is presented twice. A zero-length
+strings start and the lanes where they end. One presentation can carry the
+end of one string, or a whole string, and the start of the next, so a record
+with one 49-character string takes about four cycles, not five. It can also
+carry the end of one string and the whole of the next, which the fetch marks
+at acceptance and takes with the first string's last read, so that beat is
+read and presented once. A presentation never holds more than two strings,
+and a third string that starts in such a beat is presented again. It carries
+the tag and column of the string that ends first as well. A zero-length
 string is a token with no lanes that carries both marks. The fetch marks a
 string "pad after" when, as it presents the string's last beat, the next
 field is not a string or no next descriptor is ready. The compactor also pads

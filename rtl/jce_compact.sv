@@ -5,6 +5,7 @@
 // on east_str once it is written and all its bytes are committed. A malformed
 // string moves the write pointer back to its start and restores its start beat,
 // either from the accumulator or from the copy taken when that beat was written.
+// A presentation that closes two strings pushes both results in one cycle.
 module jce_compact (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,6 +18,7 @@ module jce_compact (
   input  logic [15:0]  dec_last,
   input  logic         dec_empty,
   input  logic         dec_bad,
+  input  logic         dec_next_bad,
   input  logic [5:0]   dec_tag,
   input  logic [5:0]   dec_column,
   input  logic [5:0]   dec_end_tag,
@@ -64,15 +66,18 @@ module jce_compact (
 
   assign advance = room & result_room;
 
-  // Split a presentation whose ending string is malformed or padded and is
-  // followed by a new string. The rollback or padding moves the new string's
-  // start, so its lanes go through one cycle later. The first half keeps all
-  // lanes and counts only the old string's bytes, which come first. The
-  // ending string may also start here (a whole one), and the first half then
-  // starts it as well.
+  // Split a presentation whose first ending string is malformed and is
+  // followed by a new string. The rollback and padding move the new string's
+  // start, so its lanes go through one cycle later. The ending string may
+  // also start here (a whole one), and the first half then starts it as well.
+  // The new string may end here too, and the second half then finishes it.
+  // The pad mark belongs to the last string that ends here, so it never
+  // splits a presentation.
   logic [15:0] dec_in_new;
   logic        dec_old_then_new;
   logic        dec_whole_then_new;
+  logic        dec_new_ends;
+  logic        dec_two_ends;
   logic        split;
   logic        second_half;
   logic [15:0] keep_lanes;
@@ -94,9 +99,11 @@ module jce_compact (
     end
   end
 
-  assign dec_old_then_new = |dec_first & |dec_last & ~|(dec_last & dec_in_new);
+  assign dec_old_then_new = |dec_first & |(dec_last & ~dec_in_new);
   assign dec_whole_then_new = |(dec_first & ~dec_in_new);
-  assign split = dec_valid & dec_old_then_new & (dec_bad | dec_pad);
+  assign dec_new_ends = |(dec_last & dec_in_new);
+  assign dec_two_ends = dec_old_then_new & dec_new_ends;
+  assign split = dec_valid & dec_old_then_new & dec_bad;
   assign keep_lanes = second_half ? held_in_new : 16'hffff;
   assign dec_ready = advance & ~(split & ~second_half);
 
@@ -152,13 +159,14 @@ module jce_compact (
   logic [2:0]  p_quad_count [4];
   logic [3:0]  p_half_count [2];
   logic [2:0]  p_quad_old_count [4];
-  logic        p_first_half;
   logic        p_start;
   logic        p_finish;
   logic        p_before;
   logic        p_bad;
   logic        p_pad;
   logic        p_whole;
+  logic        p_second;
+  logic        p_next_bad;
   logic [5:0]  p_tag;
   logic [5:0]  p_column;
   logic [5:0]  p_end_tag;
@@ -184,13 +192,14 @@ module jce_compact (
       for (int k = 0; k < 4; k++) begin
         p_quad_old_count[k] <= quad_old_count[k];
       end
-      p_first_half <= split & ~second_half;
       p_start <= (|dec_first | dec_empty) & ~(split & ~second_half & ~dec_whole_then_new);
-      p_finish <= (|dec_last | dec_empty) & ~(split & second_half);
+      p_finish <= (|dec_last | dec_empty) & ~(split & second_half & ~dec_new_ends);
       p_before <= dec_old_then_new & ~split;
-      p_bad <= dec_bad & ~(split & second_half);
-      p_pad <= dec_pad & ~(split & second_half);
+      p_bad <= (split & second_half) ? dec_new_ends & dec_next_bad : dec_bad;
+      p_pad <= dec_pad;
       p_whole <= dec_whole_then_new & ~split;
+      p_second <= dec_valid & dec_two_ends & ~split;
+      p_next_bad <= dec_next_bad;
       p_tag <= (split & ~second_half & dec_whole_then_new) ? dec_end_tag : dec_tag;
       p_column <= (split & ~second_half & dec_whole_then_new) ? dec_end_column : dec_column;
       p_end_tag <= dec_end_tag;
@@ -229,6 +238,8 @@ module jce_compact (
   logic         q_bad;
   logic         q_pad;
   logic         q_whole;
+  logic         q_second;
+  logic         q_next_bad;
   logic [5:0]   q_tag;
   logic [5:0]   q_column;
   logic [5:0]   q_end_tag;
@@ -245,7 +256,7 @@ module jce_compact (
   always_ff @(posedge clk) begin
     if (advance) begin
       q_bytes <= beat_bytes;
-      q_count <= p_first_half ? old_count : beat_count;
+      q_count <= (p_second & p_next_bad) ? old_count : beat_count;
       q_old_count <= old_count;
       q_start <= p_start;
       q_finish <= p_finish;
@@ -253,6 +264,8 @@ module jce_compact (
       q_bad <= p_bad;
       q_pad <= p_pad;
       q_whole <= p_whole;
+      q_second <= p_second;
+      q_next_bad <= p_next_bad;
       q_tag <= p_tag;
       q_column <= p_column;
       q_end_tag <= p_end_tag;
@@ -320,7 +333,7 @@ module jce_compact (
 
   // A string that adds no bytes (empty or malformed) pads as well, so that
   // the beat holding the string before it is never held by it
-  assign pad_now = take & q_finish & (q_pad | q_bad | (same & (q_count == 5'd0)));
+  assign pad_now = take & q_finish & (q_pad | q_bad | (q_second & q_next_bad) | (same & (q_count == 5'd0)));
 
   // Beat written out this cycle leaves the accumulator
   logic [383:0] acc_shifted;
@@ -434,7 +447,7 @@ module jce_compact (
   end
 
   assign commit_beat_next = !(take && q_finish) ? commit_beat
-                          : q_before ? old_end[13:4] : write_offset_next[13:4];
+                          : (q_before && !q_second) ? old_end[13:4] : write_offset_next[13:4];
   assign old_end = write_offset + {27'b0, q_before ? q_old_count : q_count};
   assign result_start = q_whole ? write_offset : start_offset;
   assign length = same ? {11'b0, q_count} : old_end[15:0] - result_start[15:0];
@@ -466,33 +479,56 @@ module jce_compact (
     end
   end
 
-  // Result queue, two entries
+  // Result queue, three entries
+  // A presentation that closes two strings pushes both results, the second
+  // one from the new string's bytes after the old string's end. The room
+  // flag looks at the presentation that stage Q holds next cycle, which needs
+  // two free entries when it closes two strings. For that flag p_second is
+  // kept clear in stage P's idle cycles.
+  typedef struct packed {
+    logic [5:0]  tag;
+    logic [5:0]  column;
+    logic        bad;
+    logic [15:0] length;
+    logic [31:0] offset;
+  } result_t;
+
   logic        result_push;
+  logic        result_push_second;
   logic        result_pop;
-  logic [77:0] result_new;
-  logic [77:0] result_entry [2];
+  result_t     result_new;
+  result_t     result_second;
+  result_t     result_entry [3];
   logic [1:0]  result_count;
   logic [1:0]  result_count_next;
+  logic [1:0]  result_slot;
 
   assign result_push = take & q_finish;
+  assign result_push_second = take & q_second;
   assign result_pop = result_count != 2'd0 && sres_ready;
-  assign result_count_next = result_count + {1'b0, result_push} - {1'b0, result_pop};
+  assign result_count_next = result_count + {1'b0, result_push} + {1'b0, result_push_second} - {1'b0, result_pop};
+  assign result_slot = result_count - {1'b0, result_pop};
 
   always_comb begin
     if (same) begin
-      result_new[77:66] = {q_tag, q_column};
+      result_new.tag = q_tag;
+      result_new.column = q_column;
     end else if (q_whole) begin
-      result_new[77:66] = {q_end_tag, q_end_column};
+      result_new.tag = q_end_tag;
+      result_new.column = q_end_column;
     end else begin
-      result_new[77:66] = {open_tag, open_column};
+      result_new.tag = open_tag;
+      result_new.column = open_column;
     end
-    if (q_bad) begin
-      result_new[65:64] = 2'd1;
-      result_new[63:0] = '0;
-    end else begin
-      result_new[65:64] = 2'd0;
-      result_new[63:0] = {16'b0, length, same ? write_offset : result_start};
-    end
+    result_new.bad = q_bad;
+    result_new.length = q_bad ? 16'd0 : length;
+    result_new.offset = q_bad ? 32'd0 : same ? write_offset : result_start;
+
+    result_second.tag = q_tag;
+    result_second.column = q_column;
+    result_second.bad = q_next_bad;
+    result_second.length = q_next_bad ? 16'd0 : {11'd0, q_count - q_old_count};
+    result_second.offset = q_next_bad ? 32'd0 : old_end;
   end
 
   always_ff @(posedge clk) begin
@@ -501,28 +537,29 @@ module jce_compact (
       result_room <= 1'b1;
     end else begin
       result_count <= result_count_next;
-      result_room <= result_count_next <= 2'd1;
+      result_room <= (result_count_next <= 2'd1)
+                   | ((result_count_next == 2'd2) & ~(advance ? p_second : q_second));
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_pop) begin
       result_entry[0] <= result_entry[1];
+      result_entry[1] <= result_entry[2];
     end
     if (result_push) begin
-      if (result_count - {1'b0, result_pop} == 2'd0) begin
-        result_entry[0] <= result_new;
-      end else begin
-        result_entry[1] <= result_new;
-      end
+      result_entry[result_slot] <= result_new;
+    end
+    if (result_push_second) begin
+      result_entry[result_slot + 2'd1] <= result_second;
     end
   end
 
   assign sres_valid = result_count != 2'd0;
-  assign sres_tag = result_entry[0][77:72];
-  assign sres_column = result_entry[0][71:66];
-  assign sres_status = result_entry[0][65:64];
-  assign sres_data = result_entry[0][63:0];
+  assign sres_tag = result_entry[0].tag;
+  assign sres_column = result_entry[0].column;
+  assign sres_status = {1'b0, result_entry[0].bad};
+  assign sres_data = {16'd0, result_entry[0].length, result_entry[0].offset};
 
   // Room for the next presentation of up to 19 bytes. Above 29 bytes there is
   // room only if next cycle's write is certain, that is, the store is not full.

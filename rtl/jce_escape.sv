@@ -30,6 +30,7 @@ module jce_escape (
   output logic [15:0]  dec_last,
   output logic         dec_empty,
   output logic         dec_bad,
+  output logic         dec_next_bad,
   output logic [5:0]   dec_tag,
   output logic [5:0]   dec_column,
   output logic [5:0]   dec_end_tag,
@@ -214,7 +215,7 @@ module jce_escape (
 
   // Lanes of the strings that start here, and of the last of them. Two
   // strings start here when one lies wholly in the beat and the next one
-  // goes on past it.
+  // starts after it.
   logic [15:0] in_new;
   logic [15:0] in_last;
   logic [15:0] escaped_u;
@@ -378,36 +379,44 @@ module jce_escape (
     end
   end
 
-  // Errors of the string that ends here and of the one left open
+  // Errors of the first string that ends here, of the last one that starts
+  // here and of the one left open. Two strings end here when the last one
+  // lies wholly in the beat after the end of the string before it.
   logic has_first;
   logic has_last;
   logic two_starts;
-  logic starts_and_ends;
+  logic old_ends;
   logic old_error;
   logic whole_error;
   logic new_error;
-  logic end_error;
+  logic old_end_error;
+  logic whole_end_error;
+  logic new_end_error;
   logic bad;
+  logic next_bad;
   logic open_bad_next;
 
   assign has_first = |beat2.first;
   assign has_last = |beat2.last;
   assign two_starts = |(in_new & ~in_last);
-  assign starts_and_ends = |(beat2.last & in_new);
+  assign old_ends = |(beat2.last & ~in_new);
   assign old_error = |(lane_error & ~in_new);
   assign whole_error = |(lane_error & in_new & ~in_last);
   assign new_error = |(lane_error & in_new & in_last);
-  assign end_error = |(beat2.last & open_at_end);
+  assign old_end_error = |(beat2.last & open_at_end & ~in_new);
+  assign whole_end_error = |(beat2.last & open_at_end & in_new & ~in_last);
+  assign new_end_error = |(beat2.last & open_at_end & in_new & in_last);
+  assign next_bad = new_error | new_end_error;
 
   always_comb begin
     if (beat2.empty) begin
       bad = 1'b0;
     end else if (two_starts) begin
-      bad = whole_error | end_error;
-    end else if (starts_and_ends) begin
-      bad = new_error | end_error;
+      bad = whole_error | whole_end_error;
+    end else if (old_ends) begin
+      bad = open_bad | old_error | old_end_error;
     end else begin
-      bad = open_bad | old_error | end_error;
+      bad = next_bad;
     end
 
     if (beat2.empty) begin
@@ -463,6 +472,7 @@ module jce_escape (
       dec_last <= beat2.last;
       dec_empty <= beat2.empty;
       dec_bad <= bad;
+      dec_next_bad <= next_bad;
       dec_tag <= beat2.tag;
       dec_column <= beat2.column;
       dec_end_tag <= beat2.end_tag;

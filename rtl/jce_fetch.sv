@@ -9,7 +9,8 @@
 // Numbers leave seven cycles after acceptance (eight after a wait for the
 // read port), timestamps as soon as they are complete. Strings pass through a
 // four-beat queue to the presentation register, where a beat shared by two
-// strings is presented once.
+// strings is presented once. A single-beat string that lies in the last beat
+// of the string before it rides on that string's last operation.
 module jce_fetch #(
   parameter int N_CASTERS = 2
 ) (
@@ -112,6 +113,7 @@ module jce_fetch #(
     logic                 free;
     logic [1:0]           record;
     logic                 record_first;
+    logic                 ride;
   } job_t;
 
   // A job past the next one is a string or a descriptor error that has not
@@ -129,6 +131,7 @@ module jce_fetch #(
     logic                 free;
     logic [1:0]           record;
     logic                 record_first;
+    logic                 ride;
   } waiting_t;
 
   typedef struct packed {
@@ -155,11 +158,14 @@ module jce_fetch #(
     logic                 direct;
     logic                 free;
     logic [1:0]           record;
+    logic                 ride;
+    logic [3:0]           ride_low;
+    logic [3:0]           ride_high;
+    logic [5:0]           ride_column;
   } op_t;
 
   typedef struct packed {
     logic [127:0] data;
-    logic [8:0]   beat;
     logic [3:0]   low;
     logic [3:0]   high;
     logic         first;
@@ -170,6 +176,10 @@ module jce_fetch #(
     logic [5:0]   tag;
     logic [5:0]   column;
     logic         direct;
+    logic         ride;
+    logic [3:0]   ride_low;
+    logic [3:0]   ride_high;
+    logic [5:0]   ride_column;
   } entry_t;
 
   // Descriptor copy
@@ -385,6 +395,12 @@ module jce_fetch #(
     accept_job.record = record_q;
     accept_job.record_first = start[12:4] == rec_start[12:4];
     accept_job.bytes = accept_bytes;
+    // Rider mark. The operation a rider is taken with frees at most one
+    // record, so a string that ends its record never rides on one that ends
+    // the record before.
+    accept_job.ride = accept_direct & ~string_empty & (string_span[12:4] == 9'd0) & ~f1_job.empty
+                    & (start[12:4] == f1_job.beat + f1_job.remaining) & (start[3:0] > f1_job.end_lane)
+                    & ~(f1_job.free & held_last);
     case (accept_kind)
       KIND_STRING: begin
         accept_job.empty = string_empty;
@@ -429,7 +445,7 @@ module jce_fetch #(
   logic [8:0] last_read_beat;
   logic [1:0] last_read_record;
   logic [2:0] queue_count;
-  logic [1:0] queue_pop;
+  logic       queue_pop;
   logic  credit_ok;
 
   job_t  job_in;
@@ -469,7 +485,7 @@ module jce_fetch #(
   // and the entries the presenter takes in this cycle
   assign credit_ok = {1'b0, queue_count}
                    + {3'd0, op_q.valid & (op_q.kind == KIND_STRING)}
-                   + {3'd0, data_q.valid & (data_q.kind == KIND_STRING)} < 4'(QUEUE_DEPTH) + {2'd0, queue_pop};
+                   + {3'd0, data_q.valid & (data_q.kind == KIND_STRING)} < 4'(QUEUE_DEPTH) + {3'd0, queue_pop};
 
   // A timestamp takes its text buffer with its first operation, once the
   // field that held the buffer before it goes to the parser. Its first byte
@@ -483,6 +499,15 @@ module jce_fetch #(
   assign issue = source_valid & ((source.kind != KIND_STRING) | credit_ok) & ~buffer_wait;
   assign source_done = issue & (target.remaining == 9'd0);
   assign take_in = job_in_valid & (~current_valid | source_done);
+
+  // Rider
+  // A string marked at acceptance as lying wholly in the last beat of the
+  // string before it, after its end, is taken with that string's last
+  // operation while it is the next job. The current register is then left
+  // empty, so the job after the rider gets an operation of its own.
+  logic ride;
+
+  assign ride = current_valid & job_in_valid & job_in.ride & (target.remaining == 9'd0);
 
   // Beat reuse
   // A beat is reused only when it was read for the same record, or for the
@@ -501,7 +526,7 @@ module jce_fetch #(
   // lane, and the presenter adds the start to the previous string's last
   // beat, which is still queued because the presenter holds a string end
   // while a directly following string is on its way. The previous string may
-  // lie wholly in that beat.
+  // lie wholly in that beat, but may not carry a rider.
   logic       last_string_valid;
   logic [8:0] last_string_beat;
   logic [3:0] last_string_high;
@@ -560,8 +585,12 @@ module jce_fetch #(
     op_next.tag = target.tag;
     op_next.column = target.column;
     op_next.direct = target.direct;
-    op_next.free = target.free & (target.remaining == 9'd0);
+    op_next.free = (target.free | (ride & job_in.free)) & (target.remaining == 9'd0);
     op_next.record = target.record;
+    op_next.ride = ride;
+    op_next.ride_low = job_in.lane;
+    op_next.ride_high = job_in.end_lane;
+    op_next.ride_column = job_in.column;
   end
 
   always_comb begin
@@ -570,7 +599,7 @@ module jce_fetch #(
     if (current_valid) begin
       if (source_done) begin
         current_next = job_in;
-        current_valid_next = job_in_valid;
+        current_valid_next = job_in_valid & ~job_in.ride;
       end else if (issue) begin
         current_next = target_after;
       end
@@ -620,6 +649,7 @@ module jce_fetch #(
     to_waiting.free = job.free;
     to_waiting.record = job.record;
     to_waiting.record_first = job.record_first;
+    to_waiting.ride = job.ride;
   endfunction
 
   function automatic job_t from_waiting(input waiting_t entry, input logic [5:0] tag);
@@ -637,6 +667,7 @@ module jce_fetch #(
     from_waiting.free = entry.free;
     from_waiting.record = entry.record;
     from_waiting.record_first = entry.record_first;
+    from_waiting.ride = entry.ride;
   endfunction
 
   function automatic logic [BACKLOG_BITS-1:0] backlog_step(input logic [BACKLOG_BITS-1:0] slot);
@@ -691,7 +722,7 @@ module jce_fetch #(
       last_read_beat <= recent_beat;
       last_read_record <= recent_record;
       if (issue & (target.kind == KIND_STRING)) begin
-        last_string_valid <= ~target.empty;
+        last_string_valid <= ~target.empty & ~ride;
         last_string_beat <= target.beat;
         last_string_high <= op_next.high;
       end
@@ -1024,7 +1055,6 @@ module jce_fetch #(
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue[queue_write].data <= beat_data;
-      queue[queue_write].beat <= data_q.beat;
       queue[queue_write].low <= data_q.low;
       queue[queue_write].high <= data_q.high;
       queue[queue_write].first <= data_q.first;
@@ -1035,6 +1065,10 @@ module jce_fetch #(
       queue[queue_write].tag <= data_q.tag;
       queue[queue_write].column <= data_q.column;
       queue[queue_write].direct <= data_q.direct;
+      queue[queue_write].ride <= data_q.ride;
+      queue[queue_write].ride_low <= data_q.ride_low;
+      queue[queue_write].ride_high <= data_q.ride_high;
+      queue[queue_write].ride_column <= data_q.ride_column;
     end
   end
 
@@ -1045,11 +1079,12 @@ module jce_fetch #(
       queue_count <= 3'd0;
       direct_waiting <= '0;
     end else begin
-      queue_read <= queue_read + queue_pop;
+      queue_read <= queue_read + {1'b0, queue_pop};
       queue_write <= queue_write + {1'b0, queue_push};
-      queue_count <= queue_count + {2'd0, queue_push} - {1'b0, queue_pop};
+      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
       direct_waiting <= direct_waiting + {{(WAITING_BITS-1){1'b0}}, accept & accept_direct}
-                      - {{(WAITING_BITS-1){1'b0}}, queue_push & (data_q.first | data_q.carry) & data_q.direct};
+                      - {{(WAITING_BITS-1){1'b0}}, queue_push & (data_q.first | data_q.carry) & data_q.direct}
+                      - {{(WAITING_BITS-1){1'b0}}, queue_push & data_q.ride};
     end
   end
 
@@ -1058,16 +1093,16 @@ module jce_fetch #(
   // follows is on its way, so that a shared beat can be presented once and
   // the pad mark is known. A carried start joins a string that ends in the
   // head entry, even one that also starts there, so a presentation may hold
-  // two string starts. The end tag and column name the string that ends.
+  // two string starts. A head entry with a rider is presented alone with both
+  // strings, so it may hold two string ends. The end tag and column name the
+  // first string that ends, and the rider's tag follows it.
   logic        present_load;
   logic        have_one;
   logic        have_two;
-  logic        head_open;
   logic        merge;
-  logic        merge_carry;
   logic [15:0] head_lanes;
-  logic [3:0]  start_lane;
   logic [15:0] start_lanes;
+  logic [15:0] ride_lanes;
 
   function automatic logic [15:0] lanes(input logic [3:0] low, input logic [3:0] high);
     lanes = (16'hffff << low) & (16'hffff >> (4'd15 - high));
@@ -1076,53 +1111,41 @@ module jce_fetch #(
   assign present_load = ~str_valid | str_ready;
   assign have_one = queue_count != 3'd0;
   assign have_two = queue_count >= 3'd2;
-  assign head_open = head.last & ~head.first & ~head.empty;
-  assign merge_carry = have_two & head.last & ~head.empty & second.carry;
-  assign merge = merge_carry
-               | (have_two & head_open & second.first & ~second.last & ~second.empty & second.direct
-                  & (second.beat == head.beat) & (second.low > head.high));
+  assign merge = have_two & head.last & ~head.empty & second.carry;
   assign head_lanes = head.empty ? 16'd0 : lanes(head.low, head.high);
-  assign start_lane = merge_carry ? second.carry_lane : second.low;
-  assign start_lanes = lanes(start_lane, 4'd15);
-
-  always_comb begin
-    queue_pop = 2'd0;
-    if (present_load & have_one) begin
-      if (merge & ~merge_carry) begin
-        queue_pop = 2'd2;
-      end else if (merge | ~head.last | have_two | (direct_waiting == '0)) begin
-        queue_pop = 2'd1;
-      end
-    end
-  end
+  assign ride_lanes = head.ride ? lanes(head.ride_low, head.ride_high) : 16'd0;
+  assign start_lanes = lanes(second.carry_lane, 4'd15);
+  assign queue_pop = present_load & have_one & (~head.last | have_two | (direct_waiting == '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       str_valid <= 1'b0;
     end else if (present_load) begin
-      str_valid <= queue_pop != 2'd0;
+      str_valid <= queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (present_load & (queue_pop != 2'd0)) begin
+    if (queue_pop) begin
       str_data <= head.data;
       str_empty <= head.empty;
       str_end_tag <= head.tag;
       str_end_column <= head.column;
       if (merge) begin
         str_lane <= head_lanes | start_lanes;
-        str_first <= (head.first ? 16'd1 << head.low : 16'd0) | (16'd1 << start_lane);
+        str_first <= (head.first ? 16'd1 << head.low : 16'd0) | (16'd1 << second.carry_lane);
         str_last <= 16'd1 << head.high;
         str_tag <= second.tag;
         str_column <= second.column;
         str_pad <= 1'b0;
       end else begin
-        str_lane <= head_lanes;
-        str_first <= (head.first & ~head.empty) ? 16'd1 << head.low : 16'd0;
-        str_last <= (head.last & ~head.empty) ? 16'd1 << head.high : 16'd0;
-        str_tag <= head.tag;
-        str_column <= head.column;
+        str_lane <= head_lanes | ride_lanes;
+        str_first <= ((head.first & ~head.empty) ? 16'd1 << head.low : 16'd0)
+                   | (head.ride ? 16'd1 << head.ride_low : 16'd0);
+        str_last <= ((head.last & ~head.empty) ? 16'd1 << head.high : 16'd0)
+                  | (head.ride ? 16'd1 << head.ride_high : 16'd0);
+        str_tag <= head.tag + {5'd0, head.ride};
+        str_column <= head.ride ? head.ride_column : head.column;
         str_pad <= head.last & ~(have_two & second.direct);
       end
     end

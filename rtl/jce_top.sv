@@ -148,6 +148,7 @@ module jce_top #(
   logic [15:0]  dec_last;
   logic         dec_empty;
   logic         dec_bad;
+  logic         dec_next_bad;
   logic [5:0]   dec_tag;
   logic [5:0]   dec_column;
   logic [5:0]   dec_end_tag;
@@ -325,6 +326,7 @@ module jce_top #(
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
     .dec_bad        (dec_bad),
+    .dec_next_bad   (dec_next_bad),
     .dec_tag        (dec_tag),
     .dec_column     (dec_column),
     .dec_end_tag    (dec_end_tag),
@@ -344,6 +346,7 @@ module jce_top #(
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
     .dec_bad        (dec_bad),
+    .dec_next_bad   (dec_next_bad),
     .dec_tag        (dec_tag),
     .dec_column     (dec_column),
     .dec_end_tag    (dec_end_tag),
