@@ -184,7 +184,8 @@ carry the end of one string and the whole of the next, which the fetch marks
 at acceptance and takes with the first string's last read, so that beat is
 read and presented once. A presentation never holds more than two strings,
 and a third string that starts in such a beat is presented again. It carries
-the tag and column of the string that ends first as well. A zero-length
+the column of the string that ends first as well, whose tag is one less than
+the second string's, because the two were accepted one after the other. A zero-length
 string is a token with no lanes that carries both marks. The fetch marks a
 string "pad after" when, as it presents the string's last beat, the next
 field is not a string or no next descriptor is ready. The compactor also pads

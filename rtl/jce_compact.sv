@@ -21,7 +21,6 @@ module jce_compact (
   input  logic         dec_next_bad,
   input  logic [5:0]   dec_tag,
   input  logic [5:0]   dec_column,
-  input  logic [5:0]   dec_end_tag,
   input  logic [5:0]   dec_end_column,
   input  logic         dec_pad,
 
@@ -169,7 +168,6 @@ module jce_compact (
   logic        p_next_bad;
   logic [5:0]  p_tag;
   logic [5:0]  p_column;
-  logic [5:0]  p_end_tag;
   logic [5:0]  p_end_column;
 
   always_ff @(posedge clk) begin
@@ -200,9 +198,8 @@ module jce_compact (
       p_whole <= dec_whole_then_new & ~split;
       p_second <= dec_valid & dec_two_ends & ~split;
       p_next_bad <= dec_next_bad;
-      p_tag <= (split & ~second_half & dec_whole_then_new) ? dec_end_tag : dec_tag;
+      p_tag <= (split & ~second_half & dec_whole_then_new) ? dec_tag - 6'd1 : dec_tag;
       p_column <= (split & ~second_half & dec_whole_then_new) ? dec_end_column : dec_column;
-      p_end_tag <= dec_end_tag;
       p_end_column <= dec_end_column;
     end
   end
@@ -242,7 +239,6 @@ module jce_compact (
   logic         q_next_bad;
   logic [5:0]   q_tag;
   logic [5:0]   q_column;
-  logic [5:0]   q_end_tag;
   logic [5:0]   q_end_column;
 
   always_ff @(posedge clk) begin
@@ -268,7 +264,6 @@ module jce_compact (
       q_next_bad <= p_next_bad;
       q_tag <= p_tag;
       q_column <= p_column;
-      q_end_tag <= p_end_tag;
       q_end_column <= p_end_column;
     end
   end
@@ -514,7 +509,7 @@ module jce_compact (
       result_new.tag = q_tag;
       result_new.column = q_column;
     end else if (q_whole) begin
-      result_new.tag = q_end_tag;
+      result_new.tag = q_tag - 6'd1;
       result_new.column = q_end_column;
     end else begin
       result_new.tag = open_tag;

@@ -18,7 +18,6 @@ module jce_escape (
   input  logic         str_empty,
   input  logic [5:0]   str_tag,
   input  logic [5:0]   str_column,
-  input  logic [5:0]   str_end_tag,
   input  logic [5:0]   str_end_column,
   input  logic         str_pad,
 
@@ -33,7 +32,6 @@ module jce_escape (
   output logic         dec_next_bad,
   output logic [5:0]   dec_tag,
   output logic [5:0]   dec_column,
-  output logic [5:0]   dec_end_tag,
   output logic [5:0]   dec_end_column,
   output logic         dec_pad,
 
@@ -48,7 +46,6 @@ module jce_escape (
     logic         empty;
     logic [5:0]   tag;
     logic [5:0]   column;
-    logic [5:0]   end_tag;
     logic [5:0]   end_column;
     logic         pad;
   } beat_t;
@@ -63,7 +60,7 @@ module jce_escape (
   logic  valid2;
 
   assign advance = ~dec_valid | dec_ready;
-  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_end_tag,
+  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column,
                        str_end_column, str_pad};
 
   // Input skid, so that str_ready comes from a flop
@@ -475,7 +472,6 @@ module jce_escape (
       dec_next_bad <= next_bad;
       dec_tag <= beat2.tag;
       dec_column <= beat2.column;
-      dec_end_tag <= beat2.end_tag;
       dec_end_column <= beat2.end_column;
       dec_pad <= beat2.pad;
     end

@@ -48,7 +48,6 @@ module jce_fetch #(
   output logic         str_empty,
   output logic [5:0]   str_tag,
   output logic [5:0]   str_column,
-  output logic [5:0]   str_end_tag,
   output logic [5:0]   str_end_column,
   output logic         str_pad,
 
@@ -1094,8 +1093,9 @@ module jce_fetch #(
   // the pad mark is known. A carried start joins a string that ends in the
   // head entry, even one that also starts there, so a presentation may hold
   // two string starts. A head entry with a rider is presented alone with both
-  // strings, so it may hold two string ends. The end tag and column name the
-  // first string that ends, and the rider's tag follows it.
+  // strings, so it may hold two string ends. The end column names the first
+  // string that ends. The second string directly follows it, so the first
+  // one's tag is one less than the tag presented.
   logic        present_load;
   logic        have_one;
   logic        have_two;
@@ -1129,7 +1129,6 @@ module jce_fetch #(
     if (queue_pop) begin
       str_data <= head.data;
       str_empty <= head.empty;
-      str_end_tag <= head.tag;
       str_end_column <= head.column;
       if (merge) begin
         str_lane <= head_lanes | start_lanes;

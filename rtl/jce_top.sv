@@ -115,7 +115,6 @@ module jce_top #(
   logic         str_empty;
   logic [5:0]   str_tag;
   logic [5:0]   str_column;
-  logic [5:0]   str_end_tag;
   logic [5:0]   str_end_column;
   logic         str_pad;
 
@@ -151,7 +150,6 @@ module jce_top #(
   logic         dec_next_bad;
   logic [5:0]   dec_tag;
   logic [5:0]   dec_column;
-  logic [5:0]   dec_end_tag;
   logic [5:0]   dec_end_column;
   logic         dec_pad;
   logic         escape_busy;
@@ -281,7 +279,6 @@ module jce_top #(
     .str_empty       (str_empty),
     .str_tag         (str_tag),
     .str_column      (str_column),
-    .str_end_tag     (str_end_tag),
     .str_end_column  (str_end_column),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
@@ -315,7 +312,6 @@ module jce_top #(
     .str_empty      (str_empty),
     .str_tag        (str_tag),
     .str_column     (str_column),
-    .str_end_tag    (str_end_tag),
     .str_end_column (str_end_column),
     .str_pad        (str_pad),
     .dec_valid      (dec_valid),
@@ -329,7 +325,6 @@ module jce_top #(
     .dec_next_bad   (dec_next_bad),
     .dec_tag        (dec_tag),
     .dec_column     (dec_column),
-    .dec_end_tag    (dec_end_tag),
     .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .busy           (escape_busy)
@@ -349,7 +344,6 @@ module jce_top #(
     .dec_next_bad   (dec_next_bad),
     .dec_tag        (dec_tag),
     .dec_column     (dec_column),
-    .dec_end_tag    (dec_end_tag),
     .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid_int),
