@@ -18,29 +18,6 @@ read_def $work/patched.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-set file [open $work/kept_nets.txt]
-set kept [split [string trim [read $file]] \n]
-close $file
-
-# A kept net's old wire becomes a special wire of its own, held like the
-# others, and the net is routed again beside it
-proc hold_wire {net} {
-  set special [odb::dbSWire_create $net ROUTED]
-  set shapes 0
-  foreach shape [wire_shapes [$net getWire]] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape -> via x y
-      odb::dbSBox_create $special $via $x $y NONE
-    } else {
-      lassign $shape -> layer x_min y_min x_max y_max
-      odb::dbSBox_create $special $layer $x_min $y_min $x_max $y_max NONE
-    }
-    incr shapes
-  }
-  odb::dbWire_destroy [$net getWire]
-  return $shapes
-}
-
 set changed {}
 set file [open $work/changed_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
@@ -48,12 +25,7 @@ foreach name [split [string trim [read $file]] \n] {
   if {$net eq "NULL"} {
     error "revision route: no net $name"
   }
-  if {$name in $kept} {
-    if {[$net getWire] eq "NULL"} {
-      error "revision route: kept net $name has no wire"
-    }
-    puts "revision route: $name held with [hold_wire $net] shapes of its old wire"
-  } elseif {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     error "revision route: $name still has wires"
   }
   lappend changed $net
@@ -68,7 +40,18 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || $net in $changed} {
     continue
   }
-  incr held_shapes [hold_wire $net]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      lassign $shape -> layer x_min y_min x_max y_max
+      odb::dbSBox_create $special $layer $x_min $y_min $x_max $y_max NONE
+    }
+    incr held_shapes
+  }
+  odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }

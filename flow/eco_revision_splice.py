@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 """Splice the routed changed nets into the patched layout.
 
-usage: eco_revision_splice.py PATCHED_DEF ROUTED_DEF CHANGED_NETS KEPT_NETS OUT_DEF
+usage: eco_revision_splice.py PATCHED_DEF ROUTED_DEF CHANGED_NETS OUT_DEF
 
 Every net of CHANGED_NETS takes its entry from ROUTED_DEF, which must connect
-the same pins as in PATCHED_DEF. A net of KEPT_NETS also keeps its old wire
-from PATCHED_DEF beside the new route. Everything else is PATCHED_DEF as
-written.
+the same pins as in PATCHED_DEF. Everything else is PATCHED_DEF as written.
 """
 
 import re
@@ -50,26 +48,13 @@ def pins(entry):
     return sorted(re.findall(r"\( (\S+) (\S+) \)", head))
 
 
-def old_routing(entry):
-    """The routing of a net entry as NEW items, to follow another routing."""
-    start = next((i for i, line in enumerate(entry) if "+ ROUTED" in line), None)
-    if start is None or any(" + " in line for line in entry[start + 1:]):
-        fail(f"cannot take the routing of {entry[0].strip()}")
-    lines = list(entry[start:])
-    lines[0] = lines[0].replace("+ ROUTED", "NEW", 1)
-    return lines
-
-
 def main():
-    if len(sys.argv) != 6:
-        fail("usage: eco_revision_splice.py PATCHED_DEF ROUTED_DEF CHANGED_NETS KEPT_NETS OUT_DEF")
-    patched_path, routed_path, changed_path, kept_path, out_path = sys.argv[1:]
+    if len(sys.argv) != 5:
+        fail("usage: eco_revision_splice.py PATCHED_DEF ROUTED_DEF CHANGED_NETS OUT_DEF")
+    patched_path, routed_path, changed_path, out_path = sys.argv[1:]
     patched = open(patched_path).read().splitlines(keepends=True)
     routed = open(routed_path).read().splitlines(keepends=True)
     changed = open(changed_path).read().split()
-    kept = open(kept_path).read().split()
-    if any(name not in changed for name in kept):
-        fail(f"{kept_path} names a net that {changed_path} does not")
     if not changed:
         fail(f"{changed_path} names no net")
 
@@ -96,14 +81,7 @@ def main():
             fail(f"net {name} connects {pins(new)} in the route, {pins(old)} in the patched layout")
         if not any("ROUTED" in line for line in new):
             fail(f"net {name} has no routing in {routed_path}")
-        if name in kept:
-            new = list(new)
-            if not new[-1].rstrip().endswith(";"):
-                fail(f"net {name} does not end its entry in {routed_path}")
-            new[-1] = new[-1].rstrip()[:-1].rstrip() + "\n"
-            new.extend(old_routing(old))
-            print(f"revision splice: {name} keeps its old wire beside the new route")
-        elif any("ROUTED" in line for line in old):
+        if any("ROUTED" in line for line in old):
             fail(f"net {name} still has wires in {patched_path}")
         replace[first] = (last, new)
         wire += 1

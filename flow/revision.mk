@@ -61,7 +61,7 @@ revision-run:
 	    || { tail -n 20 $(REV_WORK)/route_$$round.log; exit 1; }; \
 	  grep '^revision route:' $(REV_WORK)/route_$$round.log; \
 	  $(PYTHON) flow/eco_revision_splice.py $(REV_WORK)/patched.def $(REV_WORK)/routed_changed.def \
-	    $(REV_WORK)/changed_nets.txt $(REV_WORK)/kept_nets.txt $(REV_RESULTS)/6_final.def; \
+	    $(REV_WORK)/changed_nets.txt $(REV_RESULTS)/6_final.def; \
 	  status=0; \
 	  REV_LEFS="$(SPARE_LEFS)" REV_WORK=$(REV_WORK) REV_RESULTS=$(REV_RESULTS) \
 	    $(PNR_SCRIPT) flow/eco_revision_write.tcl > $(REV_WORK)/write_$$round.log 2>&1 || status=$$?; \
