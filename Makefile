@@ -138,10 +138,13 @@ FINAL_LAYOUT ?= $(BUILD)/flow-eco/final
 LAYOUT_STEPS ?= synth final eco
 RELEASE_COMPARE ?=
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff:
 	for step in $(LAYOUT_STEPS); do $(MAKE) $$step; done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks ROUTED_DEF=$(FINAL_LAYOUT).def SCAN_NETLIST=$(FINAL_LAYOUT).v || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) handoff handoff-trial HANDOFF_LAYOUT=$(FINAL_LAYOUT) || status=1; \
@@ -204,15 +207,15 @@ ci-jce2-flow:
 	$(MAKE) LEVEL=jce2 THREADS=8 eq
 	$(MAKE) LEVEL=jce2 THREADS=8 early
 
-# The synthesized netlists of revision 2 (release 1.2), byte for byte, so that
-# a change in synthesis or RTL shows before any layout
-GUARD_SHA256_jce := b7f8b3eaa734ff5422be59105ffb7bdc06d6a2b75af5f0fe7e8773d8f1d4712c
-GUARD_SHA256_jce2 := 603c55640056070f0b916d5a233da70f47463f0f6a356373e3f3391e3f6b2e6c
+# The synthesized netlists of release 1.6, byte for byte, so that a change in
+# synthesis or RTL shows before any layout
+GUARD_SHA256_jce := dae219fedbdf8f2cbfb569f7adb080aa3fea9ee72aaf7ecf9f82edd272a70691
+GUARD_SHA256_jce2 := b1f7d599ca28c230abee65261a3b4b0708ebe0f3e894516e51fd378a90359ce3
 
 synth-guard: synth
 	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -c1-64); \
-	if [ "$$sum" = $(GUARD_SHA256_$(LEVEL)) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals revision 2's"; \
-	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from revision 2's (sha256 $$sum)"; exit 1; fi
+	if [ "$$sum" = $(GUARD_SHA256_$(LEVEL)) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals release 1.6's"; \
+	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from release 1.6's (sha256 $$sum)"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(CI_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(FLOW_WORK)
