@@ -1928,6 +1928,54 @@ there by timing repair on failing paths only, and none of them is a
 register or clock cell. Their leakage is small beside the SRAMs', so the
 block's leakage rises by about a tenth.
 
+Release 1.6 (repairs)
+---------------------
+
+Release 1.6 repairs three faults at every level, in the RTL that all levels
+share: the string stream's padding after empty and malformed strings, the
+string rate on records that mix short and long strings, and the register
+acknowledge against a core reset. The interface page states the rules as the
+design now follows them (String stream, Latency and throughput, and the rows
+on a core reset). Ports, pins, outlines, macros, bumps, grid, reserved
+tracks, scan ports and the register map are those of the releases before,
+but every level is placed and routed again, so a chip must time release 1.6
+with its own views, as for release 1.3. The figures are those of run 27
+(``runs/r23_release_1_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - jce
+     - jce2
+     - jce2_fast
+   * - Setup at SS (func), hold at FF
+     - +29.2 ps, +5.1 ps
+     - +20.6 ps, +12.5 ps
+     - +12.2 ps at 855 ps, +2.4 ps
+   * - Port registers from the mean clock arrival
+     - 17.9 ps
+     - 12.7 ps
+     - 13.0 ps
+   * - Utilization in the frozen outline
+     - 56.79%
+     - 56.61%
+     - 56.85%
+   * - Power at the workload (*estimate*)
+     - 62.8 mW
+     - 64.5 mW
+     - 70.9 mW
+
+The string rate of 16 record bytes a cycle now holds wherever every 12
+consecutive string fields hold at least 384 record bytes and no beat holds
+parts of three strings, so a tokenizer that sends a column of short strings
+after long ones keeps the rate. ``reg_ack`` never rises from an acknowledge
+that a core reset cut short. An access that the core has performed when its
+reset acts is acknowledged once with the data read before the reset, and the
+reset clears what such a write wrote, so software that resets the core while
+a register write is in flight should write that register again afterwards. jce2_rev (``REVISION`` by a metal-only change on jce2's database)
+is not signed off at release 1.6 (``release.rst``, Release 1.6).
+
 Known limits
 ------------
 

@@ -3,20 +3,24 @@ Lightship-JCE releases
 
 Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner,
-but for release 1.5. Release 1.5 is the grade ``jce2_fast``: jce2 with
-release 1.4's function, closed at 855 ps in jce2's outline, which drops into
-jce2's place (``integration.rst``, Release 1.5). Release 1.4 is jce2, with the two casters that give the specification's full
-number rate, changed after release 1.3 by new masks of M1 to M4 and V1 to V3
-only: it adds the ``REVISION`` register. jce stays at release 1.3, the layout
-of revision 2 with spare cells for metal-only fixes. Release 1.2 was revision
-2 without spares, release 1.1 jce2 and release 1.0 jce, both before revision
+but for the grade ``jce2_fast``, closed at 855 ps in jce2's outline, which
+drops into jce2's place (``integration.rst``, Release 1.5). Release 1.6
+repairs three faults of the string path and the register crossing in the RTL
+that every level shares, and lays out jce, jce2 and jce2_fast again
+(``integration.rst``, Release 1.6). Release 1.5 was the grade, release 1.4
+jce2 changed after release 1.3 by new masks of M1 to M4 and V1 to V3 only to
+add the ``REVISION`` register (level ``jce2_rev``), release 1.3 the layout of
+revision 2 with spare cells for metal-only fixes, release 1.2 revision 2
+without spares, release 1.1 jce2 and release 1.0 jce, both before revision
 2. ``integration.rst`` tells the chip how to place, power, time and test the
 block. Its section Derivative jce2 lists what changes when jce is swapped for
-jce2, and its sections Release 1.2, Release 1.3 and Release 1.4 of jce2 what
-changes from the releases before. An ECO team finds in Release 1.3 where the
-spares stand, and in Release 1.4 of jce2 which of them the ``REVISION``
-change took.
+jce2, and its sections Release 1.2 to Release 1.6 what changes from the
+releases before. An ECO team finds in Release 1.3 where the spares stand,
+and in Release 1.4 of jce2 which of them the ``REVISION`` change took.
 
+Release 1.6 is signed off at jce, jce2 and jce2_fast, each with SIGNOFF PASS
+and every own check passed, but not at jce2_rev, whose metal-only change on
+jce2's new database fails sign-off's frozen check (section Release 1.6).
 Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level they hold: their
 release runs gave SIGNOFF PASS, under the release bars too, and every own
 check passed at each level. Releases 1.0 and 1.1 were not signed off, because
@@ -31,6 +35,38 @@ Each release run ran ``make signoff`` in a clean checkout with an empty build
 folder, then the sign-off command's release bars. The commits from the built
 commit to the release commit change mostly documents and run records, and
 each release below names what they change.
+
+Release 1.6 (repairs)
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 repairs three faults that were seen at the ports of every level
+(``runs/r23_release_1_6.rst``). The compactor pads the partial beat after a
+string that adds no bytes, so the bytes of the string before it no longer
+wait for the next string with bytes. The fetch keeps six jobs behind the one
+in progress, a beat holding a whole string and the start of the next, or the
+end of one string and the whole next one, is read and presented once, and
+the compactor pushes two results in one cycle, so the string rate holds on
+records that mix short and long strings. A core reset drops only a register
+access that is not performed yet, and the acknowledge of one already
+performed falls only with the request. The testbench checks each repair, and
+each check fails on the RTL before it. Every level keeps its outline, pins,
+macros, grid and scan ports, and is placed and routed again, so a chip must
+time release 1.6 with its own views. ``ID`` still reads version 1.
+
+Run 27 built the three full levels in the working tree at 657e4e0 with
+``make signoff LEVEL=... THREADS=7 SIGNOFF_FLAGS=--record``, two at a time,
+and the recorded figures are committed in ``runs/signoff.csv``::
+
+    SIGNOFF PASS jce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jce2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jce2_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every own check passed at the three levels. jce2_rev's metal-only change
+routes every touched net again on M2 to M4, and on jce2's new database one
+of the address nets that it taps jogs through V4 and M5, so the frozen check
+fails on those two layers. The two items stand in ``signoff/pending``, and
+jce2_rev has no release 1.6 until the change can keep that jog; its last
+signed-off release, 1.4, does not hold the repairs.
 
 Release 1.5 (jce2_fast)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,6 +365,12 @@ empty ``build`` folder (a link to a folder outside the checkout serves):
 
    * - Release
      - Commands
+   * - 1.6
+     - ``make signoff LEVEL=jce2 THREADS=7`` and ``make signoff
+       LEVEL=jce2_fast THREADS=7`` (side by side), then ``make signoff
+       LEVEL=jce THREADS=7``, at the release commit that the README names.
+       The grade's comparison with jce2's views builds jce2's if they are
+       missing.
    * - 1.5
      - ``git checkout a0a5623``, then ``make signoff LEVEL=jce2 THREADS=7``
        and ``make signoff LEVEL=jce2_fast THREADS=7`` (side by side), then
@@ -401,6 +443,24 @@ Derivative jce2 of ``spec.rst`` gives the derivation.
 Known weaknesses
 ----------------
 
+- Release 1.6's string rate holds where every 12 consecutive string fields
+  hold 384 record bytes and no beat holds parts of three strings. Each beat
+  that does costs a cycle, and fields shorter than a beat in a long run can
+  drop the rate below 16 record bytes a cycle. The testbench's rate check
+  covers the issue's eight streams; random streams were tried only in a
+  harness outside the repository.
+- The testbench reaches the two-result presentations rarely (a few dozen
+  beats over all runs) and never fills the three-entry result queue; the
+  harness outside the repository did, with stalls of the result merge.
+- The core reset sweep runs at four ``reg_clk`` phases and places the switch
+  between "performed after the reset" and "before it" only to within a
+  cycle. That ``xrdata`` is still when captured is checked by an assertion
+  in the RTL, not at the ports.
+- jce2_fast's hold at FF is +2.4 ps at sign-off on ``scan_in`` into a
+  counter flop; the flow's own report of the same layout gave -3.0 ps.
+- jce's mutant check catches 26 of 30, the bar exactly.
+- The unit testbenches under ``tests/unit/`` predate revision 2 or release
+  1.6 and no longer build or pass; nothing in CI or sign-off runs them.
 - The SRAMs have a typical-only view, so their paths and power are estimates.
 - Releases 1.2 and 1.3 are pin-compatible with 1.0 and 1.1 but not
   timing-compatible at the ports. The port registers were placed and clocked
