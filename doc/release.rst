@@ -61,7 +61,17 @@ and the recorded figures are committed in ``runs/signoff.csv``::
     SIGNOFF PASS jce2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS jce2_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Every own check passed at the three levels. jce2_rev's metal-only change
+Run 28, the release run, ran ``make signoff`` at jce2, jce and jce2_fast in
+one clean checkout of c01fa37 with an empty build folder, three side by side
+at ``THREADS=5``::
+
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its routed DEFs and final netlists equal run 27's by sha256. The release
+bars were not run for release 1.6. Every own check passed at the three
+levels. jce2_rev's metal-only change
 routes every touched net again on M2 to M4, and on jce2's new database one
 of the address nets that it taps jogs through V4 and M5, so the frozen check
 fails on those two layers. The two items stand in ``signoff/pending``, and
@@ -366,11 +376,11 @@ empty ``build`` folder (a link to a folder outside the checkout serves):
    * - Release
      - Commands
    * - 1.6
-     - ``make signoff LEVEL=jce2 THREADS=7`` and ``make signoff
-       LEVEL=jce2_fast THREADS=7`` (side by side), then ``make signoff
-       LEVEL=jce THREADS=7``, at the release commit that the README names.
-       The grade's comparison with jce2's views builds jce2's if they are
-       missing.
+     - ``git checkout c01fa37``, then ``make signoff LEVEL=jce2 THREADS=5``,
+       ``make signoff LEVEL=jce THREADS=5`` and, a few minutes later,
+       ``make signoff LEVEL=jce2_fast THREADS=5``, three side by side. The
+       grade's comparison with jce2's views builds jce2's if they are
+       missing; starting it later lets jce2's own make build them first.
    * - 1.5
      - ``git checkout a0a5623``, then ``make signoff LEVEL=jce2 THREADS=7``
        and ``make signoff LEVEL=jce2_fast THREADS=7`` (side by side), then

@@ -14,7 +14,10 @@ to 16 of both levels after revision 2, one row a level. Runs 17 and 18 are
 of release 1.4 of jce2 (level jce2_rev), and run 18 also built jce and jce2
 again. Runs 19 to 22 are of the grade jce2_fast (release 1.5, 855 ps), and
 runs 21 and 22 also built jce, jce2 and jce2_rev again, with run 18's routed
-DEFs byte for byte and its figures. Run 19 is timed at placement, once without SLVT and once
+DEFs byte for byte and its figures. Runs 23 to 28 are of release 1.6, the
+repairs of the string path and the register crossing, at every level. Runs 24
+to 26 were judged by the flow's final report and the utilization check alone.
+Run 19 is timed at placement, once without SLVT and once
 with it. Run 14 is timed by the flow's own final report, since it ran only part
 of the sign-off. At jce2_rev the overflow is that of the change's own global
 route, which held every other wire, and the cells are those synthesized from
@@ -353,4 +356,125 @@ the patched RTL; the layout keeps 1.3's cells.
      - 0
      - 70,789
      - 11,338
+     - 42,132
+   * - ``r23_release_1_6.rst``
+     - 51111ae
+     - jce2_rev: trial of the padding and crossing repairs, whole sign-off, SIGNOFF FAIL on frozen (an address net's M5 jog removed) and record
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 42,132
+   * - ``r23_release_1_6.rst``
+     - c656aef
+     - jce and jce2_fast: routed, utilization 57.47% and 57.24%, over the own check's 57%
+     - +19.4 (jce)
+     - 0
+     - +12.5 (jce)
+     - -
+     - -
+     - -
+     - 9,764 (jce)
+     - 38,616
+   * - ``r23_release_1_6.rst``
+     - 1add250
+     - jce: routed after the clock trunk ECO's keep-out repair, utilization 56.68%; sign-off of jce and jce2 failed only the steady rate of one stream and record
+     - +17.7
+     - 0
+     - +7.5
+     - -
+     - 0
+     - -
+     - 9,473
+     - 38,616
+   * - ``r23_release_1_6.rst``
+     - 9de6d2e
+     - jce and jce2_fast: routed, utilization 57.03% and 57.31%, over 57%
+     - +18.7 (jce)
+     - 0
+     - +0.7 (jce)
+     - -
+     - -
+     - -
+     - 9,602 (jce)
+     - 38,616
+   * - ``r23_release_1_6.rst``
+     - 657e4e0
+     - jce: whole sign-off with --record, SIGNOFF PASS
+     - +29.2
+     - 0
+     - +5.1
+     - 125
+     - 0
+     - 58,410
+     - 9,512
+     - 38,616
+   * - ``r23_release_1_6.rst``
+     - 657e4e0
+     - jce2: whole sign-off with --record, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +12.5
+     - 184
+     - 0
+     - 70,115
+     - 11,385
+     - 42,132
+   * - ``r23_release_1_6.rst``
+     - 657e4e0
+     - jce2_fast: whole sign-off with --record, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +2.4
+     - 362
+     - 0
+     - 72,059
+     - 11,480
+     - 42,132
+   * - ``r23_release_1_6.rst``
+     - dc7f6fa
+     - jce2_rev: metal-only change on jce2 1.6, whole sign-off with --record, SIGNOFF FAIL on frozen (V4, M5), pending
+     - +20.6
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 70,259
+     - 11,385
+     - 42,132
+   * - ``r23_release_1_6.rst``
+     - c01fa37
+     - jce: release run of 1.6, SIGNOFF PASS, run 27's DEF byte for byte
+     - +29.2
+     - 0
+     - +5.1
+     - 125
+     - 0
+     - 58,410
+     - 9,512
+     - 38,616
+   * - ``r23_release_1_6.rst``
+     - c01fa37
+     - jce2: release run of 1.6, SIGNOFF PASS, run 27's DEF byte for byte
+     - +20.6
+     - 0
+     - +12.5
+     - 184
+     - 0
+     - 70,115
+     - 11,385
+     - 42,132
+   * - ``r23_release_1_6.rst``
+     - c01fa37
+     - jce2_fast: release run of 1.6, SIGNOFF PASS, run 27's DEF byte for byte
+     - +12.2
+     - 0
+     - +2.4
+     - 362
+     - 0
+     - 72,059
+     - 11,480
      - 42,132

@@ -1,4 +1,4 @@
-Runs 23 to 27: release 1.6, repairs of the string path and the register crossing
+Runs 23 to 28: release 1.6, repairs of the string path and the register crossing
 ===================================================================================
 
 Release 1.6 repairs three faults that were seen at the ports of every level,
@@ -272,13 +272,39 @@ Setup at jce2 and jce2_fast and hold at jce and jce2_fast are lower than in
 the releases before, and each still meets its bar. Which paths set them was
 not traced in this run.
 
+Run 28
+~~~~~~
+
+Run 28 is the release run: one clean checkout of c01fa37 with an empty build
+folder, ``make signoff LEVEL=jce2 THREADS=5``, ``make signoff LEVEL=jce
+THREADS=5`` and, five minutes later, ``make signoff LEVEL=jce2_fast
+THREADS=5``, three side by side, so that jce2's views were built before the
+grade's comparison read them. The commits after 657e4e0 change the
+testbench (abutting strings after a high surrogate), the netlist guard, the
+pending list and documents, so run 28 builds run 27's layouts::
+
+    SIGNOFF PASS jce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check passed at each level against run 27's figures. By sha256,
+the routed DEFs and final netlists equal run 27's: jce 421828c7 and
+2afea136, jce2 2d7ffbbf and 13f895c3, jce2_fast 1ebb76ae and de5a8680. The
+synthesized netlists of jce and jce2 are the ones that CI's guard holds.
+Every own check passed again. The release bars (``make release``) were not
+run for release 1.6.
+
 What was not done
 -----------------
 
 - jce2_rev stays open on frozen (section above); the rest of its sign-off is
   given in ``runs/README.rst``.
-- No release run from a clean checkout was made of release 1.6. The figures
-  above come from the record runs in the working tree.
+- ``make release`` (the sign-off command's release bars) was not run for
+  release 1.6, and jce2_rev was not part of run 28.
+- The mutant survivor in the escape decoder's look-back (survivor 23 at jce,
+  24 at jce2 and jce2_fast) was answered with abutting strings, which catch
+  the checks one and two lanes back stuck open, but the drawn instance
+  still survives, and which lane and check it is was not traced.
 - The unit testbenches under ``tests/unit/`` were not brought up to date.
   They predate revision 2 or this release (ports and presentation format
   changed) and fail to build or pass; no CI or sign-off step runs them.

@@ -61,17 +61,17 @@ jce2_rev,bench_float_latency_cycles,22
 jce2_rev,bench_numbers_per_kcycle,500
 jce2_rev,bench_string_bytes_per_kcycle,16000
 jce2_rev,bench_timestamps_per_kcycle,500
-jce2_rev,cell_area_um2,11228.7
+jce2_rev,cell_area_um2,11384.7
 jce2_rev,core_area_um2,40361.9
 jce2_rev,die_area_um2,42132
-jce2_rev,excepted_endpoints,5900
+jce2_rev,excepted_endpoints,6074
 jce2_rev,exceptions,18
-jce2_rev,hold_slack_ns,0.011851
+jce2_rev,hold_slack_ns,0.012482
 jce2_rev,max_delays_ns,3.943
 jce2_rev,number_rate_per_caster,250
 jce2_rev,period_ns,0.943
-jce2_rev,power_mw,64.035
-jce2_rev,setup_slack_ns,0.029016
-jce2_rev,synth_cells,70091
-jce2_rev,timed_endpoints,50291
-jce2_rev,wire_length_um,599004
+jce2_rev,power_mw,64.5087
+jce2_rev,setup_slack_ns,0.020638
+jce2_rev,synth_cells,70259
+jce2_rev,timed_endpoints,51222
+jce2_rev,wire_length_um,647366
