@@ -1,4 +1,4 @@
-# REVISION register: the gate change on release 1.3's routed database
+# REVISION register: the gate change on jce2's routed database
 #
 # Word address 0x0c reads 1. The compare is built from the QN nets of the
 # acc_addr registers and merged ahead of the hold of xrdata[0]:
@@ -214,22 +214,44 @@ set read_pin [$read_bit findITerm D]
 $read_pin disconnect
 $read_pin connect [net_named revision_xrdata_0_next]
 
-# Old wires of every changed net go, and the route session routes them again
+# Old wires of every changed net go, and the route session routes them again.
+# A net that only gains a spare input keeps its wire when it reaches V4 or
+# above, because rerouting it on M2 to M4 would change the frozen layers. The
+# route session then routes a branch from the new input to the old wire.
+set gain_only [lmap net [concat $address_qn [list $performed_qn]] {$net getName}]
 set old_wire [dict create]
+set kept {}
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
+  set upper 0
   foreach shape [wire_shapes $wire] {
     lassign $shape kind layer x_min y_min x_max y_max
     if {$kind eq "segment"} {
       dict incr old_wire [$layer getName] [expr {max($x_max - $x_min, $y_max - $y_min)}]
+      set top $layer
+    } else {
+      set top [$layer getTopLayer]
+    }
+    if {[$top getRoutingLevel] > 4} {
+      set upper 1
     }
   }
-  odb::dbWire_destroy $wire
+  if {!$upper} {
+    odb::dbWire_destroy $wire
+  } elseif {$name in $gain_only} {
+    lappend kept $name
+    puts "revision: $name keeps its wire, which reaches V4 or above"
+  } else {
+    error "revision: $name loses a pin and has wire on V4 or above"
+  }
 }
+set out [open $work/kept_nets.txt w]
+puts -nonewline $out [join $kept \n]
+close $out
 puts "revision: wire of the changed nets before, by layer:[join [lmap {layer length} [lsort -stride 2 $old_wire] \
   {format { %s %.1f um} $layer [expr {double($length) / $dbu}]}] ,]"
 puts "revision: [llength $used] spares used, [dict size $changed] nets changed"
@@ -238,13 +260,13 @@ set out [open $work/changed_nets.txt w]
 puts $out [join [lsort [dict keys $changed]] \n]
 close $out
 
-# The 1.4 spare list: the plan of release 1.3 with the used spares marked
+# The revision's spare list: jce2's plan with the used spares marked
 set plan [open $::env(REV_PLAN)]
 set plan_text [read $plan]
 close $plan
 set out [open $work/spares.txt w]
 puts -nonewline $out $plan_text
-puts $out "# Spares used by the REVISION change of release 1.4, with every signal pin and its net"
+puts $out "# Spares used by the REVISION change, with every signal pin and its net"
 puts $out [join $used \n]
 close $out
 puts "revision: [join $used "\nrevision: "]"

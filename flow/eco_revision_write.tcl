@@ -67,7 +67,7 @@ set file [open $work/region.txt w]
 puts $file [lmap value $region {format %.3f [expr {double($value) / $dbu}]}]
 close $file
 
-# The database keeps the reserved-track obstructions, as release 1.3's does
+# The database keeps the reserved-track obstructions, as jce2's does
 set file [open $work/obstructions.txt]
 set obstructions [split [string trim [read $file]] \n]
 close $file

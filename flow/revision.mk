@@ -1,5 +1,5 @@
-# Release 1.4 of jce2: the REVISION register as a metal-only change on the
-# routed database of release 1.3. jce2's RTL, bench and flow stay as they are;
+# jce2_rev: the REVISION register as a metal-only change on jce2's routed
+# database. jce2's RTL, bench and flow stay as they are;
 # the change is a patch on copies of them and a script on the base database.
 
 REV_BASE := build/jce2
@@ -16,14 +16,14 @@ REV_SCRIPTS := flow/eco_revision.tcl flow/eco_revision_route.tcl flow/eco_revisi
 ifeq ($(LEVEL),jce2_rev)
 
 # What make signoff builds and checks at this level. The spare list
-# (SPARE_PLAN, in the flow folder) is the 1.4 one with the used spares marked.
+# (SPARE_PLAN, in the flow folder) is jce2's with the used spares marked.
 FINAL_LAYOUT := $(REV_WORK)/final
 LAYOUT_STEPS := base eco-sources synth revision
 RELEASE_COMPARE := release-compare revision-paths eco-picture
 EARLY_STEP := synth
 EARLY_INPUT := $(SYNTH_NETLIST)
 
-# Release 1.3 of jce2, built in jce2's own folder by jce2's own steps
+# jce2's release layout, built in jce2's own folder by jce2's own steps
 base:
 	$(MAKE) LEVEL=jce2 synth
 	$(MAKE) LEVEL=jce2 final
@@ -61,7 +61,7 @@ revision-run:
 	    || { tail -n 20 $(REV_WORK)/route_$$round.log; exit 1; }; \
 	  grep '^revision route:' $(REV_WORK)/route_$$round.log; \
 	  $(PYTHON) flow/eco_revision_splice.py $(REV_WORK)/patched.def $(REV_WORK)/routed_changed.def \
-	    $(REV_WORK)/changed_nets.txt $(REV_RESULTS)/6_final.def; \
+	    $(REV_WORK)/changed_nets.txt $(REV_WORK)/kept_nets.txt $(REV_RESULTS)/6_final.def; \
 	  status=0; \
 	  REV_LEFS="$(SPARE_LEFS)" REV_WORK=$(REV_WORK) REV_RESULTS=$(REV_RESULTS) \
 	    $(PNR_SCRIPT) flow/eco_revision_write.tcl > $(REV_WORK)/write_$$round.log 2>&1 || status=$$?; \
@@ -88,7 +88,7 @@ eco-picture:
 	  PICTURE_PNG=$(REV_WORK)/eco_region.png openroad -exit -no_init scripts/picture.tcl \
 	  > $(REV_WORK)/picture.log 2>&1 || { tail -n 20 $(REV_WORK)/picture.log; exit 1; }
 
-# Slack into xrdata[0] at SS and FF, on release 1.3 and on the ECO layout,
+# Slack into xrdata[0] at SS and FF, on jce2's layout and on the ECO layout,
 # from each one's hand-off parasitics
 .PHONY: revision-paths
 revision-paths:
@@ -105,7 +105,7 @@ revision-paths:
 	  grep '^revision paths:' $$log; \
 	done; done
 
-# The 1.4 views against release 1.3's, built from the base in jce2's folder
+# The revision's views against jce2's, built from the base in jce2's folder
 .PHONY: release-compare
 release-compare:
 	$(MAKE) LEVEL=jce2 handoff

@@ -1,5 +1,5 @@
-# Release 1.4 of jce2: the REVISION register, made by a metal-only change on
-# release 1.3's routed jce2 database. Every limit of jce2 holds.
+# jce2_rev: the REVISION register, made by a metal-only change on jce2's
+# routed release database. Every limit of jce2 holds.
 include = "signoff/jce2.limits.toml"
 name = "jce2_rev"
 design = "designs/jce2_rev.json"
@@ -10,16 +10,15 @@ synth = "build/jce2_rev/synth/jce_top.v"
 def = "build/jce2_rev/flow-rev/final.def"
 gds = "build/jce2_rev/flow-rev/final.gds"
 
-# Base layers, placement, pins and the clock tree of release 1.3 stay; only
-# M1 to M4 and V1 to V3 may change, so the chip's upper masks are reused.
-# The start is release 1.3's final DEF, written from its routed database in
-# the same session. Sign-off's OpenROAD reads no database of the router's
+# Base layers, placement, pins and the clock tree of jce2 stay; only M1 to M4
+# and V1 to V3 may change, so the chip's upper masks are reused. The start is
+# jce2's final DEF, written from its routed database in the same session. Sign-off's OpenROAD reads no database of the router's
 # newer schema (revision 0.139 against 0.129).
 [frozen]
 start = "build/jce2/flow-eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only change on release 1.3, whose base and upper masks are reused"
+reason = "metal-only change on jce2's release layout, whose base and upper masks are reused"
 
 # No cell added, removed, moved or resized, and no net rerouted beyond the
 # 22 that the change touches (8 address bits, performed, the old and new D
@@ -106,7 +105,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
 
 # Planted fault: the RTL patch reversed on the copy, so 0x0c reads 0 as on
-# release 1.3 (the revision run's reads of REVISION)
+# jce2 (the revision run's reads of REVISION)
 [[fault]]
 patch = "tests/faults/revision_reverted.patch"
 fails = "bench:run/test=revision"
