@@ -10,8 +10,8 @@ THREADS ?= 8
 export NUM_CORES := $(THREADS)
 
 # The level: jce (one caster), its derivative jce2 (two casters), jce2_rev,
-# release 1.4 of jce2, made by a metal-only change on jce2's routed database,
-# or jce2_fast, jce2 with release 1.4's function at 855 ps.
+# jce2 with the REVISION register made by a metal-only change on jce2's routed
+# database, or jce2_fast, jce2 with the same register at 855 ps.
 # Each has its own design description, sign-off configuration and build folder;
 # every step takes its files and defines from the description.
 LEVEL ?= jce
@@ -30,7 +30,7 @@ else ifeq ($(LEVEL),jce2_rev)
 BUILD := build/jce2_rev
 DESIGN_JSON := designs/jce2_rev.json
 FLOW_CONFIG := flow/jce2.mk
-# The layout is jce2's release 1.3 with the change made in flow-rev
+# The layout is jce2's with the change made in flow-rev
 # (flow/revision.mk). No flop changes, so the scan chains are the base's.
 FLOW_WORK := $(BUILD)/flow-rev
 SCAN_CHAINS := build/jce2/flow/scan_chains.txt
@@ -132,7 +132,7 @@ early: $(EARLY_STEP)
 # The whole level from a clean checkout: layout to GDS, sign-off, the own
 # checks, the hand-off views with the route trial, and the SRAM path report.
 # Every part runs, and any miss fails the target. jce2_rev sets its own
-# layout steps and final layout, and its comparison with release 1.3, in
+# layout steps and final layout, and its comparison with jce2's views, in
 # flow/revision.mk.
 FINAL_LAYOUT ?= $(BUILD)/flow-eco/final
 LAYOUT_STEPS ?= synth final eco
@@ -189,7 +189,7 @@ ci-jce:
 ci-jce2-bench:
 	$(MAKE) LEVEL=jce2 THREADS=4 bench
 
-# Release 1.4 on the patched copies of the RTL and the testbench
+# jce2_rev on the patched copies of the RTL and the testbench
 ci-jce2-rev:
 	$(MAKE) LEVEL=jce2_rev THREADS=4 bench
 	$(MAKE) LEVEL=jce2_rev THREADS=4 early

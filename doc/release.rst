@@ -121,7 +121,7 @@ Release 1.4 (jce2)
 Release 1.4 of jce2 (level ``jce2_rev``) is release 1.3's routed database of
 jce2 with ten spare cells wired into a compare of the access address with
 0x0C and an OR into read-data bit 0, so that ``REVISION`` reads 1
-(``spec.rst``, Release 1.4 of jce2). Its RTL and testbench are release 1.3's
+(``spec.rst``, Level jce2_rev). Its RTL and testbench are release 1.3's
 with the patches in ``eco/``, which make applies to copies, and its sign-off
 configuration is ``signoff/jce2_rev.toml``, with a frozen table and its own
 goals. The gate change and its route on M2 to M4 are a scripted stage on

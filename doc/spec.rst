@@ -679,8 +679,8 @@ clusters across jce2's band, 14.8 um by the same reckoning, and run 14's
 layout measured 14.92 um.
 
 The first change the spares serve is the metal-only change of release 1.4 of
-jce2, which adds a ``REVISION`` register at word address 0x0C (see Release 1.4
-of jce2). It reads 1 after the change and 0 before, since 0x0C is unlisted,
+jce2, which adds a ``REVISION`` register at word address 0x0C (see Level
+jce2_rev). It reads 1 after the change and 0 before, since 0x0C is unlisted,
 and ``ID`` keeps version 1. The gates compare the access address with 0x0C,
 AND the match with ``performed`` and OR the result into the D net of
 ``xrdata[0]``. That OR acts ahead of the hold of ``xrdata``, as the OR of the
@@ -856,16 +856,17 @@ height the free M6 track next to the north edge starts only 6 nm inside the
 shorter pin, and the router joined the pin from the track below with 0.21 um
 of M5, which rule 1 of the product rules forbids.
 
-Release 1.4 of jce2
--------------------
+Level jce2_rev
+--------------
 
-Release 1.4 of jce2 (level ``jce2_rev``) adds the read-only register
+The level ``jce2_rev`` is jce2 with the read-only register
 ``REVISION`` at word address 0x0C, which reads 0x0000_0001. On every earlier
 part and at jce the address is unlisted and reads 0. Writes to 0x0C are
 ignored, because no write decode reaches it. ``ID`` keeps version 1, so
-software tells release 1.4 from earlier parts by ``REVISION`` alone. Nothing
-else seen at the ports or registers changes. The release is a metal-only change
-on the routed database of release 1.3 of jce2, built from its spare cells.
+software tells jce2_rev from jce2 by ``REVISION`` alone. Nothing else seen at
+the ports or registers changes. The level is a metal-only change on jce2's
+routed release database, built from its spare cells. Release 1.4 made it on
+release 1.3 of jce2, and release 1.7 makes it on release 1.6.
 
 In the RTL, ``jce_regs`` ORs ``acc_addr == 8'h0c`` into read data bit 0 after
 the whole counter and non-counter selection, outside the counter branch.
@@ -883,10 +884,11 @@ from matching states.
 Spares used
 ~~~~~~~~~~~
 
-The compare takes cluster 073, the nearest to the address bits apart from the
-merge cluster. The merge takes cluster 072, the nearest to ``xrdata[0]``, its D
-driver and ``performed``. Every input not listed stays on its cluster's tie net
-(``spare_072_low`` or ``spare_073_low``). QN7 to QN0 are the QN nets of
+The merge takes the cluster nearest to ``xrdata[0]``, its D driver and
+``performed``, and the compare the cluster nearest to the address bits apart
+from the merge cluster. On release 1.6 of jce2 these are clusters 072 and 063
+(release 1.4 took 072 and 073). Every input not listed stays on its cluster's
+tie net (``spare_072_low`` or ``spare_063_low``). QN7 to QN0 are the QN nets of
 ``acc_addr[7]`` to ``acc_addr[0]``.
 
 .. list-table:: Spares of the REVISION change
@@ -895,22 +897,22 @@ driver and ``performed``. Every input not listed stays on its cluster's tie net
    * - Spare
      - Inputs
      - Output
-   * - ``spare_073_nor2_0``
+   * - ``spare_063_nor2_0``
      - QN3, QN2
      - ``revision_bits_3_2``, high when bits 3 and 2 are 1
-   * - ``spare_073_oa22_0``
+   * - ``spare_063_oa22_0``
      - A1 = QN7, B1 = QN6, A2 and B2 tied low
      - ``revision_bits_7_6``
-   * - ``spare_073_ao22_0``
+   * - ``spare_063_ao22_0``
      - A1 = QN1, A2 = QN0, B1 and B2 tied low
      - ``revision_bits_1_0``
-   * - ``spare_073_nand2_0``
+   * - ``spare_063_nand2_0``
      - ``revision_bits_3_2``, ``revision_bits_7_6``
      - ``revision_miss_7_2``
-   * - ``spare_073_inv_0``
+   * - ``spare_063_inv_0``
      - ``revision_bits_1_0``
      - ``revision_miss_1_0``
-   * - ``spare_073_nor2_1``
+   * - ``spare_063_nor2_1``
      - ``revision_miss_7_2``, ``revision_miss_1_0``
      - ``revision_bits_7_6_3_0``
    * - ``spare_072_oa22_0``
@@ -952,18 +954,28 @@ layout is then checked around the changed wires with every wire as it stands,
 and each violation on a changed net becomes a keep-out for another round,
 three rounds at most.
 
-Building both releases
-~~~~~~~~~~~~~~~~~~~~~~
+A touched net that only gains a spare input keeps its whole old wire when that
+wire reaches V4 or above, because routing it again on M2 to M4 would change
+the held layers. On release 1.6 of jce2 this is the QN net of ``acc_addr[3]``,
+which jogs through V4 and M5. The router rips up a wire that it finds in
+place, so in the scratch session such a net is cut down to its new spare input
+and a join pin laid on the old wire's M2 to M4 segment nearest that input,
+with the old wire held as a special wire of the same net. The router routes
+the branch between the two, and the splice puts the old wire back behind it,
+so every old pin keeps its one via. A touched net that loses a pin and has
+wire on V4 or above stops the change with an error.
 
-``rtl/``, ``tb/``, the flow scripts and ``signoff/jce2.toml`` stay as release
-1.3 left them, so ``make signoff LEVEL=jce2`` still rebuilds release 1.3 byte
-for byte. The Makefile applies ``eco/revision_rtl.patch`` and
-``eco/revision_tb.patch`` to copies under ``build/``.
-``make signoff LEVEL=jce2_rev`` builds the 1.3 base of jce2, then the change on
-its routed database, the GDS and the hand-off views, and runs sign-off with
-``signoff/jce2_rev.toml``. That configuration includes jce2's locked limits,
-and its frozen table holds the ports, pins, pin order, outline, placement, base
-layers and clock tree, and the layers V4 to M9, to release 1.3.
+Building the level
+~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, the flow scripts and ``signoff/jce2.toml`` are jce2's, and
+the Makefile applies ``eco/revision_rtl.patch`` and ``eco/revision_tb.patch``
+to copies under ``build/``. ``make signoff LEVEL=jce2_rev`` builds jce2's
+layout in jce2's own folder, then the change on its routed database, the GDS
+and the hand-off views, and runs sign-off with ``signoff/jce2_rev.toml``. That
+configuration includes jce2's locked limits, and its frozen table holds the
+ports, pins, pin order, outline, placement, base layers and clock tree, and
+the layers V4 to M9, to jce2's layout.
 
 The testbench patch adds the run ``revision``. It expects 1 from 0x0C after
 each reset alone, in the first cycle after each reset ends and in mid-traffic.
@@ -972,8 +984,8 @@ and that ``ID`` still reads version 1. The planted fault
 ``tests/faults/revision_reverted.patch`` reverses the RTL patch and must fail
 that run.
 
-The spare list handed off with release 1.4 is the plan of release 1.3 with the
-ten used spares marked, each with its pins and nets, and the spare check holds
+The spare list handed off with jce2_rev is jce2's plan with the ten used
+spares marked, each with its pins and nets, and the spare check holds
 the layout to it.
 
 Grade jce2_fast
