@@ -18,7 +18,9 @@ views that the same run built from its final layout
 1.1, Release 1.2 (revision 2) gives every figure of both levels that moved
 in release 1.2, and Release 1.3 (spare cells) those that moved in release 1.3.
 Release 1.4 of jce2 (metal-only change) covers the ``REVISION`` register that
-release 1.4 adds at jce2 by new masks of M1 to M4 and V1 to V3 only.
+release 1.4 adds at jce2 by new masks of M1 to M4 and V1 to V3 only. Release
+1.7 of jce2_rev gives what changes when that register is made again on
+jce2's release 1.6.
 Each table names its source.
 
 Views
@@ -1973,8 +1975,38 @@ after long ones keeps the rate. ``reg_ack`` never rises from an acknowledge
 that a core reset cut short. An access that the core has performed when its
 reset acts is acknowledged once with the data read before the reset, and the
 reset clears what such a write wrote, so software that resets the core while
-a register write is in flight should write that register again afterwards. jce2_rev (``REVISION`` by a metal-only change on jce2's database)
-is not signed off at release 1.6 (``release.rst``, Release 1.6).
+a register write is in flight should write that register again afterwards.
+jce2_rev with these repairs is release 1.7 (see Release 1.7 of jce2_rev).
+
+Release 1.7 of jce2_rev
+-----------------------
+
+Release 1.7 makes the ``REVISION`` change of release 1.4 again, on the
+routed database of release 1.6 of jce2, so that jce2_rev holds the repairs
+of 1.6. The function is 1.4's: 0x0C reads 0x0000_0001 and ``ID`` keeps
+version 1. The figures come from run 29 (``runs/r29_release_1_7.rst``).
+
+The masks of M1 to M4 and V1 to V3 differ from jce2 1.6. Sign-off's frozen
+check found 0 changes in the ports, pins, pin order, outline, placement,
+base layers, clock tree and every layer from V4 to M9, with no cell added,
+removed, moved or resized and 22 nets routed again. The QN net of
+``acc_addr[3]`` keeps its 1.6 wire, which jogs through V4 and M5, and gains a
+branch on M2 and M3 to its new spare input.
+
+The abstract, reserved tracks and scan chains equal jce2 1.6's, and the
+timing models differ from them by at most 0.01 ps (``make release-compare
+LEVEL=jce2_rev``), so a chip closed with jce2 1.6's views keeps them and
+takes 1.7's netlist, SPEF and GDS for flat timing and the GDS merge. The
+block's worst setup (+20.6 ps at SS) and hold (+12.5 ps at FF) are jce2's.
+Into ``xrdata[0]`` the setup slack at SS is 90.0 ps, against 146.6 ps on
+jce2 1.6, and the hold slack at FF is 47.5 ps.
+
+On jce2 1.6 the compare takes cluster 063 and the merge cluster 072, and
+the used cells are ``spare_063_nor2_0``, ``spare_063_nor2_1``,
+``spare_063_nand2_0``, ``spare_063_inv_0``, ``spare_063_oa22_0``,
+``spare_063_ao22_0``, ``spare_072_nor2_0``, ``spare_072_nand2_0``,
+``spare_072_oa22_0`` and ``spare_072_ao22_0``. ``jce_top_spares.txt`` of
+release 1.7 marks them, and a later change must not take them.
 
 Known limits
 ------------

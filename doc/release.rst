@@ -4,7 +4,9 @@ Lightship-JCE releases
 Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner,
 but for the grade ``jce2_fast``, closed at 855 ps in jce2's outline, which
-drops into jce2's place (``integration.rst``, Release 1.5). Release 1.6
+drops into jce2's place (``integration.rst``, Release 1.5). Release 1.7 makes
+jce2_rev again on release 1.6 of jce2 (``integration.rst``, Release 1.7 of
+jce2_rev). Release 1.6
 repairs three faults of the string path and the register crossing in the RTL
 that every level shares, and lays out jce, jce2 and jce2_fast again
 (``integration.rst``, Release 1.6). Release 1.5 was the grade, release 1.4
@@ -18,11 +20,10 @@ jce2, and its sections Release 1.2 to Release 1.6 what changes from the
 releases before. An ECO team finds in Release 1.3 where the spares stand,
 and in Release 1.4 of jce2 which of them the ``REVISION`` change took.
 
-Release 1.6 is signed off at jce, jce2 and jce2_fast, each with SIGNOFF PASS
-and every own check passed, but not at jce2_rev, whose metal-only change on
-jce2's new database fails sign-off's frozen check (section Release 1.6).
-Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level they hold: their
-release runs gave SIGNOFF PASS, under the release bars too, and every own
+Release 1.7 is signed off at jce2_rev, under the release bars too, and
+release 1.6 at jce, jce2 and jce2_fast, each with SIGNOFF PASS and every own
+check passed. Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level
+they hold: their release runs gave SIGNOFF PASS, under the release bars too, and every own
 check passed at each level. Releases 1.0 and 1.1 were not signed off, because
 their mutant check caught 25 of 30 mutants against 26 needed. Every other
 check passed there. Revision 2, whose draw no longer holds the removed logic,
@@ -35,6 +36,34 @@ Each release run ran ``make signoff`` in a clean checkout with an empty build
 folder, then the sign-off command's release bars. The commits from the built
 commit to the release commit change mostly documents and run records, and
 each release below names what they change.
+
+Release 1.7 (jce2_rev)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is jce2_rev made on release 1.6 of jce2: the ten spare cells of
+the ``REVISION`` change, wired and routed on M1 to M4 on 1.6's routed
+database, so that jce2_rev holds the repairs of 1.6
+(``runs/r29_release_1_7.rst``). On that database the QN net of
+``acc_addr[3]``, one of the nets that the compare taps, jogs through V4 and
+M5. Routing it again on M2 to M4 failed the frozen check in run 27, so the
+net now keeps its old wire and the router adds a branch to it from the new
+spare input (aa862ca). The views equal jce2 1.6's but for the netlist,
+parasitics and GDS, so a chip that holds jce2 1.6 takes 1.7 without new
+models or abstract.
+
+Run 29 built it in the working tree at aa862ca::
+
+    SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
+
+Run 30 is the release run: one clean checkout of 109f4af with an empty
+build folder, ``make signoff LEVEL=jce2_rev THREADS=7`` and then ``make
+release LEVEL=jce2_rev THREADS=7``. jce2's routed DEF and final netlist
+equal run 27's by sha256 (2d7ffbbf and 13f895c3), and the change joined the
+kept wire at the same place and routed the same 22 nets with 169.5 um of
+wire. Both runs gave ``SIGNOFF PASS`` as above, the record check against run
+27's figures included, and every own check and the comparison with jce2's
+views passed. The routed DEF of jce2_rev has sha256 03d68898 and its final
+netlist 50e9b386. The commits after 109f4af change documents only.
 
 Release 1.6 (repairs)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -71,12 +100,8 @@ at ``THREADS=5``::
 
 Its routed DEFs and final netlists equal run 27's by sha256. The release
 bars were not run for release 1.6. Every own check passed at the three
-levels. jce2_rev's metal-only change
-routes every touched net again on M2 to M4, and on jce2's new database one
-of the address nets that it taps jogs through V4 and M5, so the frozen check
-fails on those two layers. The two items stand in ``signoff/pending``, and
-jce2_rev has no release 1.6 until the change can keep that jog; its last
-signed-off release, 1.4, does not hold the repairs.
+levels. jce2_rev's metal-only change failed the frozen check on jce2's new
+database, and is release 1.7 (section Release 1.7).
 
 Release 1.5 (jce2_fast)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,9 +291,9 @@ Views
 and the floorplan check. It then builds the views from the final layout with
 ``make handoff``, routes a trial net across the abstract with
 ``make handoff-trial``, and reports the SRAM paths with ``make sram-timing``.
-Each target builds jce, jce2 with ``LEVEL=jce2``, release 1.4 of jce2
-with ``LEVEL=jce2_rev``, or the grade with ``LEVEL=jce2_fast``. The views land in ``build/handoff/`` for jce,
-``build/jce2/handoff/`` for jce2 and ``build/jce2_rev/handoff/`` for 1.4,
+Each target builds jce, jce2 with ``LEVEL=jce2``, jce2_rev with
+``LEVEL=jce2_rev``, or the grade with ``LEVEL=jce2_fast``. The views land in ``build/handoff/`` for jce,
+``build/jce2/handoff/`` for jce2 and ``build/jce2_rev/handoff/`` for jce2_rev,
 with the same file names:
 
 .. list-table::
@@ -375,6 +400,10 @@ empty ``build`` folder (a link to a folder outside the checkout serves):
 
    * - Release
      - Commands
+   * - 1.7
+     - ``git checkout 109f4af``, then ``make signoff LEVEL=jce2_rev
+       THREADS=7``, which builds jce2's layout first in jce2's folder, and
+       ``make release LEVEL=jce2_rev THREADS=7``
    * - 1.6
      - ``git checkout c01fa37``, then ``make signoff LEVEL=jce2 THREADS=5``,
        ``make signoff LEVEL=jce THREADS=5`` and, a few minutes later,
@@ -488,6 +517,10 @@ Known weaknesses
   18 left seven violations that the second round cleared. Beyond that box
   only sign-off's DRC, which runs on a draw of windows, and the frozen check
   look at the layout.
+- In release 1.7 a net that keeps its old wire is routed in a session where
+  its old pins have left it, so the router's markers on the old wire alone
+  (16 in run 29) are set aside, and only the check of the spliced layout,
+  with every wire as it stands, judges the join.
 - The ``revision`` run checks bit 0 of ``REVISION`` against a fixed value and
   reads 0x0B, 0x0D and the eight one-bit neighbours of 0x0C. A decode that
   also matched an address two or more bits away that no run reads (0x1D,
@@ -517,9 +550,10 @@ Known weaknesses
 Open items
 ----------
 
-Nothing is open in release 1.4 of jce2 or in release 1.3 of jce. The pending
-list holds two rows of the early check that CI runs on synthesized netlists,
-a fault of the sign-off command that the whole runs stand in for
-(``README.rst``, Status). The weaknesses above are what the releases leave
+Nothing is open in release 1.7 of jce2_rev or in release 1.6 of jce, jce2
+and jce2_fast, but the release bars (``make release``) were not run at 1.6.
+The pending list holds three rows of the early check that CI runs on
+synthesized netlists, a fault of the sign-off command that the whole runs
+stand in for (``README.rst``, Status). The weaknesses above are what the releases leave
 for later, and the known limits that a chip must plan for are listed at the
 end of ``integration.rst``.

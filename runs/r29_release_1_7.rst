@@ -100,9 +100,42 @@ The block's worst setup and hold paths are jce2's. Into ``xrdata[0]``, the
 setup slack at SS is 90.0 ps on the ECO layout against 146.6 ps on jce2's,
 and the hold slack at FF 47.5 ps against 43.5 ps (``make revision-paths``).
 
+Run 30
+------
+
+Run 30 is the release run. One clean checkout of 109f4af, with an empty
+build folder on a newly set up machine, ran ``make signoff LEVEL=jce2_rev
+THREADS=7``, which built jce2's layout first in jce2's folder, and then
+``make release LEVEL=jce2_rev THREADS=7``. jce2's routed DEF and final
+netlist equal run 27's by sha256 (2d7ffbbf and 13f895c3). The change's log
+lines equal run 29's::
+
+    revision route: u_regs._1174_ keeps its old wire (42 shapes) and joins it on M3 (129060 208044) to (129078 208368), 6936 dbu from spare_063_nor2_0
+    revision route: 22 nets routed, 169.5 um of wire, by layer: M2 34.8 um, M3 116.4 um, M4 18.3 um
+    revision route: 0 router violations on changed nets, 16 on kept old wires alone, 94062 among held shapes
+    revision views: 0 router violations in (120.053 199.244) to (137.860 224.179) um
+
+Both sign-off runs gave the same result, the second under the release bars::
+
+    PASS  frozen       17 of 17 items passed, 149 s
+    PASS  mutants      2 of 2 items passed, 1099 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jce2_rev: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed, with the same release comparison and
+``xrdata[0]`` slacks as run 29. The routed DEF of jce2_rev has sha256
+03d68898 and its final netlist 50e9b386. The hashes of run 29's files were
+not kept, so the two runs are compared by their logs and figures only.
+
+The mutant check's survivors are numbers 11 (a caster clock gate's enable
+stuck at 1), 16 (bit 31 of the compactor's string start offset), 24 (the
+escape decoder's look-back across a string start, ``same_string`` stuck at
+1) and 94 (a fetch buffer wait on a timestamp take, control draw).
+
 Not run or open
 ---------------
 
 The early check of jce2_rev's synthesized netlist keeps its ``tool:`` row
-(``signoff/pending``). The ECO adds no test of its own beyond the
+(``signoff/pending``). It was run again at jce with sign-off 1.6d on the new
+machine and still judges the two scan exceptions as matching no path. The ECO adds no test of its own beyond the
 ``revision`` run of the testbench copy.
