@@ -276,6 +276,8 @@ module tb_regs;
   initial begin
     logic [31:0] read;
     int mark;
+    int early;
+    int performed_early;
 
     repeat (6) @(negedge reg_clk);
     core_rst_n = 1'b1;
@@ -345,8 +347,34 @@ module tb_regs;
     check_read(8'h49, 32'h0);
 
     // Core reset while a request waits
+    // The request and the reset pin pass synchronizers of equal depth, so a
+    // reset that falls with xreq acts before the core can start the access.
     increment_mode = 1;
     mark = performs;
+    early = acks;
+    fork
+      begin
+        write(8'h04, 32'hdead_beef);
+      end
+      begin
+        wait (xreq);
+        core_rst_n = 1'b0;
+        #(6 * 943);
+        if (performs != mark) fail("access performed while the core reset was held");
+        core_rst_n = 1'b1;
+      end
+    join
+    if (performs != mark + 1) fail($sformatf("waiting access performed %0d times across a core reset", performs - mark));
+    if (acks != early + 1) fail($sformatf("%0d acknowledges for one access", acks - early));
+    check_read(8'h04, 32'hdead_beef);
+    check_read(8'h05, 32'h0);
+
+    // Core reset a few cycles after the request reaches the core
+    // An access that the core performed before the reset acted is not
+    // performed again, and the reset clears what it wrote.
+    write(8'h04, 32'h0);
+    mark = performs;
+    early = acks;
     fork
       begin
         write(8'h04, 32'hdead_beef);
@@ -356,10 +384,13 @@ module tb_regs;
         #(3 * 943);
         core_rst_n = 1'b0;
         #(6 * 943);
+        performed_early = performs - mark;
         core_rst_n = 1'b1;
       end
     join
-    check_read(8'h04, 32'hdead_beef);
+    if (performs != mark + 1) fail($sformatf("access performed %0d times across a core reset", performs - mark));
+    if (acks != early + 1) fail($sformatf("%0d acknowledges for one access", acks - early));
+    check_read(8'h04, performed_early != 0 ? 32'h0 : 32'hdead_beef);
     check_read(8'h05, 32'h0);
 
     // Core reset after the core performed a subtracting write

@@ -44,6 +44,7 @@ module tb_result;
   logic         desc_err_inc;
   logic         soft_inc;
   logic         idle;
+  logic         test_en = 1'b0;
 
   jce_result #(.N_CASTERS(N)) dut (.*);
 
@@ -71,7 +72,6 @@ module tb_result;
     logic [1:0]  status;
     int          accepted;
     int          presented;
-    int          meet;
     bit          ready_since;
     bit          entered;
   } field_t;
@@ -89,7 +89,7 @@ module tb_result;
   job_t caster_job [N][DEPTH];
   int   caster_head [N];
   int   caster_tail [N];
-  int   caster_last_take [N];
+  int   caster_last_input [N];
   int   caster_last_out [N];
   job_t ts_job [DEPTH];
   int   ts_head = 0;
@@ -137,7 +137,7 @@ module tb_result;
     for (int i = 0; i < N; i++) begin
       caster_head[i] = 0;
       caster_tail[i] = 0;
-      caster_last_take[i] = -100;
+      caster_last_input[i] = -100;
       caster_last_out[i] = -100;
     end
     foreach (field[t]) field[t].used = 0;
@@ -162,6 +162,7 @@ module tb_result;
   logic       late_valid = 1'b0;
   logic [5:0] late_tag = '0;
   int         seen = 0;
+  int         last_caster_due = -100;
 
   assign acc_valid = late_accept ? late_valid : accept_now;
   assign acc_tag   = late_accept ? late_tag : accept_tag;
@@ -170,6 +171,7 @@ module tb_result;
     automatic bit do_accept;
     automatic int kind_pick;
     automatic int oldest;
+    automatic bit port_wait;
     late_valid = accept_now;
     late_tag = accept_tag;
     accept_now = 1'b0;
@@ -198,16 +200,21 @@ module tb_result;
         field[t].status = 2'($urandom_range(0, 2));
         field[t].accepted = cycle;
         field[t].presented = -1;
-        field[t].meet = 0;
         field[t].ready_since = ready_run;
         kind_pick = string_heavy ? 80 : $urandom_range(0, 99);
-        if (kind_pick < 55 && cycle - caster_last_take[next_caster] >= 4) begin
+        // A number reaches its caster 7 cycles after acceptance and its
+        // result the merge in cycle 18, both a cycle later after a
+        // window-port wait. A caster takes inputs at least four cycles apart.
+        port_wait = $urandom_range(0, 9) == 0;
+        if (kind_pick < 55 && cycle + 7 + port_wait - caster_last_input[next_caster] >= 4) begin
           automatic int c = next_caster;
           field[t].kind = 2'd1;
-          due = cycle + 18 + (($urandom_range(0, 9) == 0) ? $urandom_range(1, 3) : 0);
-          if (due < caster_last_out[c] + 4) due = caster_last_out[c] + 4;
+          due = cycle + 18 + port_wait;
+          if (due < caster_last_out[c] + 4) fail("caster inputs closer than four cycles in the testbench");
+          if (due <= last_caster_due) fail("two caster results in one cycle in the testbench");
           caster_last_out[c] = due;
-          caster_last_take[c] = cycle;
+          caster_last_input[c] = cycle + 7 + port_wait;
+          last_caster_due = due;
           caster_job[c][caster_tail[c] % DEPTH] = '{due, 6'(t)};
           caster_tail[c]++;
           next_caster = (next_caster + 1) % N;
@@ -243,18 +250,7 @@ module tb_result;
     end
   end
 
-  // Acceptance index of a tag in flight
-  function automatic int accepted_index(input logic [5:0] tag);
-    for (int back = 1; back <= 64; back++) begin
-      if (((accepted - back) & 63) == int'(tag)) return accepted - back;
-    end
-    return -1;
-  endfunction
-
-  int waiting [8];
-  int waiting_count = 0;
-
-  // Casters, one-cycle pulses
+  // Casters, one-cycle pulses, at most one result a cycle over all casters
   always @(negedge clk) begin : casters
     cres_valid = '0;
     cres_data = 'x;
@@ -273,22 +269,6 @@ module tb_result;
         field[t].presented = cycle;
         caster_head[c]++;
       end
-    end
-    // The merge takes the oldest waiting caster result each cycle
-    for (int c = 0; c < N; c++) begin
-      if (cres_valid[c]) begin
-        waiting[waiting_count] = accepted_index(cres_tag[6*c +: 6]);
-        waiting_count++;
-      end
-    end
-    if (waiting_count > 0) begin
-      automatic int pick = 0;
-      for (int w = 1; w < waiting_count; w++) begin
-        if (waiting[w] < waiting[pick]) pick = w;
-      end
-      field[waiting[pick] & 63].meet = cycle - field[waiting[pick] & 63].presented;
-      waiting[pick] = waiting[waiting_count - 1];
-      waiting_count--;
     end
   end
 
@@ -363,8 +343,8 @@ module tb_result;
             automatic int latency = cycle - field[t].presented;
             float_checked++;
             if (latency < 8) float_latency[latency]++;
-            if (latency != 2 + field[t].meet) begin
-              fail($sformatf("float tag %0d took %0d cycles from the caster, %0d waiting at the merge", t, latency, field[t].meet));
+            if (latency != 2) begin
+              fail($sformatf("float tag %0d took %0d cycles from the caster", t, latency));
             end
           end
           field[t].used = 0;
