@@ -16,9 +16,8 @@ module tb_number_path;
   logic [127:0] load_data;
   logic         table_ready;
 
-  logic [N_CASTERS-1:0]     tbl_req;
+  logic [N_CASTERS-1:0]     tbl_strobe;
   logic [10*N_CASTERS-1:0]  tbl_index;
-  logic [N_CASTERS-1:0]     tbl_gnt;
   logic [128*N_CASTERS-1:0] tbl_data;
 
   jce_pow5_table #(
@@ -31,13 +30,12 @@ module tb_number_path;
     .load_valid  (load_valid),
     .load_data   (load_data),
     .table_ready (table_ready),
-    .req         (tbl_req),
+    .strobe      (tbl_strobe),
     .index       (tbl_index),
-    .gnt         (tbl_gnt),
     .rdata       (tbl_data)
   );
 
-  // Casters, each with its own text bus so that both can start in one cycle
+  // Casters, each with its own text bus
   logic [N_CASTERS-1:0] in_valid;
   logic [255:0]         in_text [N_CASTERS];
   logic [5:0]           in_length [N_CASTERS];
@@ -63,6 +61,7 @@ module tb_number_path;
     jce_caster u_caster (
       .clk         (caster_clk[i]),
       .rst_n       (rst_n),
+      .test_en     (1'b0),
       .in_valid    (in_valid[i]),
       .in_text     (in_text[i]),
       .in_length   (in_length[i]),
@@ -70,9 +69,8 @@ module tb_number_path;
       .in_tag      (in_tag[i]),
       .in_column   (in_column[i]),
       .table_ready (table_ready),
-      .tbl_req     (tbl_req[i]),
+      .tbl_strobe  (tbl_strobe[i]),
       .tbl_index   (tbl_index[10*i +: 10]),
-      .tbl_gnt     (tbl_gnt[i]),
       .tbl_data    (tbl_data[128*i +: 128]),
       .out_valid   (out_valid[i]),
       .out_data    (out_data[i]),
@@ -120,22 +118,43 @@ module tb_number_path;
   int  passed = 0;
   int  failed = 0;
   int  conflicts = 0;
-  int  late_grants = 0;
+  int  handovers = 0;
+  int  stray_strobes = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  // Bank conflicts seen at the table
+  // Table strobes
+  // A caster strobes three cycles after its input, and the stimulus never
+  // lets two strobes select one bank in a cycle. A bank read by one caster
+  // in the cycle after another is counted, so that the read data is seen to
+  // return to the right caster.
+  logic [N_CASTERS-1:0] input_delay [3];
+  logic [N_CASTERS-1:0] last_strobe = '0;
+  logic [1:0]           last_bank [N_CASTERS];
+
   always @(posedge clk) begin
-    if (rst_n && tbl_req[0] && tbl_req[1] && tbl_index[9:8] == tbl_index[19:18]) begin
-      conflicts <= conflicts + 1;
-    end
-    for (int i = 0; i < N_CASTERS; i++) begin
-      if (rst_n && tbl_req[i] && !tbl_gnt[i]) begin
-        late_grants <= late_grants + 1;
+    if (rst_n) begin
+      for (int i = 0; i < N_CASTERS; i++) begin
+        if (tbl_strobe[i] && !input_delay[2][i]) begin
+          stray_strobes <= stray_strobes + 1;
+        end
+        for (int j = 0; j < N_CASTERS; j++) begin
+          if (j > i && tbl_strobe[i] && tbl_strobe[j] && tbl_index[10*i+8 +: 2] == tbl_index[10*j+8 +: 2]) begin
+            conflicts <= conflicts + 1;
+          end
+          if (j != i && tbl_strobe[i] && last_strobe[j] && tbl_index[10*i+8 +: 2] == last_bank[j]) begin
+            handovers <= handovers + 1;
+          end
+        end
+        last_bank[i] <= tbl_index[10*i+8 +: 2];
       end
+      last_strobe <= tbl_strobe;
     end
+    input_delay[0] <= rst_n ? in_valid : '0;
+    input_delay[1] <= input_delay[0];
+    input_delay[2] <= input_delay[1];
   end
 
   function automatic string vector_text(int index);
@@ -289,32 +308,31 @@ module tb_number_path;
       failed++;
     end
 
-    // Both casters started in the same cycle, four cycles apart
+    // Casters in turn at the descriptor rate, one number every two cycles
     while (next_vector + 1 < vector_count / 2) begin
       @(posedge clk);
-      start_number(0, next_vector);
-      start_number(1, next_vector + 1);
-      next_vector += 2;
+      start_number(next_vector % N_CASTERS, next_vector);
+      next_vector++;
       @(posedge clk);
       idle_inputs();
-      repeat (2) @(posedge clk);
     end
 
-    // Independent random spacing of four cycles or more
+    // Random spacing, at most one number a cycle over both casters and
+    // inputs of one caster at least four cycles apart
     begin
       int ready_at [N_CASTERS];
-      ready_at[0] = cycle;
-      ready_at[1] = cycle;
+      int pick;
+      ready_at[0] = cycle + 4;
+      ready_at[1] = cycle + 4;
       while (next_vector < vector_count) begin
         @(posedge clk);
         idle_inputs();
-        for (int i = 0; i < N_CASTERS; i++) begin
-          if (next_vector < vector_count && cycle >= ready_at[i] && $urandom_range(2) != 0) begin
-            start_number(i, next_vector);
-            next_vector++;
-            spacing = $urandom_range(3) == 0 ? 4 + $urandom_range(6) : 4;
-            ready_at[i] = cycle + spacing;
-          end
+        pick = $urandom_range(N_CASTERS - 1);
+        if (cycle >= ready_at[pick] && $urandom_range(2) != 0) begin
+          start_number(pick, next_vector);
+          next_vector++;
+          spacing = $urandom_range(3) == 0 ? 4 + $urandom_range(6) : 4;
+          ready_at[pick] = cycle + spacing;
         end
       end
       @(posedge clk);
@@ -332,12 +350,18 @@ module tb_number_path;
         failed += expect_index[i].size();
       end
     end
-    if (conflicts == 0 || late_grants == 0) begin
-      $display("FAIL no bank conflict was exercised");
+    if (conflicts != 0 || stray_strobes != 0) begin
+      $display("FAIL %0d cycles with two strobes on one bank, %0d strobes not three cycles after an input",
+               conflicts, stray_strobes);
+      failed++;
+    end
+    // The forced-table run has only six numbers
+    if (handovers == 0 && vector_count > 100) begin
+      $display("FAIL no bank was read by two casters in consecutive cycles");
       failed++;
     end
 
-    $display("bank conflicts %0d, late grants %0d", conflicts, late_grants);
+    $display("bank handovers %0d, conflicts %0d", handovers, conflicts);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "number path failed");
