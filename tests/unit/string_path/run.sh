@@ -1,15 +1,18 @@
 #!/bin/sh
 # Build and run the string path unit testbench in Verilator.
-# Usage: run.sh [seed ...]   (BUILD_DIR sets the build folder)
+# Usage: run.sh [seed ...]   (BUILD_DIR sets the build folder, RTL_DIR the RTL)
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 out=${BUILD_DIR:-$root/build/str/unit}
 mkdir -p "$out"
 
-verilator --binary --timing -j 8 -Wno-WIDTH --Mdir "$out" --top-module tb_string_path -o tb_string_path \
+# The lane loops are left rolled: unrolled they make one C++ function that
+# takes minutes to compile
+verilator --binary --timing -j 4 --unroll-count 2 -Wno-WIDTH --Mdir "$out" --top-module tb_string_path -o tb_string_path \
   "$root"/tb/models/ICGx1_ASAP7_75t_R.sv "$root"/tb/models/fakeram_256x128.sv \
-  "$root"/rtl/jce_clock_gate.sv "$root"/rtl/jce_sram_256x128.sv \
-  "$root"/rtl/jce_escape.sv "$root"/rtl/jce_compact.sv \
+  "$rtl"/jce_clock_gate.sv "$rtl"/jce_sram_256x128.sv \
+  "$rtl"/jce_escape.sv "$rtl"/jce_compact.sv \
   "$root"/tests/unit/string_path/tb_string_path.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 

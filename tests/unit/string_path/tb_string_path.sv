@@ -11,6 +11,7 @@ module tb_string_path;
     logic         empty;
     logic [5:0]   tag;
     logic [5:0]   column;
+    logic [5:0]   end_column;
     logic         pad;
   } present_t;
 
@@ -41,8 +42,10 @@ module tb_string_path;
   logic [15:0]  dec_last;
   logic         dec_empty;
   logic         dec_bad;
+  logic         dec_next_bad;
   logic [5:0]   dec_tag;
   logic [5:0]   dec_column;
+  logic [5:0]   dec_end_column;
   logic         dec_pad;
   logic         east_str_valid;
   logic         east_str_ready;
@@ -73,6 +76,7 @@ module tb_string_path;
     .str_empty  (str.empty),
     .str_tag    (str.tag),
     .str_column (str.column),
+    .str_end_column (str.end_column),
     .str_pad    (str.pad),
     .dec_valid  (dec_valid),
     .dec_ready  (dec_ready),
@@ -82,8 +86,10 @@ module tb_string_path;
     .dec_last   (dec_last),
     .dec_empty  (dec_empty),
     .dec_bad    (dec_bad),
+    .dec_next_bad (dec_next_bad),
     .dec_tag    (dec_tag),
     .dec_column (dec_column),
+    .dec_end_column (dec_end_column),
     .dec_pad    (dec_pad),
     .busy       (escape_busy)
   );
@@ -99,8 +105,10 @@ module tb_string_path;
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
     .dec_bad        (dec_bad),
+    .dec_next_bad   (dec_next_bad),
     .dec_tag        (dec_tag),
     .dec_column     (dec_column),
+    .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid),
     .east_str_ready (east_str_ready),
@@ -202,7 +210,6 @@ module tb_string_path;
     int start;
     int length;
     bit pad;
-    bit merge_after_pad;
     logic [5:0] tag;
     logic [5:0] column;
   } field_t;
@@ -233,7 +240,7 @@ module tb_string_path;
     end
   endfunction
 
-  function automatic void add_string(bytes_t content, int gap, bit pad, bit merge_after_pad = 1'b0);
+  function automatic void add_string(bytes_t content, int gap, bit pad);
     field_t field;
     bytes_t decoded;
     result_t result;
@@ -242,7 +249,6 @@ module tb_string_path;
     field.start = record.size();
     field.length = content.size();
     field.pad = pad;
-    field.merge_after_pad = merge_after_pad;
     field.tag = next_tag[5:0];
     field.column = $urandom_range(0, 63);
     next_tag++;
@@ -263,7 +269,8 @@ module tb_string_path;
       result.data = '0;
       bad_count++;
     end
-    if (pad) pad_stream();
+    // A string that adds no bytes pads as well
+    if (pad || !ok || content.size() == 0) pad_stream();
     expected_results.push_back(result);
   endfunction
 
@@ -506,8 +513,38 @@ module tb_string_path;
     push_fault(text, 2);
     add_string(text, 3, 1'b0);
     add_string(plain_text(30), 3, 1'b0);
-    add_string(plain_text(14), gap_to_lane(0), 1'b1, 1'b1);
+    add_string(plain_text(14), gap_to_lane(0), 1'b1);
     add_string(plain_text(30), 2, 1'b1);
+
+    // A string lying wholly in the last beat of the string before it, each
+    // of them good or malformed, then a third string starting in that beat
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int lane = 0; lane < 12; lane++) begin
+        text = {};
+        if (kind[0]) push_fault(text, 0);
+        push_plain(text, 17 + lane - text.size());
+        add_string(text, gap_to_lane(0), 1'b0);
+        text = {};
+        if (kind[1]) push_bad_end(text, 0);
+        else push_plain(text, $urandom_range(1, 12 - lane));
+        add_string(text, 2, $urandom_range(0, 1));
+        add_string(plain_text($urandom_range(1, 30)), 2, $urandom_range(0, 1));
+      end
+    end
+
+    // Two whole strings in one beat, then a third that starts there
+    for (int kind = 0; kind < 4; kind++) begin
+      text = {};
+      if (kind[0]) push_fault(text, 0);
+      push_plain(text, 3);
+      add_string(text, gap_to_lane(0), 1'b0);
+      text = {};
+      if (kind[1]) push_fault(text, 0);
+      push_plain(text, 2);
+      add_string(text, 2, 1'b0);
+      add_string(plain_text(20), 2, 1'b0);
+      add_string(plain_text(5), 3, 1'b1);
+    end
 
     // Longest strings
     add_string(plain_text(4096), 5, 1'b0);
@@ -524,14 +561,20 @@ module tb_string_path;
       pieces = $urandom_range(0, 9) == 0 ? $urandom_range(20, 120) : $urandom_range(0, 12);
       malformed = $urandom_range(0, 3) == 0;
       gap = $urandom_range(0, 4) == 0 ? $urandom_range(2, 40) : $urandom_range(2, 6);
-      add_string(random_text(pieces, malformed), gap, $urandom_range(0, 4) == 0,
-                 $urandom_range(0, 9) == 0);
+      add_string(random_text(pieces, malformed), gap, $urandom_range(0, 4) == 0);
     end
   endfunction
 
   // Presentations as the fetch would make them
+  // A string that starts in the last beat of the string before it joins
+  // that presentation, unless the string before was marked to pad, which the
+  // fetch does only when no string follows at once. A string lying wholly in
+  // the beat rides along, and one that goes on carries its start there. The
+  // presentation then has the second string's tag and column and the first
+  // one's end column, and it never takes a third string.
   present_t presents[$];
   int       merged_count = 0;
+  int       ride_count = 0;
 
   function automatic present_t new_present(int beat);
     present_t p;
@@ -549,9 +592,11 @@ module tb_string_path;
     int current_beat;
     bit have_current;
     bit current_pad;
+    int current_strings;
     have_current = 1'b0;
     current_beat = -1;
     current_pad = 1'b0;
+    current_strings = 0;
     foreach (fields[n]) begin
       field_t f;
       int first_beat;
@@ -564,6 +609,7 @@ module tb_string_path;
         current.empty = 1'b1;
         current.tag = f.tag;
         current.column = f.column;
+        current.end_column = f.column;
         current.pad = f.pad;
         presents.push_back(current);
         continue;
@@ -573,26 +619,32 @@ module tb_string_path;
       for (int beat = first_beat; beat <= last_beat; beat++) begin
         int lo;
         int hi;
-        bit merge;
+        bit shared;
         lo = beat == first_beat ? f.start % 16 : 0;
         hi = beat == last_beat ? (f.start + f.length - 1) % 16 : 15;
-        merge = beat == first_beat && first_beat != last_beat && have_current
-             && current_beat == beat && current.first == '0
-             && (!current_pad || f.merge_after_pad);
-        if (merge) merged_count++;
-        if (!merge) begin
+        shared = beat == first_beat && have_current && current_beat == beat
+            && current_strings == 1 && !current_pad;
+        if (shared) begin
+          current.tag = f.tag;
+          current.column = f.column;
+          current_strings = 2;
+          if (first_beat == last_beat) ride_count++;
+          else merged_count++;
+        end else begin
           if (have_current) presents.push_back(current);
           current = new_present(beat);
+          current.end_column = f.column;
           current_beat = beat;
           have_current = 1'b1;
           current_pad = 1'b0;
+          current_strings = 1;
+          if (beat == first_beat) begin
+            current.tag = f.tag;
+            current.column = f.column;
+          end
         end
         for (int k = lo; k <= hi; k++) current.lane[k] = 1'b1;
-        if (beat == first_beat) begin
-          current.first[lo] = 1'b1;
-          current.tag = f.tag;
-          current.column = f.column;
-        end
+        if (beat == first_beat) current.first[lo] = 1'b1;
         if (beat == last_beat) begin
           current.last[hi] = 1'b1;
           current.pad = f.pad;
@@ -730,6 +782,8 @@ module tb_string_path;
   int pad_count = 0;
   int no_room_cycles = 0;
   int full_partial_cases = 0;
+  int whole_then_new = 0;
+  int second_results = 0;
 
   always @(posedge string_clk) begin
     if (rst_n) begin
@@ -743,6 +797,8 @@ module tb_string_path;
       if (u_compact.pad_now) pad_count++;
       if (!u_compact.room) no_room_cycles++;
       if (u_compact.append && u_compact.q_count == 19 && u_compact.base[3:0] == 15) full_partial_cases++;
+      if (u_compact.take && u_compact.q_whole) whole_then_new++;
+      if (u_compact.result_push_second) second_results++;
     end
   end
 
@@ -800,8 +856,10 @@ module tb_string_path;
     end
     if (16 * beats_seen != expected_stream.size()) errors++;
 
-    $display("presentations with two strings %0d, split %0d, decoder stall cycles %0d, largest %0d bytes",
-             merged_count, split_count, dec_stall_cycles, largest_present);
+    $display("presentations with a carried start %0d, with a rider %0d, split %0d, decoder stall cycles %0d, largest %0d bytes",
+             merged_count, ride_count, split_count, dec_stall_cycles, largest_present);
+    $display("whole string then a new one %0d, two results from one presentation %0d",
+             whole_then_new, second_results);
     $display("presentations from cycle %0d to %0d", first_present_cycle, last_present_cycle);
     $display("rollbacks in the accumulator %0d, from the saved beat %0d (bypass %0d), pads %0d",
              rollback_in_acc, rollback_restored, restore_bypass, pad_count);
@@ -810,7 +868,7 @@ module tb_string_path;
     // The directed cases must have reached the compactor's rarer paths
     if (mode != "rate" && (split_count == 0 || rollback_in_acc == 0 || rollback_restored == 0
                            || restore_bypass == 0 || store_full_cycles == 0 || full_partial_cases == 0
-                           || largest_present != 19)) begin
+                           || largest_present != 19 || whole_then_new == 0 || second_results == 0)) begin
       $display("a directed case missed its event");
       errors++;
     end
