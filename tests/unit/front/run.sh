@@ -1,19 +1,20 @@
 #!/bin/sh
 # Window and fetch unit test in Verilator.
-# Usage: run.sh [BUILD_DIR] [SEEDS]
+# Usage: run.sh [BUILD_DIR] [SEEDS]   (RTL_DIR sets the RTL folder)
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 here="$root/tests/unit/front"
 out=$(realpath -m "${1:-$root/build/front/unit}")
 seeds=${2:-3}
 
 mkdir -p "$out"
 for casters in 1 2 3; do
-  verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_front -GN_CASTERS=$casters -Mdir "$out/obj$casters" -o tb_front \
-    "$root/tb/models/fakeram_256x128.sv" "$root/rtl/jce_sram_256x128.sv" \
-    "$root/rtl/jce_window.sv" "$root/rtl/jce_fetch.sv" \
+    "$root/tb/models/fakeram_256x128.sv" "$rtl/jce_sram_256x128.sv" \
+    "$rtl/jce_window.sv" "$rtl/jce_fetch.sv" \
     "$here/tb_front.sv" > "$out/build$casters.log" 2>&1 || { tail -40 "$out/build$casters.log"; exit 1; }
 done
 

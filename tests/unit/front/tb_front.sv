@@ -57,6 +57,7 @@ module tb_front #(
   logic         str_empty;
   logic [5:0]   str_tag;
   logic [5:0]   str_column;
+  logic [5:0]   str_end_column;
   logic         str_pad;
   logic [N_CASTERS-1:0] num_valid;
   logic [255:0] num_text;
@@ -136,6 +137,7 @@ module tb_front #(
     .str_empty       (str_empty),
     .str_tag         (str_tag),
     .str_column      (str_column),
+    .str_end_column  (str_end_column),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
     .num_text        (num_text),
@@ -689,18 +691,13 @@ module tb_front #(
   int          current_field;
   byte         collected [$];
   logic        str_was_waiting = 1'b0;
-  logic [200:0] str_held;
+  logic [195:0] str_held;
   longint      string_bytes = 0;
   longint      presentations = 0;
   longint      merged = 0;
   longint      first_presentation = -1;
   longint      last_presentation = 0;
   longint      string_start [MAX_FIELDS];
-
-  function automatic int lane_of(logic [15:0] mark);
-    for (int i = 0; i < 16; i++) if (mark[i]) return i;
-    return -1;
-  endfunction
 
   task automatic finish_string();
     int f;
@@ -728,80 +725,69 @@ module tb_front #(
     end else begin
       current_field = expect_string.pop_front();
       string_start[current_field] = cycle;
-      if (str_tag != 6'(current_field)) fail($sformatf("str_tag %0d, expected %0d", str_tag, current_field % 64));
-      if (str_column != 6'(field_column[current_field])) fail("str_column");
     end
     in_string = 1'b1;
   endtask
 
+  // A presentation holds at most two strings. It carries the tag and column
+  // of the last string that starts in it, and with two strings the end
+  // column of the first, which was accepted just before the second. The pad
+  // mark belongs to the last string, which must end here.
   always @(posedge clk) begin
-    if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_pad})) begin
+    if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_end_column, str_pad})) begin
       fail("string presentation changed before it was taken");
     end
     str_was_waiting <= rst_n && str_valid && !str_ready;
-    str_held <= {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_pad};
+    str_held <= {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_end_column, str_pad};
     if (rst_n && str_valid && str_ready) begin
-      int first;
-      int last;
-      logic [15:0] lanes;
+      automatic logic [15:0] lanes = '0;
+      automatic int touched [$] = {};
+      automatic int starts = 0;
       presentations++;
       if (first_presentation < 0) first_presentation = cycle;
       last_presentation = cycle;
-      first = lane_of(str_first);
-      last = lane_of(str_last);
-      lanes = '0;
-      if (!$onehot0(str_first) || !$onehot0(str_last)) fail("string marks not one-hot");
-      if (str_pad && last < 0 && !str_empty) fail("pad without a string end");
       if (str_empty) begin
         if (in_string) fail("empty token inside a string");
-        if (str_lane != 16'd0 || first >= 0 || last >= 0) fail("empty token marks");
+        if (str_lane != 16'd0 || str_first != 16'd0 || str_last != 16'd0) fail("empty token marks");
         start_string();
+        checks++;
+        if (str_tag != 6'(current_field)) fail($sformatf("str_tag %0d, expected %0d", str_tag, current_field % 64));
+        if (str_column != 6'(field_column[current_field])) fail("str_column");
         finish_string();
       end else begin
-        if (in_string) begin
-          if (last >= 0) begin
-            for (int i = 0; i <= last; i++) begin
-              collected.push_back(byte'(str_data[8 * i +: 8]));
-              lanes[i] = 1'b1;
-            end
-            finish_string();
-            if (first >= 0) begin
-              merged++;
-              if (first <= last) fail("string starts before the previous one ends");
-              if (str_pad) fail("pad on a shared beat");
-            end
-          end else begin
-            for (int i = 0; i < 16; i++) collected.push_back(byte'(str_data[8 * i +: 8]));
-            lanes = 16'hffff;
-            if (first >= 0) fail("string start inside a string");
-          end
-          if (first >= 0) begin
+        if (in_string) touched.push_back(current_field);
+        for (int i = 0; i < 16; i++) begin
+          if (str_first[i]) begin
+            if (in_string) fail("string start inside a string");
             start_string();
-            for (int i = first; i < 16; i++) begin
-              collected.push_back(byte'(str_data[8 * i +: 8]));
-              lanes[i] = 1'b1;
-            end
+            touched.push_back(current_field);
+            starts++;
           end
-        end else begin
-          if (first < 0) begin
-            fail("presentation outside a string");
-          end else begin
-            start_string();
-            if (last >= first) begin
-              for (int i = first; i <= last; i++) begin
-                collected.push_back(byte'(str_data[8 * i +: 8]));
-                lanes[i] = 1'b1;
-              end
-              finish_string();
-            end else begin
-              if (last >= 0) fail("string end before its start");
-              for (int i = first; i < 16; i++) begin
-                collected.push_back(byte'(str_data[8 * i +: 8]));
-                lanes[i] = 1'b1;
-              end
-            end
+          if (in_string) begin
+            collected.push_back(byte'(str_data[8 * i +: 8]));
+            lanes[i] = 1'b1;
+          end
+          if (str_last[i]) begin
+            if (!in_string) fail("string end outside a string");
+            else finish_string();
           end
         end
+        if (touched.size() == 0) fail("presentation outside a string");
+        if (touched.size() > 2) fail($sformatf("presentation with %0d strings", touched.size()));
+        if (touched.size() == 2) begin
+          merged++;
+          checks++;
+          if (touched[1] != touched[0] + 1) fail($sformatf("strings %0d and %0d share a presentation", touched[0], touched[1]));
+          if (str_end_column != 6'(field_column[touched[0]])) fail("str_end_column");
+        end
+        if (starts > 0) begin
+          checks++;
+          if (str_tag != 6'(touched[touched.size() - 1])) begin
+            fail($sformatf("str_tag %0d, expected %0d", str_tag, touched[touched.size() - 1] % 64));
+          end
+          if (str_column != 6'(field_column[touched[touched.size() - 1]])) fail("str_column");
+        end
+        if (str_pad && (in_string || str_last == 16'd0)) fail("pad without a string end");
         if (str_lane != lanes) fail($sformatf("str_lane %h, expected %h", str_lane, lanes));
       end
     end
