@@ -120,6 +120,19 @@ bench:
 model-check:
 	$(PYTHON) -m unittest model.test_model
 
+# Unit testbenches in Verilator, the same at every level. Each part runs, and
+# a miss in any of them fails the target.
+UNIT_DIR := build/unit
+
+.PHONY: unit
+unit:
+	status=0; \
+	sh tests/unit/front/run.sh $(UNIT_DIR)/front || status=1; \
+	BUILD_DIR=$(UNIT_DIR)/string_path sh tests/unit/string_path/run.sh || status=1; \
+	sh tests/unit/number_path/run.sh $(UNIT_DIR)/number_path || status=1; \
+	sh tests/unit/back/run.sh $(UNIT_DIR)/back || status=1; \
+	exit $$status
+
 # On the placed layout, or on the synthesized netlist at a level that CI
 # doesn't place (jce, jce2_rev)
 EARLY_STEP ?= place
