@@ -185,6 +185,7 @@ CI_LEVELS = ci-jce ci-jce2-bench ci-jce2-rev ci-jce2-fast ci-jce2-flow
 ci:
 	$(MAKE) model-check
 	$(MAKE) cases
+	$(MAKE) unit
 	mkdir -p $(CI_DIR)
 	status=0; pids=(); \
 	for part in $(CI_LEVELS); do $(MAKE) $$part > $(CI_DIR)/$$part.log 2>&1 & pids+=($$!); done; \

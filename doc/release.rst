@@ -498,9 +498,6 @@ Known weaknesses
 - jce2_fast's hold at FF is +2.4 ps at sign-off on ``scan_in`` into a
   counter flop; the flow's own report of the same layout gave -3.0 ps.
 - jce's mutant check catches 26 of 30, the bar exactly.
-- The unit testbenches under ``tests/unit/`` build and pass on the current
-  RTL with ``make unit`` (about 75 seconds), but neither CI nor sign-off runs
-  them, so a later change can break them unnoticed.
 - The SRAMs have a typical-only view, so their paths and power are estimates.
 - Releases 1.2 and 1.3 are pin-compatible with 1.0 and 1.1 but not
   timing-compatible at the ports. The port registers were placed and clocked
