@@ -20,8 +20,8 @@ jce2, and its sections Release 1.2 to Release 1.6 what changes from the
 releases before. An ECO team finds in Release 1.3 where the spares stand,
 and in Release 1.4 of jce2 which of them the ``REVISION`` change took.
 
-Release 1.7 is signed off at jce2_rev, under the release bars too, and
-release 1.6 at jce, jce2 and jce2_fast, each with SIGNOFF PASS and every own
+Release 1.7 is signed off at jce2_rev and release 1.6 at jce, jce2 and
+jce2_fast, each with SIGNOFF PASS, under the release bars too, and every own
 check passed. Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level
 they hold: their release runs gave SIGNOFF PASS, under the release bars too, and every own
 check passed at each level. Releases 1.0 and 1.1 were not signed off, because
@@ -98,9 +98,11 @@ at ``THREADS=5``::
     SIGNOFF PASS jce2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS jce2_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Its routed DEFs and final netlists equal run 27's by sha256. The release
-bars were not run for release 1.6. Every own check passed at the three
-levels. jce2_rev's metal-only change failed the frozen check on jce2's new
+Its routed DEFs and final netlists equal run 27's by sha256. Every own
+check passed at the three levels. Run 31 then ran the release bars on the
+same layouts, rebuilt from the checkout of release 1.7's run 30 and equal to
+run 27's by sha256, and each level gave the line above under them too
+(``runs/r31_release_bars_1_6.rst``). jce2_rev's metal-only change failed the frozen check on jce2's new
 database, and is release 1.7 (section Release 1.7).
 
 Release 1.5 (jce2_fast)
@@ -549,8 +551,7 @@ Open items
 ----------
 
 Nothing is open in release 1.7 of jce2_rev or in release 1.6 of jce, jce2
-and jce2_fast, but the release bars (``make release``) were not run at 1.6.
-The pending list holds three rows of the early check that CI runs on
+and jce2_fast. The pending list holds three rows of the early check that CI runs on
 synthesized netlists, a fault of the sign-off command that the whole runs
 stand in for (``README.rst``, Status). The weaknesses above are what the releases leave
 for later, and the known limits that a chip must plan for are listed at the
