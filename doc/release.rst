@@ -499,7 +499,7 @@ Known weaknesses
   in the RTL, not at the ports.
 - jce2_fast's hold at FF is +2.4 ps at sign-off on ``scan_in`` into a
   counter flop; the flow's own report of the same layout gave -3.0 ps.
-- jce's mutant check catches 26 of 30, the bar exactly.
+- jce's mutant check catches 27 of 30 against 26 needed (run 32).
 - The SRAMs have a typical-only view, so their paths and power are estimates.
 - Releases 1.2 and 1.3 are pin-compatible with 1.0 and 1.1 but not
   timing-compatible at the ports. The port registers were placed and clocked
