@@ -258,10 +258,11 @@ A record keeps its first 4,096 bytes. Later bytes are taken and dropped up to
 ``west_data_last``, and each field that reaches past byte 4,095 returns a
 descriptor error. Every record holds at least one byte.
 
-The window holds 512 beats and at most six records. A record leaves it once
-its last descriptor has been accepted and its fields have been read. While
-five ended records are held, ``west_data_ready`` is low, although a sixth
-record of one beat can still be taken as ready falls. So the tokenizer must
+The window holds 512 beats and at most six ended records, and the beat that
+ends the sixth may also start a seventh. A record leaves it once its last
+descriptor has been accepted and its fields have been read. While five ended
+records are held, ``west_data_ready`` is low, although the beat taken as
+ready falls can still end a sixth record. So the tokenizer must
 never make a record's descriptors wait for the bytes of the records after it,
 or both west ports stall for good.
 

@@ -188,7 +188,7 @@ the column of the string that ends first as well, whose tag is one less than
 the second string's, because the two were accepted one after the other. A zero-length
 string is a token with no lanes that carries both marks. The fetch marks a
 string "pad after" when, as it presents the string's last beat, the next
-field is not a string or no next descriptor is ready. The compactor also pads
+field is not a string or the next string has not been accepted yet. The compactor also pads
 after a string that adds no bytes (empty or malformed), so the bytes of the
 string before it never wait for a later string.
 
