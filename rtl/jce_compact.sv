@@ -5,10 +5,15 @@
 // on east_str once it is written and all its bytes are committed. A malformed
 // string moves the write pointer back to its start and restores its start beat,
 // either from the accumulator or from the copy taken when that beat was written.
-// A presentation that closes two strings pushes both results in one cycle.
+// Every presentation that ends strings queues one record for all of them, and
+// the records are unpacked into one string result a cycle.
 module jce_compact (
   input  logic         clk,
   input  logic         rst_n,
+
+  input  logic         col_valid,
+  input  logic [5:0]   col_tag,
+  input  logic [5:0]   col_column,
 
   input  logic         dec_valid,
   output logic         dec_ready,
@@ -17,11 +22,9 @@ module jce_compact (
   input  logic [15:0]  dec_first,
   input  logic [15:0]  dec_last,
   input  logic         dec_empty,
-  input  logic         dec_bad,
-  input  logic         dec_next_bad,
+  input  logic [15:0]  dec_bad_end,
+  input  logic [15:0]  dec_bad_split,
   input  logic [5:0]   dec_tag,
-  input  logic [5:0]   dec_column,
-  input  logic [5:0]   dec_end_column,
   input  logic         dec_pad,
 
   output logic         east_str_valid,
@@ -65,59 +68,55 @@ module jce_compact (
 
   assign advance = room & result_room;
 
-  // Split a presentation whose first ending string is malformed and is
-  // followed by a new string. The rollback and padding move the new string's
-  // start, so its lanes go through one cycle later. The ending string may
-  // also start here (a whole one), and the first half then starts it as well.
-  // The new string may end here too, and the second half then finishes it.
-  // The pad mark belongs to the last string that ends here, so it never
-  // splits a presentation.
-  logic [15:0] dec_in_new;
-  logic        dec_old_then_new;
-  logic        dec_whole_then_new;
-  logic        dec_new_ends;
-  logic        dec_two_ends;
+  // Passes
+  // A presentation in which a malformed string ends ahead of a later string
+  // start is taken in passes. The rollback and padding after that string move
+  // the later strings' start, so a pass ends with it and the next pass keeps
+  // only the lanes after it. Every other presentation is a single pass.
+  logic [15:0] keep;
+  logic [15:0] split_ends;
+  logic [15:0] split_lane;
+  logic [15:0] after_split;
+  logic [15:0] pass_lanes;
   logic        split;
-  logic        second_half;
-  logic [15:0] keep_lanes;
-  logic [15:0] held_in_new;
 
-  // Lanes of the last string that starts here
-  always_comb begin
-    logic seen;
-    logic later;
-    seen = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      seen = seen | dec_first[i];
-      dec_in_new[i] = seen;
-    end
-    later = 1'b0;
-    for (int i = 15; i >= 0; i--) begin
-      dec_in_new[i] = dec_in_new[i] & ~later;
-      later = later | dec_first[i];
-    end
-  end
-
-  assign dec_old_then_new = |dec_first & |(dec_last & ~dec_in_new);
-  assign dec_whole_then_new = |(dec_first & ~dec_in_new);
-  assign dec_new_ends = |(dec_last & dec_in_new);
-  assign dec_two_ends = dec_old_then_new & dec_new_ends;
-  assign split = dec_valid & dec_old_then_new & dec_bad;
-  assign keep_lanes = second_half ? held_in_new : 16'hffff;
-  assign dec_ready = advance & ~(split & ~second_half);
+  assign split_ends = dec_bad_split & keep;
+  assign split = dec_valid & |split_ends;
+  assign split_lane = split_ends & (~split_ends + 16'd1);
+  assign after_split = ~((split_lane << 1) - 16'd1);
+  assign pass_lanes = keep & ~after_split;
+  assign dec_ready = advance & ~split;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_half <= 1'b0;
-    end else if (advance && split) begin
-      second_half <= ~second_half;
+      keep <= 16'hffff;
+    end else if (advance && dec_valid) begin
+      keep <= split ? after_split : 16'hffff;
     end
   end
 
-  // The new string's lanes, kept from the first half to keep the mask off the
-  // count path
-  always_ff @(posedge clk) begin
-    held_in_new <= dec_in_new;
+  // Strings of the pass
+  logic [15:0] pass_first;
+  logic [15:0] pass_last;
+  logic [15:0] pass_bad;
+  logic [15:0] in_new;
+  logic [15:0] before_first;
+  logic [4:0]  starts_kept;
+
+  assign pass_first = dec_first & pass_lanes;
+  assign pass_last = dec_last & pass_lanes;
+  assign pass_bad = dec_bad_end & pass_lanes;
+
+  // Lanes from the last start of the pass on, and lanes ahead of its first start
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      in_new[i] = |(pass_first & (16'hffff >> (15 - i))) & ~|(pass_first & ~(16'hffff >> (15 - i)));
+      before_first[i] = ~|(pass_first & (16'hffff >> (15 - i)));
+    end
+    starts_kept = '0;
+    for (int i = 0; i < 16; i++) begin
+      starts_kept = starts_kept + {4'd0, dec_first[i] & keep[i]};
+    end
   end
 
   // Lane groups: pairs, then quads
@@ -130,7 +129,7 @@ module jce_compact (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      lane_count[i] = keep_lanes[i] ? dec_count[3*i +: 3] : 3'd0;
+      lane_count[i] = keep[i] ? dec_count[3*i +: 3] : 3'd0;
     end
     for (int k = 0; k < 8; k++) begin
       pair_bytes[k] = merge({120'b0, dec_bytes[64*k +: 32]}, {2'b0, lane_count[2*k]},
@@ -145,8 +144,8 @@ module jce_compact (
     for (int k = 0; k < 4; k++) begin
       quad_old_count[k] = '0;
       for (int i = 4 * k; i < 4 * k + 4; i++) begin
-        if (!dec_in_new[i]) begin
-          quad_old_count[k] = quad_old_count[k] + dec_count[3*i +: 3];
+        if (!in_new[i]) begin
+          quad_old_count[k] = quad_old_count[k] + lane_count[i];
         end
       end
     end
@@ -158,17 +157,20 @@ module jce_compact (
   logic [2:0]  p_quad_count [4];
   logic [3:0]  p_half_count [2];
   logic [2:0]  p_quad_old_count [4];
+  logic [47:0] p_lane_count;
+  logic [15:0] p_first;
+  logic [15:0] p_last;
+  logic [15:0] p_bad_lanes;
   logic        p_start;
   logic        p_finish;
-  logic        p_before;
+  logic        p_open;
   logic        p_bad;
+  logic        p_bad_old;
+  logic        p_old_ends;
+  logic        p_empty;
   logic        p_pad;
-  logic        p_whole;
-  logic        p_second;
-  logic        p_next_bad;
   logic [5:0]  p_tag;
-  logic [5:0]  p_column;
-  logic [5:0]  p_end_column;
+  logic [5:0]  p_new_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,17 +192,22 @@ module jce_compact (
       for (int k = 0; k < 4; k++) begin
         p_quad_old_count[k] <= quad_old_count[k];
       end
-      p_start <= (|dec_first | dec_empty) & ~(split & ~second_half & ~dec_whole_then_new);
-      p_finish <= (|dec_last | dec_empty) & ~(split & second_half & ~dec_new_ends);
-      p_before <= dec_old_then_new & ~split;
-      p_bad <= (split & second_half) ? dec_new_ends & dec_next_bad : dec_bad;
+      for (int i = 0; i < 16; i++) begin
+        p_lane_count[3*i +: 3] <= lane_count[i];
+      end
+      p_first <= pass_first;
+      p_last <= pass_last;
+      p_bad_lanes <= pass_bad;
+      p_start <= |pass_first | dec_empty;
+      p_finish <= |pass_last | dec_empty;
+      p_open <= |pass_first & ~|(pass_last & in_new);
+      p_bad <= |pass_bad;
+      p_bad_old <= |pass_bad & ~|pass_first;
+      p_old_ends <= |(pass_last & before_first);
+      p_empty <= dec_empty;
       p_pad <= dec_pad;
-      p_whole <= dec_whole_then_new & ~split;
-      p_second <= dec_valid & dec_two_ends & ~split;
-      p_next_bad <= dec_next_bad;
-      p_tag <= (split & ~second_half & dec_whole_then_new) ? dec_tag - 6'd1 : dec_tag;
-      p_column <= (split & ~second_half & dec_whole_then_new) ? dec_end_column : dec_column;
-      p_end_column <= dec_end_column;
+      p_tag <= dec_tag;
+      p_new_tag <= dec_empty ? dec_tag : dec_tag + 6'd1 - {1'b0, starts_kept};
     end
   end
 
@@ -229,17 +236,20 @@ module jce_compact (
   logic [151:0] q_bytes;
   logic [4:0]   q_count;
   logic [4:0]   q_old_count;
+  logic [47:0]  q_lane_count;
+  logic [15:0]  q_first;
+  logic [15:0]  q_last;
+  logic [15:0]  q_bad_lanes;
   logic         q_start;
   logic         q_finish;
-  logic         q_before;
+  logic         q_open;
   logic         q_bad;
+  logic         q_bad_old;
+  logic         q_old_ends;
+  logic         q_empty;
   logic         q_pad;
-  logic         q_whole;
-  logic         q_second;
-  logic         q_next_bad;
   logic [5:0]   q_tag;
-  logic [5:0]   q_column;
-  logic [5:0]   q_end_column;
+  logic [5:0]   q_new_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,19 +262,22 @@ module jce_compact (
   always_ff @(posedge clk) begin
     if (advance) begin
       q_bytes <= beat_bytes;
-      q_count <= (p_second & p_next_bad) ? old_count : beat_count;
+      q_count <= beat_count;
       q_old_count <= old_count;
+      q_lane_count <= p_lane_count;
+      q_first <= p_first;
+      q_last <= p_last;
+      q_bad_lanes <= p_bad_lanes;
       q_start <= p_start;
       q_finish <= p_finish;
-      q_before <= p_before;
+      q_open <= p_open;
       q_bad <= p_bad;
+      q_bad_old <= p_bad_old;
+      q_old_ends <= p_old_ends;
+      q_empty <= p_empty;
       q_pad <= p_pad;
-      q_whole <= p_whole;
-      q_second <= p_second;
-      q_next_bad <= p_next_bad;
       q_tag <= p_tag;
-      q_column <= p_column;
-      q_end_column <= p_end_column;
+      q_new_tag <= p_new_tag;
     end
   end
 
@@ -277,7 +290,6 @@ module jce_compact (
   logic [31:0]  write_offset;
   logic [31:0]  start_offset;
   logic [5:0]   open_tag;
-  logic [5:0]   open_column;
   logic [127:0] saved;
 
   logic [9:0]   commit_beat_next;
@@ -310,25 +322,24 @@ module jce_compact (
   assign read_en = read_want && !(collide && write_first);
   assign write_en = write_want && !(collide && !write_first);
 
-  // Events of the presentation in stage Q
-  logic       take;
-  logic       same;
-  logic       closes_open;
-  logic       rollback;
-  logic       drop;
-  logic       append;
-  logic       pad_now;
+  // Events of the pass in stage Q
+  // A malformed string that started in an earlier presentation rolls back to
+  // its start. One that starts in this pass is dropped after its bytes were
+  // placed, which leaves the fill where it starts.
+  logic take;
+  logic rollback;
+  logic drop;
+  logic append;
+  logic pad_now;
 
   assign take = q_valid & advance;
-  assign same = q_start & q_finish & ~q_before;
-  assign closes_open = q_finish & ~same;
-  assign rollback = take & closes_open & q_bad;
-  assign drop = take & same & q_bad;
-  assign append = take & ~rollback & ~drop;
+  assign rollback = take & q_bad & q_bad_old;
+  assign drop = take & q_bad & ~q_bad_old;
+  assign append = take & ~rollback;
 
   // A string that adds no bytes (empty or malformed) pads as well, so that
   // the beat holding the string before it is never held by it
-  assign pad_now = take & q_finish & (q_pad | q_bad | (q_second & q_next_bad) | (same & (q_count == 5'd0)));
+  assign pad_now = take & q_finish & (q_pad | q_bad | q_empty);
 
   // Beat written out this cycle leaves the accumulator
   logic [383:0] acc_shifted;
@@ -378,6 +389,8 @@ module jce_compact (
   always_comb begin
     if (rollback) begin
       fill_before_pad = start_in_acc ? {start_distance[1:0], start_offset[3:0]} : {2'b00, start_offset[3:0]};
+    end else if (drop) begin
+      fill_before_pad = base + {1'b0, q_old_count};
     end else if (append) begin
       fill_before_pad = base + {1'b0, q_count};
     end else begin
@@ -396,6 +409,7 @@ module jce_compact (
   end
 
   // Accumulator update
+  // Padding wins over new bytes, which a dropped string leaves past the fill
   logic [383:0] acc_next;
 
   always_comb begin
@@ -405,10 +419,10 @@ module jce_compact (
       if (p < 16 && rollback && !start_in_acc) begin
         source = restore[8*(p < 16 ? p : 0) +: 8];
       end
-      if (append && placed[5][p][8]) begin
-        acc_next[8*p +: 8] = placed[5][p][7:0];
-      end else if (pad_zero[p]) begin
+      if (pad_zero[p]) begin
         acc_next[8*p +: 8] = 8'h00;
+      end else if (append && placed[5][p][8]) begin
+        acc_next[8*p +: 8] = placed[5][p][7:0];
       end else begin
         acc_next[8*p +: 8] = source;
       end
@@ -423,12 +437,14 @@ module jce_compact (
   logic [31:0] offset_before_pad;
   logic [31:0] write_offset_next;
   logic [31:0] old_end;
-  logic [31:0] result_start;
-  logic [15:0] length;
+
+  assign old_end = write_offset + {27'b0, q_old_count};
 
   always_comb begin
     if (rollback) begin
       offset_before_pad = start_offset;
+    end else if (drop) begin
+      offset_before_pad = old_end;
     end else if (append) begin
       offset_before_pad = write_offset + {27'b0, q_count};
     end else begin
@@ -441,11 +457,9 @@ module jce_compact (
     end
   end
 
+  // Bytes up to a string left open at the end of the pass are committed
   assign commit_beat_next = !(take && q_finish) ? commit_beat
-                          : (q_before && !q_second) ? old_end[13:4] : write_offset_next[13:4];
-  assign old_end = write_offset + {27'b0, q_before ? q_old_count : q_count};
-  assign result_start = q_whole ? write_offset : start_offset;
-  assign length = same ? {11'b0, q_count} : old_end[15:0] - result_start[15:0];
+                          : q_open ? old_end[13:4] : write_offset_next[13:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,96 +479,191 @@ module jce_compact (
   // written
   always_ff @(posedge clk) begin
     if (take && q_start) begin
-      start_offset <= q_before ? old_end : write_offset;
+      start_offset <= old_end;
       open_tag <= q_tag;
-      open_column <= q_column;
     end
     if (write_en && write_beat == start_beat) begin
       saved <= acc[127:0];
     end
   end
 
-  // Result queue, three entries
-  // A presentation that closes two strings pushes both results, the second
-  // one from the new string's bytes after the old string's end. The room
-  // flag looks at the presentation that stage Q holds next cycle, which needs
-  // two free entries when it closes two strings. For that flag p_second is
-  // kept clear in stage P's idle cycles.
+  // Result records
+  // A record keeps what the strings that end in one pass need: the write
+  // offset ahead of the pass, the open string's start, the lanes where strings
+  // start and end, the malformed ends, the lane byte counts and the tag of the
+  // first result. The room flag looks at the pass that stage Q holds next
+  // cycle.
+  localparam int RECORDS = 4;
+
   typedef struct packed {
+    logic [31:0] write_offset;
+    logic [31:0] start_offset;
+    logic [15:0] first;
+    logic [15:0] last;
+    logic [15:0] bad;
+    logic [47:0] lane_count;
     logic [5:0]  tag;
-    logic [5:0]  column;
-    logic        bad;
-    logic [15:0] length;
-    logic [31:0] offset;
-  } result_t;
+    logic        empty;
+  } record_t;
 
-  logic        result_push;
-  logic        result_push_second;
-  logic        result_pop;
-  result_t     result_new;
-  result_t     result_second;
-  result_t     result_entry [3];
-  logic [1:0]  result_count;
-  logic [1:0]  result_count_next;
-  logic [1:0]  result_slot;
+  record_t    record [RECORDS];
+  record_t    record_new;
+  record_t    record_head;
+  logic [1:0] record_read;
+  logic [1:0] record_write;
+  logic [2:0] record_count;
+  logic [2:0] record_count_next;
+  logic       record_push;
+  logic       record_pop;
 
-  assign result_push = take & q_finish;
-  assign result_push_second = take & q_second;
-  assign result_pop = result_count != 2'd0 && sres_ready;
-  assign result_count_next = result_count + {1'b0, result_push} + {1'b0, result_push_second} - {1'b0, result_pop};
-  assign result_slot = result_count - {1'b0, result_pop};
+  assign record_push = take & q_finish;
+  assign record_head = record[record_read];
 
   always_comb begin
-    if (same) begin
-      result_new.tag = q_tag;
-      result_new.column = q_column;
-    end else if (q_whole) begin
-      result_new.tag = q_tag - 6'd1;
-      result_new.column = q_end_column;
-    end else begin
-      result_new.tag = open_tag;
-      result_new.column = open_column;
-    end
-    result_new.bad = q_bad;
-    result_new.length = q_bad ? 16'd0 : length;
-    result_new.offset = q_bad ? 32'd0 : same ? write_offset : result_start;
-
-    result_second.tag = q_tag;
-    result_second.column = q_column;
-    result_second.bad = q_next_bad;
-    result_second.length = q_next_bad ? 16'd0 : {11'd0, q_count - q_old_count};
-    result_second.offset = q_next_bad ? 32'd0 : old_end;
+    record_new.write_offset = write_offset;
+    record_new.start_offset = start_offset;
+    record_new.first = q_first;
+    record_new.last = q_last;
+    record_new.bad = q_bad_lanes;
+    record_new.lane_count = q_lane_count;
+    record_new.tag = q_old_ends ? open_tag : q_new_tag;
+    record_new.empty = q_empty;
   end
+
+  assign record_count_next = record_count + {2'd0, record_push} - {2'd0, record_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_count <= '0;
+      record_read <= '0;
+      record_write <= '0;
+      record_count <= '0;
       result_room <= 1'b1;
     end else begin
-      result_count <= result_count_next;
-      result_room <= (result_count_next <= 2'd1)
-                   | ((result_count_next == 2'd2) & ~(advance ? p_second : q_second));
+      record_read <= record_read + {1'b0, record_pop};
+      record_write <= record_write + {1'b0, record_push};
+      record_count <= record_count_next;
+      result_room <= record_count_next < 3'(RECORDS);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_pop) begin
-      result_entry[0] <= result_entry[1];
-      result_entry[1] <= result_entry[2];
-    end
-    if (result_push) begin
-      result_entry[result_slot] <= result_new;
-    end
-    if (result_push_second) begin
-      result_entry[result_slot + 2'd1] <= result_second;
+    if (record_push) begin
+      record[record_write] <= record_new;
     end
   end
 
-  assign sres_valid = result_count != 2'd0;
-  assign sres_tag = result_entry[0].tag;
-  assign sres_column = result_entry[0].column;
-  assign sres_status = {1'b0, result_entry[0].bad};
-  assign sres_data = {16'd0, result_entry[0].length, result_entry[0].offset};
+  // Unpacking, lowest end first
+  // A string that starts in the record's lanes begins at the write offset
+  // plus the bytes of the lanes before its start. One that started earlier
+  // begins at the open string's start. Ends of one record belong to strings
+  // accepted one after the other, so their tags count up.
+  logic [15:0] unpacked;
+  logic [15:0] ends_left;
+  logic [15:0] end_lane;
+  logic [15:0] up_to_end;
+  logic [15:0] starts_up_to_end;
+  logic [15:0] before_start;
+  logic        whole;
+  logic        end_bad;
+  logic        record_done;
+  logic [4:0]  bytes_to_end;
+  logic [4:0]  bytes_to_start;
+  logic [5:0]  result_tag;
+  logic [5:0]  next_tag;
+  logic        result_load;
+  logic [31:0] end_offset;
+  logic [31:0] result_offset;
+  logic [15:0] result_length;
+
+  assign ends_left = record_head.last & ~unpacked;
+  assign end_lane = ends_left & (~ends_left + 16'd1);
+  assign up_to_end = 16'((({1'b0, end_lane} << 1) - 17'd1));
+  assign starts_up_to_end = record_head.first & up_to_end;
+  assign whole = |starts_up_to_end;
+  assign end_bad = |(record_head.bad & end_lane);
+  assign record_done = record_head.empty | ~|(ends_left & ~end_lane);
+  assign result_tag = unpacked == 16'd0 ? record_head.tag : next_tag;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      before_start[i] = |(starts_up_to_end & ~(16'hffff >> (15 - i)));
+    end
+    bytes_to_end = '0;
+    bytes_to_start = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (up_to_end[i]) begin
+        bytes_to_end = bytes_to_end + {2'd0, record_head.lane_count[3*i +: 3]};
+      end
+      if (before_start[i]) begin
+        bytes_to_start = bytes_to_start + {2'd0, record_head.lane_count[3*i +: 3]};
+      end
+    end
+  end
+
+  assign end_offset = record_head.write_offset + {27'd0, bytes_to_end};
+
+  always_comb begin
+    if (record_head.empty) begin
+      result_offset = record_head.write_offset;
+      result_length = 16'd0;
+    end else if (end_bad) begin
+      result_offset = 32'd0;
+      result_length = 16'd0;
+    end else if (whole) begin
+      result_offset = record_head.write_offset + {27'd0, bytes_to_start};
+      result_length = {11'd0, bytes_to_end - bytes_to_start};
+    end else begin
+      result_offset = record_head.start_offset;
+      result_length = end_offset[15:0] - record_head.start_offset[15:0];
+    end
+  end
+
+  assign result_load = (record_count != 3'd0) & (~sres_valid | sres_ready);
+  assign record_pop = result_load & record_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unpacked <= '0;
+      sres_valid <= 1'b0;
+    end else begin
+      if (result_load) begin
+        unpacked <= record_done ? 16'd0 : unpacked | end_lane;
+      end
+      if (result_load) begin
+        sres_valid <= 1'b1;
+      end else if (sres_ready) begin
+        sres_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Column of each accepted field, by tag. A tag comes back only after its
+  // result has left, because the acceptance limit keeps fewer than 64 tags
+  // in flight.
+  logic [5:0] column_table [64];
+  logic       result_bad;
+  logic [15:0] length_q;
+  logic [31:0] offset_q;
+
+  always_ff @(posedge clk) begin
+    if (col_valid) begin
+      column_table[col_tag] <= col_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      sres_tag <= result_tag;
+      sres_column <= column_table[result_tag];
+      result_bad <= end_bad & ~record_head.empty;
+      length_q <= result_length;
+      offset_q <= result_offset;
+      next_tag <= result_tag + 6'd1;
+    end
+  end
+
+  assign sres_status = {1'b0, result_bad};
+  assign sres_data = {16'd0, length_q, offset_q};
 
   // Room for the next presentation of up to 19 bytes. Above 29 bytes there is
   // room only if next cycle's write is certain, that is, the store is not full.
@@ -661,8 +770,8 @@ module jce_compact (
 
   assign east_str_data = out_entry[0];
 
-  assign busy = p_valid | q_valid | second_half | (fill != 6'd0)
+  assign busy = p_valid | q_valid | (fill != 6'd0)
               | (write_beat != read_beat) | in_flight | (out_count != 2'd0)
-              | (result_count != 2'd0);
+              | (record_count != 3'd0) | sres_valid;
 
 endmodule

@@ -17,8 +17,6 @@ module jce_escape (
   input  logic [15:0]  str_last,
   input  logic         str_empty,
   input  logic [5:0]   str_tag,
-  input  logic [5:0]   str_column,
-  input  logic [5:0]   str_end_column,
   input  logic         str_pad,
 
   output logic         dec_valid,
@@ -28,11 +26,9 @@ module jce_escape (
   output logic [15:0]  dec_first,
   output logic [15:0]  dec_last,
   output logic         dec_empty,
-  output logic         dec_bad,
-  output logic         dec_next_bad,
+  output logic [15:0]  dec_bad_end,
+  output logic [15:0]  dec_bad_split,
   output logic [5:0]   dec_tag,
-  output logic [5:0]   dec_column,
-  output logic [5:0]   dec_end_column,
   output logic         dec_pad,
 
   output logic         busy
@@ -45,8 +41,6 @@ module jce_escape (
     logic [15:0]  last;
     logic         empty;
     logic [5:0]   tag;
-    logic [5:0]   column;
-    logic [5:0]   end_column;
     logic         pad;
   } beat_t;
 
@@ -60,8 +54,7 @@ module jce_escape (
   logic  valid2;
 
   assign advance = ~dec_valid | dec_ready;
-  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column,
-                       str_end_column, str_pad};
+  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_pad};
 
   // Input skid, so that str_ready comes from a flop
   assign str_ready = ~skid_valid;
@@ -210,27 +203,21 @@ module jce_escape (
     end
   end
 
-  // Lanes of the strings that start here, and of the last of them. Two
-  // strings start here when one lies wholly in the beat and the next one
-  // starts after it.
-  logic [15:0] in_new;
+  // Lanes from the last string start on
+  logic [15:0] start_after;
   logic [15:0] in_last;
   logic [15:0] escaped_u;
 
   always_comb begin
-    logic seen;
     logic later;
-    seen = 1'b0;
     later = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      seen = seen | beat2.first[i];
-      in_new[i] = seen;
-    end
     for (int i = 15; i >= 0; i--) begin
-      in_last[i] = ~later;
+      start_after[i] = later;
       later = later | beat2.first[i];
     end
   end
+
+  assign in_last = ~start_after;
 
   // Lane i may look back k lanes only within its own string, that is, when
   // no string starts after the lane looked at. Lanes of the previous
@@ -376,54 +363,48 @@ module jce_escape (
     end
   end
 
-  // Errors of the first string that ends here, of the last one that starts
-  // here and of the one left open. Two strings end here when the last one
-  // lies wholly in the beat after the end of the string before it.
-  logic has_first;
-  logic has_last;
-  logic two_starts;
-  logic old_ends;
-  logic old_error;
-  logic whole_error;
-  logic new_error;
-  logic old_end_error;
-  logic whole_end_error;
-  logic new_end_error;
-  logic bad;
-  logic next_bad;
-  logic open_bad_next;
+  // Errors of each string, marked on its last lane
+  // A string's errors gather from its first lane, or from lane 0 with those
+  // carried from earlier presentations, by a segmented prefix OR. A bad end
+  // that a later start follows splits the presentation in the compactor.
+  logic [15:0] string_error;
+  logic [15:0] bad_end;
+  logic        open_bad_next;
 
-  assign has_first = |beat2.first;
-  assign has_last = |beat2.last;
-  assign two_starts = |(in_new & ~in_last);
-  assign old_ends = |(beat2.last & ~in_new);
-  assign old_error = |(lane_error & ~in_new);
-  assign whole_error = |(lane_error & in_new & ~in_last);
-  assign new_error = |(lane_error & in_new & in_last);
-  assign old_end_error = |(beat2.last & open_at_end & ~in_new);
-  assign whole_end_error = |(beat2.last & open_at_end & in_new & ~in_last);
-  assign new_end_error = |(beat2.last & open_at_end & in_new & in_last);
-  assign next_bad = new_error | new_end_error;
+  always_comb begin
+    logic [15:0] reset;
+    logic [15:0] value;
+    logic [15:0] reset_next;
+    logic [15:0] value_next;
+    reset = beat2.first;
+    value = lane_error;
+    for (int step = 1; step < 16; step = step * 2) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i >= step) begin
+          reset_next[i] = reset[i] | reset[i-step];
+          value_next[i] = value[i] | (~reset[i] & value[i-step]);
+        end else begin
+          reset_next[i] = reset[i];
+          value_next[i] = value[i];
+        end
+      end
+      reset = reset_next;
+      value = value_next;
+    end
+    for (int i = 0; i < 16; i++) begin
+      string_error[i] = value[i] | (~reset[i] & open_bad);
+    end
+  end
+
+  assign bad_end = beat2.empty ? 16'd0 : beat2.last & (string_error | open_at_end);
 
   always_comb begin
     if (beat2.empty) begin
-      bad = 1'b0;
-    end else if (two_starts) begin
-      bad = whole_error | whole_end_error;
-    end else if (old_ends) begin
-      bad = open_bad | old_error | old_end_error;
-    end else begin
-      bad = next_bad;
-    end
-
-    if (beat2.empty) begin
       open_bad_next = open_bad;
-    end else if (has_first) begin
-      open_bad_next = new_error;
-    end else if (has_last) begin
+    end else if (|beat2.last & ~|beat2.first) begin
       open_bad_next = 1'b0;
     end else begin
-      open_bad_next = open_bad | old_error;
+      open_bad_next = string_error[15];
     end
   end
 
@@ -468,11 +449,9 @@ module jce_escape (
       dec_first <= beat2.first;
       dec_last <= beat2.last;
       dec_empty <= beat2.empty;
-      dec_bad <= bad;
-      dec_next_bad <= next_bad;
+      dec_bad_end <= bad_end;
+      dec_bad_split <= bad_end & start_after;
       dec_tag <= beat2.tag;
-      dec_column <= beat2.column;
-      dec_end_column <= beat2.end_column;
       dec_pad <= beat2.pad;
     end
   end

@@ -8,9 +8,9 @@
 // Number and timestamp text is gathered into a ring of three 35-byte buffers.
 // Numbers leave seven cycles after acceptance (eight after a wait for the
 // read port), timestamps as soon as they are complete. Strings pass through a
-// four-beat queue to the presentation register, where a beat shared by two
-// strings is presented once. A single-beat string that lies in the last beat
-// of the string before it rides on that string's last operation.
+// four-beat queue to the presentation register, where a beat shared by
+// strings is presented once. Single-beat strings that lie in the last beat of
+// the string before them ride on that string's last operation.
 module jce_fetch #(
   parameter int N_CASTERS = 2
 ) (
@@ -38,6 +38,8 @@ module jce_fetch #(
   input  logic         accept_ok,
   output logic         acc_valid,
   output logic [5:0]   acc_tag,
+  output logic         str_accept,
+  output logic [5:0]   str_accept_column,
 
   output logic         str_valid,
   input  logic         str_ready,
@@ -47,8 +49,6 @@ module jce_fetch #(
   output logic [15:0]  str_last,
   output logic         str_empty,
   output logic [5:0]   str_tag,
-  output logic [5:0]   str_column,
-  output logic [5:0]   str_end_column,
   output logic         str_pad,
 
   output logic [N_CASTERS-1:0] num_valid,
@@ -113,11 +113,16 @@ module jce_fetch #(
     logic [1:0]           record;
     logic                 record_first;
     logic                 ride;
+    logic                 chain_free;
+    logic [15:0]          ride_first;
+    logic [15:0]          ride_last;
+    logic [3:0]           ride_count;
+    logic                 ride_free;
   } job_t;
 
   // A job past the next one is a string or a descriptor error that has not
   // started, so the ring keeps only what those need. Its tag follows the
-  // tag of the job before it.
+  // tags of the job before it and of that job's riders.
   typedef struct packed {
     logic                 is_string;
     logic [8:0]           beat;
@@ -130,7 +135,10 @@ module jce_fetch #(
     logic                 free;
     logic [1:0]           record;
     logic                 record_first;
-    logic                 ride;
+    logic [15:0]          ride_first;
+    logic [15:0]          ride_last;
+    logic [3:0]           ride_count;
+    logic                 ride_free;
   } waiting_t;
 
   typedef struct packed {
@@ -157,10 +165,9 @@ module jce_fetch #(
     logic                 direct;
     logic                 free;
     logic [1:0]           record;
-    logic                 ride;
-    logic [3:0]           ride_low;
-    logic [3:0]           ride_high;
-    logic [5:0]           ride_column;
+    logic [15:0]          ride_first;
+    logic [15:0]          ride_last;
+    logic [3:0]           ride_count;
   } op_t;
 
   typedef struct packed {
@@ -175,10 +182,9 @@ module jce_fetch #(
     logic [5:0]   tag;
     logic [5:0]   column;
     logic         direct;
-    logic         ride;
-    logic [3:0]   ride_low;
-    logic [3:0]   ride_high;
-    logic [5:0]   ride_column;
+    logic [15:0]  ride_first;
+    logic [15:0]  ride_last;
+    logic [3:0]   ride_count;
   } entry_t;
 
   // Descriptor copy
@@ -351,6 +357,8 @@ module jce_fetch #(
 
   assign acc_valid = accept;
   assign acc_tag = tag_q;
+  assign str_accept = accept & (accept_kind == KIND_STRING);
+  assign str_accept_column = held_column;
 
   // Accepted field
   // The job is built at acceptance, so the sequencer starts from registers.
@@ -394,12 +402,14 @@ module jce_fetch #(
     accept_job.record = record_q;
     accept_job.record_first = start[12:4] == rec_start[12:4];
     accept_job.bytes = accept_bytes;
-    // Rider mark. The operation a rider is taken with frees at most one
-    // record, so a string that ends its record never rides on one that ends
-    // the record before.
+    // Rider mark. The operation riders are taken with frees at most one
+    // record, so a string that ends its record never rides where the string
+    // before it, or a rider ahead of it on the same operation, ends the
+    // record before.
     accept_job.ride = accept_direct & ~string_empty & (string_span[12:4] == 9'd0) & ~f1_job.empty
                     & (start[12:4] == f1_job.beat + f1_job.remaining) & (start[3:0] > f1_job.end_lane)
-                    & ~(f1_job.free & held_last);
+                    & ~(f1_job.chain_free & held_last);
+    accept_job.chain_free = held_last | (accept_job.ride & f1_job.chain_free);
     case (accept_kind)
       KIND_STRING: begin
         accept_job.empty = string_empty;
@@ -475,10 +485,13 @@ module jce_fetch #(
   logic [1:0] record_distance;
   logic       reuse;
 
+  // An accepted rider that joins the newest job never becomes a job itself
+  logic attach;
+
   assign job_in = pending_valid[0] ? pending : f1_job;
-  assign job_in_valid = pending_valid[0] | f1_valid;
+  assign job_in_valid = pending_valid[0] | (f1_valid & ~attach);
   assign source = current_valid ? current : job_in;
-  assign source_valid = current_valid | job_in_valid;
+  assign source_valid = current_valid | pending_valid[0] | f1_valid;
 
   // Strings wait for room in the beat queue, counting beats still in flight
   // and the entries the presenter takes in this cycle
@@ -499,14 +512,38 @@ module jce_fetch #(
   assign source_done = issue & (target.remaining == 9'd0);
   assign take_in = job_in_valid & (~current_valid | source_done);
 
-  // Rider
+  // Riders
   // A string marked at acceptance as lying wholly in the last beat of the
-  // string before it, after its end, is taken with that string's last
-  // operation while it is the next job. The current register is then left
-  // empty, so the job after the rider gets an operation of its own.
-  logic ride;
+  // string before it, after its end, joins the job that holds that string,
+  // which is the newest one, while that job's last operation has not issued.
+  // It is then taken with that operation and needs neither a read nor a
+  // presentation of its own. Otherwise it becomes a job like any other.
+  logic rider;
+  logic holder_issues;
+  logic attach_op;
+  logic attach_current;
+  logic attach_pending;
+  logic attach_ring;
+  logic [BACKLOG_BITS-1:0] backlog_newest;
 
-  assign ride = current_valid & job_in_valid & job_in.ride & (target.remaining == 9'd0);
+  assign rider = f1_valid & f1_job.ride;
+  assign holder_issues = issue & (current_valid ? ~pending_valid[0] : pending_valid[0] & ~pending_valid[1]);
+  assign attach_op = rider & holder_issues & (target.remaining == 9'd0);
+  assign attach_current = rider & ~attach_op
+                        & ((current_valid & ~pending_valid[0]) | (pending_valid[0] & ~pending_valid[1] & pending_pop));
+  assign attach_pending = rider & ((pending_valid[0] & ~pending_valid[1] & ~pending_pop)
+                                   | (pending_valid[1] & ~pending_valid[2] & pending_pop));
+  assign attach_ring = rider & pending_valid[1] & ~(~pending_valid[2] & pending_pop);
+  assign attach = attach_op | attach_current | attach_pending | attach_ring;
+  assign backlog_newest = (backlog_write == '0) ? BACKLOG_BITS'(BACKLOG_DEPTH - 1) : backlog_write - 1'b1;
+
+  function automatic job_t with_rider(input job_t job, input job_t rider_job);
+    with_rider = job;
+    with_rider.ride_first = job.ride_first | (16'd1 << rider_job.lane);
+    with_rider.ride_last = job.ride_last | (16'd1 << rider_job.end_lane);
+    with_rider.ride_count = job.ride_count + 4'd1;
+    with_rider.ride_free = job.ride_free | rider_job.free;
+  endfunction
 
   // Beat reuse
   // A beat is reused only when it was read for the same record, or for the
@@ -533,6 +570,7 @@ module jce_fetch #(
   logic       string_carry;
   logic       text_carry;
   logic       carry;
+  logic [3:0] string_high;
 
   always_comb begin
     source_after = source;
@@ -553,6 +591,16 @@ module jce_fetch #(
   assign carry = string_carry | text_carry;
   assign target = carry ? source_after : source;
 
+  // Last lane that the operation's strings reach, riders included
+  always_comb begin
+    string_high = op_next.high;
+    for (int i = 0; i < 16; i++) begin
+      if (op_next.ride_last[i]) begin
+        string_high = 4'(i);
+      end
+    end
+  end
+
   always_comb begin
     target_after = target;
     target_after.first = 1'b0;
@@ -562,6 +610,8 @@ module jce_fetch #(
   end
 
   always_comb begin
+    job_t last_op;
+    last_op = attach_op ? with_rider(target, f1_job) : target;
     op_next = '0;
     op_next.valid = issue;
     op_next.kind = target.kind;
@@ -584,12 +634,13 @@ module jce_fetch #(
     op_next.tag = target.tag;
     op_next.column = target.column;
     op_next.direct = target.direct;
-    op_next.free = (target.free | (ride & job_in.free)) & (target.remaining == 9'd0);
+    op_next.free = (last_op.free | last_op.ride_free) & (target.remaining == 9'd0);
     op_next.record = target.record;
-    op_next.ride = ride;
-    op_next.ride_low = job_in.lane;
-    op_next.ride_high = job_in.end_lane;
-    op_next.ride_column = job_in.column;
+    if (target.remaining == 9'd0) begin
+      op_next.ride_first = last_op.ride_first;
+      op_next.ride_last = last_op.ride_last;
+      op_next.ride_count = last_op.ride_count;
+    end
   end
 
   always_comb begin
@@ -598,7 +649,7 @@ module jce_fetch #(
     if (current_valid) begin
       if (source_done) begin
         current_next = job_in;
-        current_valid_next = job_in_valid & ~job_in.ride;
+        current_valid_next = job_in_valid;
       end else if (issue) begin
         current_next = target_after;
       end
@@ -609,6 +660,9 @@ module jce_fetch #(
       current_next = job_in;
       current_valid_next = 1'b1;
     end
+    if (attach_current) begin
+      current_next = with_rider(current_next, f1_job);
+    end
   end
 
   // Pending jobs
@@ -617,17 +671,20 @@ module jce_fetch #(
   // wait for this cycle's take, which steers the head register alone. When
   // the head leaves with the ring empty, the field written into the ring
   // goes to the head instead and the ring keeps nothing.
-  assign pending_pop = take_in & pending_valid[0];
-  assign pending_push = f1_valid & ~(take_in & ~pending_valid[0]);
-  assign backlog_keep = f1_valid & pending_valid[0] & ~(pending_pop & ~pending_valid[1]);
+  assign pending_pop = pending_valid[0] & (~current_valid | source_done);
+  assign pending_push = f1_valid & ~attach & ~(take_in & ~pending_valid[0]);
+  assign backlog_keep = f1_valid & ~attach & pending_valid[0] & ~(pending_pop & ~pending_valid[1]);
 
   always_comb begin
     if (pending_pop & pending_valid[1]) begin
-      pending_next = from_waiting(backlog[backlog_read], pending.tag + 6'd1);
+      pending_next = from_waiting(backlog[backlog_read], pending.tag + 6'd1 + {2'd0, pending.ride_count});
     end else if (pending_pop | ~pending_valid[0]) begin
       pending_next = f1_job;
     end else begin
       pending_next = pending;
+    end
+    if (attach_pending) begin
+      pending_next = with_rider(pending_next, f1_job);
     end
 
     pending_valid_next = pending_pop ? pending_valid >> 1 : pending_valid;
@@ -648,7 +705,10 @@ module jce_fetch #(
     to_waiting.free = job.free;
     to_waiting.record = job.record;
     to_waiting.record_first = job.record_first;
-    to_waiting.ride = job.ride;
+    to_waiting.ride_first = job.ride_first;
+    to_waiting.ride_last = job.ride_last;
+    to_waiting.ride_count = job.ride_count;
+    to_waiting.ride_free = job.ride_free;
   endfunction
 
   function automatic job_t from_waiting(input waiting_t entry, input logic [5:0] tag);
@@ -666,7 +726,10 @@ module jce_fetch #(
     from_waiting.free = entry.free;
     from_waiting.record = entry.record;
     from_waiting.record_first = entry.record_first;
-    from_waiting.ride = entry.ride;
+    from_waiting.ride_first = entry.ride_first;
+    from_waiting.ride_last = entry.ride_last;
+    from_waiting.ride_count = entry.ride_count;
+    from_waiting.ride_free = entry.ride_free;
   endfunction
 
   function automatic logic [BACKLOG_BITS-1:0] backlog_step(input logic [BACKLOG_BITS-1:0] slot);
@@ -690,6 +753,12 @@ module jce_fetch #(
   always_ff @(posedge clk) begin
     if (f1_valid & pending_valid[0]) begin
       backlog[backlog_write] <= to_waiting(f1_job);
+    end
+    if (attach_ring) begin
+      backlog[backlog_newest].ride_first <= backlog[backlog_newest].ride_first | (16'd1 << f1_job.lane);
+      backlog[backlog_newest].ride_last <= backlog[backlog_newest].ride_last | (16'd1 << f1_job.end_lane);
+      backlog[backlog_newest].ride_count <= backlog[backlog_newest].ride_count + 4'd1;
+      backlog[backlog_newest].ride_free <= backlog[backlog_newest].ride_free | f1_job.free;
     end
   end
 
@@ -721,9 +790,9 @@ module jce_fetch #(
       last_read_beat <= recent_beat;
       last_read_record <= recent_record;
       if (issue & (target.kind == KIND_STRING)) begin
-        last_string_valid <= ~target.empty & ~ride;
+        last_string_valid <= ~target.empty;
         last_string_beat <= target.beat;
-        last_string_high <= op_next.high;
+        last_string_high <= string_high;
       end
     end
   end
@@ -1064,10 +1133,9 @@ module jce_fetch #(
       queue[queue_write].tag <= data_q.tag;
       queue[queue_write].column <= data_q.column;
       queue[queue_write].direct <= data_q.direct;
-      queue[queue_write].ride <= data_q.ride;
-      queue[queue_write].ride_low <= data_q.ride_low;
-      queue[queue_write].ride_high <= data_q.ride_high;
-      queue[queue_write].ride_column <= data_q.ride_column;
+      queue[queue_write].ride_first <= data_q.ride_first;
+      queue[queue_write].ride_last <= data_q.ride_last;
+      queue[queue_write].ride_count <= data_q.ride_count;
     end
   end
 
@@ -1083,19 +1151,17 @@ module jce_fetch #(
       queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
       direct_waiting <= direct_waiting + {{(WAITING_BITS-1){1'b0}}, accept & accept_direct}
                       - {{(WAITING_BITS-1){1'b0}}, queue_push & (data_q.first | data_q.carry) & data_q.direct}
-                      - {{(WAITING_BITS-1){1'b0}}, queue_push & data_q.ride};
+                      - (queue_push ? WAITING_BITS'(data_q.ride_count) : '0);
     end
   end
 
   // String presentation
   // A string end waits for the next queue entry while a string that directly
   // follows is on its way, so that a shared beat can be presented once and
-  // the pad mark is known. A carried start joins a string that ends in the
-  // head entry, even one that also starts there, so a presentation may hold
-  // two string starts. A head entry with a rider is presented alone with both
-  // strings, so it may hold two string ends. The end column names the first
-  // string that ends. The second string directly follows it, so the first
-  // one's tag is one less than the tag presented.
+  // the pad mark is known. A carried start joins the strings that end in the
+  // head entry, riders included. The tag presented is that of the last string
+  // in the presentation, and the strings in it were accepted one after the
+  // other, so the tags of the others count down from it.
   logic        present_load;
   logic        have_one;
   logic        have_two;
@@ -1108,12 +1174,23 @@ module jce_fetch #(
     lanes = (16'hffff << low) & (16'hffff >> (4'd15 - high));
   endfunction
 
+  // Riders do not overlap, so a lane lies inside one when the starts up to it
+  // and the ends before it add up to an odd count
+  always_comb begin
+    logic in_rider;
+    in_rider = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      in_rider = in_rider ^ head.ride_first[i];
+      ride_lanes[i] = in_rider;
+      in_rider = in_rider ^ head.ride_last[i];
+    end
+  end
+
   assign present_load = ~str_valid | str_ready;
   assign have_one = queue_count != 3'd0;
   assign have_two = queue_count >= 3'd2;
   assign merge = have_two & head.last & ~head.empty & second.carry;
   assign head_lanes = head.empty ? 16'd0 : lanes(head.low, head.high);
-  assign ride_lanes = head.ride ? lanes(head.ride_low, head.ride_high) : 16'd0;
   assign start_lanes = lanes(second.carry_lane, 4'd15);
   assign queue_pop = present_load & have_one & (~head.last | have_two | (direct_waiting == '0));
 
@@ -1129,22 +1206,17 @@ module jce_fetch #(
     if (queue_pop) begin
       str_data <= head.data;
       str_empty <= head.empty;
-      str_end_column <= head.column;
       if (merge) begin
-        str_lane <= head_lanes | start_lanes;
-        str_first <= (head.first ? 16'd1 << head.low : 16'd0) | (16'd1 << second.carry_lane);
-        str_last <= 16'd1 << head.high;
+        str_lane <= head_lanes | ride_lanes | start_lanes;
+        str_first <= (head.first ? 16'd1 << head.low : 16'd0) | head.ride_first | (16'd1 << second.carry_lane);
+        str_last <= (16'd1 << head.high) | head.ride_last;
         str_tag <= second.tag;
-        str_column <= second.column;
         str_pad <= 1'b0;
       end else begin
         str_lane <= head_lanes | ride_lanes;
-        str_first <= ((head.first & ~head.empty) ? 16'd1 << head.low : 16'd0)
-                   | (head.ride ? 16'd1 << head.ride_low : 16'd0);
-        str_last <= ((head.last & ~head.empty) ? 16'd1 << head.high : 16'd0)
-                  | (head.ride ? 16'd1 << head.ride_high : 16'd0);
-        str_tag <= head.tag + {5'd0, head.ride};
-        str_column <= head.ride ? head.ride_column : head.column;
+        str_first <= ((head.first & ~head.empty) ? 16'd1 << head.low : 16'd0) | head.ride_first;
+        str_last <= ((head.last & ~head.empty) ? 16'd1 << head.high : 16'd0) | head.ride_last;
+        str_tag <= head.tag + {2'd0, head.ride_count};
         str_pad <= head.last & ~(have_two & second.direct);
       end
     end

@@ -102,6 +102,8 @@ module jce_top #(
   logic         accept_ok;
   logic         acc_valid;
   logic [5:0]   acc_tag;
+  logic         str_accept;
+  logic [5:0]   str_accept_column;
   logic         fetch_idle;
   logic         desc_ready;
 
@@ -114,8 +116,6 @@ module jce_top #(
   logic [15:0]  str_last;
   logic         str_empty;
   logic [5:0]   str_tag;
-  logic [5:0]   str_column;
-  logic [5:0]   str_end_column;
   logic         str_pad;
 
   // Fetch to casters and timestamp parser
@@ -146,11 +146,9 @@ module jce_top #(
   logic [15:0]  dec_first;
   logic [15:0]  dec_last;
   logic         dec_empty;
-  logic         dec_bad;
-  logic         dec_next_bad;
+  logic [15:0]  dec_bad_end;
+  logic [15:0]  dec_bad_split;
   logic [5:0]   dec_tag;
-  logic [5:0]   dec_column;
-  logic [5:0]   dec_end_column;
   logic         dec_pad;
   logic         escape_busy;
   logic         compact_busy;
@@ -205,7 +203,7 @@ module jce_top #(
 
   jce_clock_gate u_string_gate (
     .clk     (core_clk),
-    .enable  (str_valid | escape_busy | compact_busy | ~core_rst_n_int),
+    .enable  (str_valid | str_accept | escape_busy | compact_busy | ~core_rst_n_int),
     .test_en (scan_en),
     .gclk    (string_clk)
   );
@@ -270,6 +268,8 @@ module jce_top #(
     .accept_ok       (accept_ok),
     .acc_valid       (acc_valid),
     .acc_tag         (acc_tag),
+    .str_accept      (str_accept),
+    .str_accept_column (str_accept_column),
     .str_valid       (str_valid),
     .str_ready       (str_ready),
     .str_data        (str_data),
@@ -278,8 +278,6 @@ module jce_top #(
     .str_last        (str_last),
     .str_empty       (str_empty),
     .str_tag         (str_tag),
-    .str_column      (str_column),
-    .str_end_column  (str_end_column),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
     .num_text        (num_text),
@@ -311,8 +309,6 @@ module jce_top #(
     .str_last       (str_last),
     .str_empty      (str_empty),
     .str_tag        (str_tag),
-    .str_column     (str_column),
-    .str_end_column (str_end_column),
     .str_pad        (str_pad),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
@@ -321,11 +317,9 @@ module jce_top #(
     .dec_first      (dec_first),
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
-    .dec_bad        (dec_bad),
-    .dec_next_bad   (dec_next_bad),
+    .dec_bad_end    (dec_bad_end),
+    .dec_bad_split  (dec_bad_split),
     .dec_tag        (dec_tag),
-    .dec_column     (dec_column),
-    .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .busy           (escape_busy)
   );
@@ -333,6 +327,9 @@ module jce_top #(
   jce_compact u_compact (
     .clk            (string_clk),
     .rst_n          (core_rst_n_int),
+    .col_valid      (str_accept),
+    .col_tag        (acc_tag),
+    .col_column     (str_accept_column),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
     .dec_bytes      (dec_bytes),
@@ -340,11 +337,9 @@ module jce_top #(
     .dec_first      (dec_first),
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
-    .dec_bad        (dec_bad),
-    .dec_next_bad   (dec_next_bad),
+    .dec_bad_end    (dec_bad_end),
+    .dec_bad_split  (dec_bad_split),
     .dec_tag        (dec_tag),
-    .dec_column     (dec_column),
-    .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid_int),
     .east_str_ready (east_str_ready),
