@@ -382,19 +382,21 @@ module jce_compact (
   end
 
   // Fill level and padding
+  // A dropped string keeps only the bytes ahead of it. The count is chosen
+  // ahead of the adders, which head the accumulator's long path.
+  logic [4:0]  added;
   logic [5:0]  fill_before_pad;
+
+  assign added = drop ? q_old_count : append ? q_count : 5'd0;
+
   logic [5:0]  fill_next;
   logic [47:0] pad_zero;
 
   always_comb begin
     if (rollback) begin
       fill_before_pad = start_in_acc ? {start_distance[1:0], start_offset[3:0]} : {2'b00, start_offset[3:0]};
-    end else if (drop) begin
-      fill_before_pad = base + {1'b0, q_old_count};
-    end else if (append) begin
-      fill_before_pad = base + {1'b0, q_count};
     end else begin
-      fill_before_pad = base;
+      fill_before_pad = base + {1'b0, added};
     end
 
     fill_next = fill_before_pad;
@@ -443,12 +445,8 @@ module jce_compact (
   always_comb begin
     if (rollback) begin
       offset_before_pad = start_offset;
-    end else if (drop) begin
-      offset_before_pad = old_end;
-    end else if (append) begin
-      offset_before_pad = write_offset + {27'b0, q_count};
     end else begin
-      offset_before_pad = write_offset;
+      offset_before_pad = write_offset + {27'b0, added};
     end
 
     write_offset_next = offset_before_pad;
@@ -490,9 +488,9 @@ module jce_compact (
   // Result records
   // A record keeps what the strings that end in one pass need: the write
   // offset ahead of the pass, the open string's start, the lanes where strings
-  // start and end, the malformed ends, the lane byte counts and the tag of the
-  // first result. The room flag looks at the pass that stage Q holds next
-  // cycle.
+  // start and end, the malformed ends, the bytes up to each lane and the tag
+  // of the first result. The room flag looks at the pass that stage Q holds
+  // next cycle.
   localparam int RECORDS = 4;
 
   typedef struct packed {
@@ -501,7 +499,7 @@ module jce_compact (
     logic [15:0] first;
     logic [15:0] last;
     logic [15:0] bad;
-    logic [47:0] lane_count;
+    logic [79:0] bytes_through;
     logic [5:0]  tag;
     logic        empty;
   } record_t;
@@ -525,7 +523,14 @@ module jce_compact (
     record_new.first = q_first;
     record_new.last = q_last;
     record_new.bad = q_bad_lanes;
-    record_new.lane_count = q_lane_count;
+    for (int i = 0; i < 16; i++) begin
+      logic [4:0] total;
+      total = '0;
+      for (int j = 0; j <= i; j++) begin
+        total = total + {2'd0, q_lane_count[3*j +: 3]};
+      end
+      record_new.bytes_through[5*i +: 5] = total;
+    end
     record_new.tag = q_old_ends ? open_tag : q_new_tag;
     record_new.empty = q_empty;
   end
@@ -556,13 +561,15 @@ module jce_compact (
   // A string that starts in the record's lanes begins at the write offset
   // plus the bytes of the lanes before its start. One that started earlier
   // begins at the open string's start. Ends of one record belong to strings
-  // accepted one after the other, so their tags count up.
+  // accepted one after the other, so their tags count up. The result
+  // register keeps the byte counts, and the offset and length are summed
+  // behind it.
   logic [15:0] unpacked;
   logic [15:0] ends_left;
   logic [15:0] end_lane;
   logic [15:0] up_to_end;
   logic [15:0] starts_up_to_end;
-  logic [15:0] before_start;
+  logic [15:0] start_lane;
   logic        whole;
   logic        end_bad;
   logic        record_done;
@@ -571,9 +578,6 @@ module jce_compact (
   logic [5:0]  result_tag;
   logic [5:0]  next_tag;
   logic        result_load;
-  logic [31:0] end_offset;
-  logic [31:0] result_offset;
-  logic [15:0] result_length;
 
   assign ends_left = record_head.last & ~unpacked;
   assign end_lane = ends_left & (~ends_left + 16'd1);
@@ -584,37 +588,22 @@ module jce_compact (
   assign record_done = record_head.empty | ~|(ends_left & ~end_lane);
   assign result_tag = unpacked == 16'd0 ? record_head.tag : next_tag;
 
+  // Highest start up to the end, and the byte counts through the lanes
+  // before it and through the end
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      before_start[i] = |(starts_up_to_end & ~(16'hffff >> (15 - i)));
+    logic higher;
+    higher = 1'b0;
+    for (int i = 15; i >= 0; i--) begin
+      start_lane[i] = starts_up_to_end[i] & ~higher;
+      higher = higher | starts_up_to_end[i];
     end
     bytes_to_end = '0;
     bytes_to_start = '0;
     for (int i = 0; i < 16; i++) begin
-      if (up_to_end[i]) begin
-        bytes_to_end = bytes_to_end + {2'd0, record_head.lane_count[3*i +: 3]};
+      bytes_to_end = bytes_to_end | (end_lane[i] ? record_head.bytes_through[5*i +: 5] : 5'd0);
+      if (i > 0) begin
+        bytes_to_start = bytes_to_start | (start_lane[i] ? record_head.bytes_through[5*(i-1) +: 5] : 5'd0);
       end
-      if (before_start[i]) begin
-        bytes_to_start = bytes_to_start + {2'd0, record_head.lane_count[3*i +: 3]};
-      end
-    end
-  end
-
-  assign end_offset = record_head.write_offset + {27'd0, bytes_to_end};
-
-  always_comb begin
-    if (record_head.empty) begin
-      result_offset = record_head.write_offset;
-      result_length = 16'd0;
-    end else if (end_bad) begin
-      result_offset = 32'd0;
-      result_length = 16'd0;
-    end else if (whole) begin
-      result_offset = record_head.write_offset + {27'd0, bytes_to_start};
-      result_length = {11'd0, bytes_to_end - bytes_to_start};
-    end else begin
-      result_offset = record_head.start_offset;
-      result_length = end_offset[15:0] - record_head.start_offset[15:0];
     end
   end
 
@@ -637,13 +626,20 @@ module jce_compact (
     end
   end
 
-  // Column of each accepted field, by tag. A tag comes back only after its
+  // Column of each accepted string, by tag. A tag comes back only after its
   // result has left, because the acceptance limit keeps fewer than 64 tags
   // in flight.
-  logic [5:0] column_table [64];
-  logic       result_bad;
-  logic [15:0] length_q;
-  logic [31:0] offset_q;
+  logic [5:0]  column_table [64];
+  logic        result_empty;
+  logic        result_bad;
+  logic        result_whole;
+  logic [4:0]  result_to_start;
+  logic [4:0]  result_to_end;
+  logic [31:0] result_write_offset;
+  logic [31:0] result_start_offset;
+  logic [31:0] result_offset;
+  logic [15:0] result_end;
+  logic [15:0] result_length;
 
   always_ff @(posedge clk) begin
     if (col_valid) begin
@@ -655,15 +651,37 @@ module jce_compact (
     if (result_load) begin
       sres_tag <= result_tag;
       sres_column <= column_table[result_tag];
+      result_empty <= record_head.empty;
       result_bad <= end_bad & ~record_head.empty;
-      length_q <= result_length;
-      offset_q <= result_offset;
+      result_whole <= whole;
+      result_to_start <= bytes_to_start;
+      result_to_end <= bytes_to_end;
+      result_write_offset <= record_head.write_offset;
+      result_start_offset <= record_head.start_offset;
       next_tag <= result_tag + 6'd1;
     end
   end
 
+  assign result_end = result_write_offset[15:0] + {11'd0, result_to_end};
+
+  always_comb begin
+    if (result_empty) begin
+      result_offset = result_write_offset;
+      result_length = 16'd0;
+    end else if (result_bad) begin
+      result_offset = 32'd0;
+      result_length = 16'd0;
+    end else if (result_whole) begin
+      result_offset = result_write_offset + {27'd0, result_to_start};
+      result_length = {11'd0, result_to_end - result_to_start};
+    end else begin
+      result_offset = result_start_offset;
+      result_length = result_end - result_start_offset[15:0];
+    end
+  end
+
   assign sres_status = {1'b0, result_bad};
-  assign sres_data = {16'd0, length_q, offset_q};
+  assign sres_data = {16'd0, result_length, result_offset};
 
   // Room for the next presentation of up to 19 bytes. Above 29 bytes there is
   // room only if next cycle's write is certain, that is, the store is not full.

@@ -39,6 +39,7 @@ module jce_fetch #(
   output logic         acc_valid,
   output logic [5:0]   acc_tag,
   output logic         str_accept,
+  output logic [5:0]   str_accept_tag,
   output logic [5:0]   str_accept_column,
 
   output logic         str_valid,
@@ -357,8 +358,6 @@ module jce_fetch #(
 
   assign acc_valid = accept;
   assign acc_tag = tag_q;
-  assign str_accept = accept & (accept_kind == KIND_STRING);
-  assign str_accept_column = held_column;
 
   // Accepted field
   // The job is built at acceptance, so the sequencer starts from registers.
@@ -440,6 +439,11 @@ module jce_fetch #(
     end
   end
 
+  // Column of each accepted string, for its result, a cycle after acceptance
+  assign str_accept = f1_valid & (f1_job.kind == KIND_STRING);
+  assign str_accept_tag = f1_job.tag;
+  assign str_accept_column = f1_job.column;
+
   // Job sequencer
   job_t  current;
   job_t  pending;
@@ -514,10 +518,13 @@ module jce_fetch #(
 
   // Riders
   // A string marked at acceptance as lying wholly in the last beat of the
-  // string before it, after its end, joins the job that holds that string,
-  // which is the newest one, while that job's last operation has not issued.
-  // It is then taken with that operation and needs neither a read nor a
-  // presentation of its own. Otherwise it becomes a job like any other.
+  // string before it, after its end, joins the job that holds that string and
+  // is taken with that job's last operation, so it needs neither a read nor a
+  // presentation of its own. That job is the newest one, so while any job
+  // waits or is in progress it is that job, or its last operation issues in
+  // this cycle. With none left the rider becomes a job like any other. Which
+  // register the rider joins depends on this cycle's issue, but whether it
+  // joins does not, to keep the issue off the acceptance path.
   logic rider;
   logic holder_issues;
   logic attach_op;
@@ -534,7 +541,7 @@ module jce_fetch #(
   assign attach_pending = rider & ((pending_valid[0] & ~pending_valid[1] & ~pending_pop)
                                    | (pending_valid[1] & ~pending_valid[2] & pending_pop));
   assign attach_ring = rider & pending_valid[1] & ~(~pending_valid[2] & pending_pop);
-  assign attach = attach_op | attach_current | attach_pending | attach_ring;
+  assign attach = rider & (current_valid | pending_valid[0]);
   assign backlog_newest = (backlog_write == '0) ? BACKLOG_BITS'(BACKLOG_DEPTH - 1) : backlog_write - 1'b1;
 
   function automatic job_t with_rider(input job_t job, input job_t rider_job);
@@ -1175,15 +1182,15 @@ module jce_fetch #(
   endfunction
 
   // Riders do not overlap, so a lane lies inside one when the starts up to it
-  // and the ends before it add up to an odd count
+  // and the ends before it add up to an odd count. The parity is a prefix
+  // tree, because a chain of 16 lanes is too slow behind the queue read.
   always_comb begin
-    logic in_rider;
-    in_rider = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      in_rider = in_rider ^ head.ride_first[i];
-      ride_lanes[i] = in_rider;
-      in_rider = in_rider ^ head.ride_last[i];
+    logic [15:0] parity;
+    parity = head.ride_first ^ {head.ride_last[14:0], 1'b0};
+    for (int step = 1; step < 16; step = step * 2) begin
+      parity = parity ^ (parity << step);
     end
+    ride_lanes = parity;
   end
 
   assign present_load = ~str_valid | str_ready;

@@ -103,6 +103,7 @@ module jce_top #(
   logic         acc_valid;
   logic [5:0]   acc_tag;
   logic         str_accept;
+  logic [5:0]   str_accept_tag;
   logic [5:0]   str_accept_column;
   logic         fetch_idle;
   logic         desc_ready;
@@ -269,6 +270,7 @@ module jce_top #(
     .acc_valid       (acc_valid),
     .acc_tag         (acc_tag),
     .str_accept      (str_accept),
+    .str_accept_tag  (str_accept_tag),
     .str_accept_column (str_accept_column),
     .str_valid       (str_valid),
     .str_ready       (str_ready),
@@ -328,7 +330,7 @@ module jce_top #(
     .clk            (string_clk),
     .rst_n          (core_rst_n_int),
     .col_valid      (str_accept),
-    .col_tag        (acc_tag),
+    .col_tag        (str_accept_tag),
     .col_column     (str_accept_column),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
