@@ -428,8 +428,7 @@ Latency and throughput
      - one every two cycles
    * - Strings
      - 16 record bytes a cycle, where every 12 consecutive string fields hold
-       at least 384 record bytes (32 a field) and no beat holds parts of
-       three strings
+       at least 384 record bytes (32 a field)
 
 Power-of-five table
 -------------------

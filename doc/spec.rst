@@ -152,7 +152,8 @@ port reads a beat a cycle, so the reads have no slack, while descriptors are
 accepted one every two cycles at most. A run of short strings after a long
 one is therefore read from fields accepted while the long one was read, and
 the queue must hold them. Numbers and timestamps enter only an empty queue,
-so the ring holds strings and descriptor errors alone, in 39 bits each.
+so the ring holds strings and descriptor errors alone, in 76 bits each, 37 of
+them for the riders that join an entry.
 
 A caster's multiply array serves a number for four cycles, so a caster takes a
 new number only when its previous input is at least four cycles back. The
@@ -175,22 +176,28 @@ reads them in consecutive cycles, aligns the text to byte 0 of a 32-byte
 with a flag and returns software (number) or null (timestamp). A beat that the
 previous field already read is reused without a read.
 
-A string is streamed to the escape decoder one beat a cycle. Each presentation
-carries the beat, a mask of the lanes that hold string content, the lanes where
-strings start and the lanes where they end. One presentation can carry the
-end of one string, or a whole string, and the start of the next, so a record
-with one 49-character string takes about four cycles, not five. It can also
-carry the end of one string and the whole of the next, which the fetch marks
-at acceptance and takes with the first string's last read, so that beat is
-read and presented once. A presentation never holds more than two strings,
-and a third string that starts in such a beat is presented again. It carries
-the column of the string that ends first as well, whose tag is one less than
-the second string's, because the two were accepted one after the other. A zero-length
-string is a token with no lanes that carries both marks. The fetch marks a
-string "pad after" when, as it presents the string's last beat, the next
-field is not a string or the next string has not been accepted yet. The compactor also pads
-after a string that adds no bytes (empty or malformed), so the bytes of the
-string before it never wait for a later string.
+A string is streamed to the escape decoder one beat a cycle. Each
+presentation carries the beat, a mask of the lanes that hold string content,
+the lanes where strings start and the lanes where they end, so it holds every
+string that has bytes in that beat. A beat that holds the end of one string
+and the start of the next is read and presented once, so a record with one
+49-character string takes about four cycles, not five. A string that lies
+wholly in the last beat of the string before it, after that string's end, is
+marked at acceptance as a rider. It joins the job that holds the string before
+it, wherever that job waits, and is taken with its last read, so a beat of
+short strings such as ``["a","b","c","d"]`` is read and presented once, with
+the start of the next string if it begins there. A rider accepted when no job
+waits or is in progress has nothing to join and is read again as a field of
+its own. The strings of one presentation were accepted one after the other,
+so it carries only the tag of the last one, and the tags of the others count
+down from it. Columns do not travel with the beats: the compactor looks up a
+string's column by its tag, in a table written in the cycle after the
+string's acceptance. A zero-length string is a token with no lanes that
+carries both marks. The fetch marks a string "pad after" when, as it presents
+the string's last beat, the next field is not a string or the next string has
+not been accepted yet. The compactor also pads after a string that adds no
+bytes (empty or malformed), so the bytes of the string before it never wait
+for a later string.
 
 Escape decoder
 --------------
@@ -203,7 +210,8 @@ registered state selects among them at the end. Only a mux sits in the loop.
 An escape's output bytes (1 to 4) are placed on the lane of its last input
 byte. A surrogate pair gives its four bytes on the lane of the low half's last
 hex digit. The state resets at a string's first lane. Errors are flagged on the
-lane where they are found and reach the compactor with the string's end.
+lane where they are found, gathered for each string by a segmented OR from its
+first lane, and reach the compactor on the string's last lane.
 
 Compactor and string store
 --------------------------
@@ -222,6 +230,15 @@ beat in which each string starts is kept in flops until the string commits,
 because the SRAMs have no write mask and a rollback must restore the bytes of
 the string before it. Padding (see ``interface.rst``) fills the partial beat
 with zeros and writes it.
+
+A presentation can end several strings. For each one that does, the
+compactor queues a record (four deep) with the write offset, the open
+string's start, the start and end lanes, the malformed ends and the bytes
+through each lane, and unpacks the records into one string result a cycle,
+lowest end first. A malformed string that a later string start follows in the
+same presentation ends a pass, because its rollback and padding move the
+strings after it. The presentation is then taken again in the next cycle,
+from the lane after that string's end.
 
 Casters
 -------
