@@ -221,15 +221,15 @@ ci-jce2-flow:
 	$(MAKE) LEVEL=jce2 THREADS=8 eq
 	$(MAKE) LEVEL=jce2 THREADS=8 early
 
-# The synthesized netlists of release 1.6, byte for byte, so that a change in
+# The synthesized netlists of release 1.8, byte for byte, so that a change in
 # synthesis or RTL shows before any layout
-GUARD_SHA256_jce := dae219fedbdf8f2cbfb569f7adb080aa3fea9ee72aaf7ecf9f82edd272a70691
-GUARD_SHA256_jce2 := b1f7d599ca28c230abee65261a3b4b0708ebe0f3e894516e51fd378a90359ce3
+GUARD_SHA256_jce := aefeee853975c2bd55dd05de2f3dd97fc5aaec8982a3e6a6e51edb74954068ec
+GUARD_SHA256_jce2 := c4a4f33197674cb5c81a95dc5722c2ee101ddeb2e48fb50c6ab73e0b09320d01
 
 synth-guard: synth
 	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -c1-64); \
-	if [ "$$sum" = $(GUARD_SHA256_$(LEVEL)) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals release 1.6's"; \
-	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from release 1.6's (sha256 $$sum)"; exit 1; fi
+	if [ "$$sum" = $(GUARD_SHA256_$(LEVEL)) ]; then echo "synth-guard: $(SYNTH_NETLIST) equals release 1.8's"; \
+	else echo "synth-guard: FAIL, $(SYNTH_NETLIST) differs from release 1.8's (sha256 $$sum)"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(CI_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(FLOW_WORK)
