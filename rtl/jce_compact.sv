@@ -23,7 +23,8 @@ module jce_compact (
   input  logic [15:0]  dec_last,
   input  logic         dec_empty,
   input  logic [15:0]  dec_bad_end,
-  input  logic [15:0]  dec_bad_split,
+  input  logic [15:0]  dec_void_end,
+  input  logic [15:0]  dec_void_split,
   input  logic [5:0]   dec_tag,
   input  logic         dec_pad,
 
@@ -69,10 +70,11 @@ module jce_compact (
   assign advance = room & result_room;
 
   // Passes
-  // A presentation in which a malformed string ends ahead of a later string
-  // start is taken in passes. The rollback and padding after that string move
-  // the later strings' start, so a pass ends with it and the next pass keeps
-  // only the lanes after it. Every other presentation is a single pass.
+  // A presentation in which a string that adds no bytes (malformed or empty)
+  // ends ahead of a later string start is taken in passes. The rollback and
+  // padding after that string move the later strings' start, so a pass ends
+  // with it and the next pass keeps only the lanes after it. Every other
+  // presentation is a single pass.
   logic [15:0] keep;
   logic [15:0] split_ends;
   logic [15:0] split_lane;
@@ -80,7 +82,7 @@ module jce_compact (
   logic [15:0] pass_lanes;
   logic        split;
 
-  assign split_ends = dec_bad_split & keep;
+  assign split_ends = dec_void_split & keep;
   assign split = dec_valid & |split_ends;
   assign split_lane = split_ends & (~split_ends + 16'd1);
   assign after_split = ~((split_lane << 1) - 16'd1);
@@ -99,6 +101,7 @@ module jce_compact (
   logic [15:0] pass_first;
   logic [15:0] pass_last;
   logic [15:0] pass_bad;
+  logic [15:0] pass_void;
   logic [15:0] in_new;
   logic [15:0] before_first;
   logic [4:0]  starts_kept;
@@ -106,6 +109,7 @@ module jce_compact (
   assign pass_first = dec_first & pass_lanes;
   assign pass_last = dec_last & pass_lanes;
   assign pass_bad = dec_bad_end & pass_lanes;
+  assign pass_void = dec_void_end & pass_lanes;
 
   // Lanes from the last start of the pass on, and lanes ahead of its first start
   always_comb begin
@@ -164,8 +168,8 @@ module jce_compact (
   logic        p_start;
   logic        p_finish;
   logic        p_open;
-  logic        p_bad;
-  logic        p_bad_old;
+  logic        p_void;
+  logic        p_void_old;
   logic        p_old_ends;
   logic        p_empty;
   logic        p_pad;
@@ -201,8 +205,8 @@ module jce_compact (
       p_start <= |pass_first | dec_empty;
       p_finish <= |pass_last | dec_empty;
       p_open <= |pass_first & ~|(pass_last & in_new);
-      p_bad <= |pass_bad;
-      p_bad_old <= |pass_bad & ~|pass_first;
+      p_void <= |pass_void;
+      p_void_old <= |pass_void & ~|pass_first;
       p_old_ends <= |(pass_last & before_first);
       p_empty <= dec_empty;
       p_pad <= dec_pad;
@@ -243,8 +247,8 @@ module jce_compact (
   logic         q_start;
   logic         q_finish;
   logic         q_open;
-  logic         q_bad;
-  logic         q_bad_old;
+  logic         q_void;
+  logic         q_void_old;
   logic         q_old_ends;
   logic         q_empty;
   logic         q_pad;
@@ -271,8 +275,8 @@ module jce_compact (
       q_start <= p_start;
       q_finish <= p_finish;
       q_open <= p_open;
-      q_bad <= p_bad;
-      q_bad_old <= p_bad_old;
+      q_void <= p_void;
+      q_void_old <= p_void_old;
       q_old_ends <= p_old_ends;
       q_empty <= p_empty;
       q_pad <= p_pad;
@@ -301,30 +305,31 @@ module jce_compact (
   logic         in_flight_odd;
 
   // Read and write requests. O0 and O1 each take one access a cycle, so a read
-  // and a write of the same parity collide. The read wins unless the
-  // accumulator is past 29 bytes, where the write must go for the room check
-  // below to hold. Both pointer compares come from flops, because the write
-  // decision heads the accumulator's long path.
+  // and a write of the same parity collide, and the write wins. A read that
+  // won let the accumulator fill past the room check behind padding, which
+  // stalled the decoder on streams that pad after every empty string. The
+  // lost read goes in the next cycle, when the pointers differ in parity.
+  // Both pointer compares come from flops, because the write decision heads
+  // the accumulator's long path.
   logic readable;
   logic store_full;
   logic out_room;
   logic read_want;
   logic write_want;
-  logic write_first;
   logic collide;
   logic read_en;
   logic write_en;
 
   assign read_want = readable && out_room;
   assign write_want = fill >= 6'd16 && !store_full;
-  assign write_first = fill > 6'd29;
   assign collide = read_want && write_want && (read_beat[0] == write_beat[0]);
-  assign read_en = read_want && !(collide && write_first);
-  assign write_en = write_want && !(collide && !write_first);
+  assign read_en = read_want && !collide;
+  assign write_en = write_want;
 
   // Events of the pass in stage Q
-  // A malformed string that started in an earlier presentation rolls back to
-  // its start. One that starts in this pass is dropped after its bytes were
+  // Only the last string of a pass can add no bytes. A malformed one that
+  // started in an earlier presentation rolls back to its start. One that
+  // starts in this pass, malformed or empty, is dropped after its bytes were
   // placed, which leaves the fill where it starts.
   logic take;
   logic rollback;
@@ -333,13 +338,13 @@ module jce_compact (
   logic pad_now;
 
   assign take = q_valid & advance;
-  assign rollback = take & q_bad & q_bad_old;
-  assign drop = take & q_bad & ~q_bad_old;
+  assign rollback = take & q_void & q_void_old;
+  assign drop = take & q_void & ~q_void_old;
   assign append = take & ~rollback;
 
   // A string that adds no bytes (empty or malformed) pads as well, so that
   // the beat holding the string before it is never held by it
-  assign pad_now = take & q_finish & (q_pad | q_bad | q_empty);
+  assign pad_now = take & q_finish & (q_pad | q_void | q_empty);
 
   // Beat written out this cycle leaves the accumulator
   logic [383:0] acc_shifted;
@@ -490,7 +495,8 @@ module jce_compact (
   // offset ahead of the pass, the open string's start, the lanes where strings
   // start and end, the malformed ends, the bytes up to each lane and the tag
   // of the first result. The room flag looks at the pass that stage Q holds
-  // next cycle.
+  // next cycle. Four records let the unpacker fall behind by the ends of a
+  // few beats of short strings without stalling the pass.
   localparam int RECORDS = 4;
 
   typedef struct packed {

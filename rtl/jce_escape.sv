@@ -27,7 +27,8 @@ module jce_escape (
   output logic [15:0]  dec_last,
   output logic         dec_empty,
   output logic [15:0]  dec_bad_end,
-  output logic [15:0]  dec_bad_split,
+  output logic [15:0]  dec_void_end,
+  output logic [15:0]  dec_void_split,
   output logic [5:0]   dec_tag,
   output logic         dec_pad,
 
@@ -365,10 +366,13 @@ module jce_escape (
 
   // Errors of each string, marked on its last lane
   // A string's errors gather from its first lane, or from lane 0 with those
-  // carried from earlier presentations, by a segmented prefix OR. A bad end
-  // that a later start follows splits the presentation in the compactor.
+  // carried from earlier presentations, by a segmented prefix OR. An end of a
+  // string that adds no bytes, malformed or empty, pads, so one that a later
+  // start follows splits the presentation in the compactor. An empty rider
+  // ends on a lane that holds none of its bytes.
   logic [15:0] string_error;
   logic [15:0] bad_end;
+  logic [15:0] void_end;
   logic        open_bad_next;
 
   always_comb begin
@@ -396,7 +400,8 @@ module jce_escape (
     end
   end
 
-  assign bad_end = beat2.empty ? 16'd0 : beat2.last & (string_error | open_at_end);
+  assign bad_end = beat2.empty ? 16'd0 : beat2.last & (string_error | (open_at_end & beat2.lane));
+  assign void_end = bad_end | (beat2.empty ? 16'd0 : beat2.first & beat2.last & ~beat2.lane);
 
   always_comb begin
     if (beat2.empty) begin
@@ -450,7 +455,8 @@ module jce_escape (
       dec_last <= beat2.last;
       dec_empty <= beat2.empty;
       dec_bad_end <= bad_end;
-      dec_bad_split <= bad_end & start_after;
+      dec_void_end <= void_end;
+      dec_void_split <= void_end & start_after;
       dec_tag <= beat2.tag;
       dec_pad <= beat2.pad;
     end

@@ -117,6 +117,7 @@ module jce_fetch #(
     logic                 chain_free;
     logic [15:0]          ride_first;
     logic [15:0]          ride_last;
+    logic [15:0]          ride_empty;
     logic [3:0]           ride_count;
     logic                 ride_free;
   } job_t;
@@ -138,6 +139,7 @@ module jce_fetch #(
     logic                 record_first;
     logic [15:0]          ride_first;
     logic [15:0]          ride_last;
+    logic [15:0]          ride_empty;
     logic [3:0]           ride_count;
     logic                 ride_free;
   } waiting_t;
@@ -168,6 +170,7 @@ module jce_fetch #(
     logic [1:0]           record;
     logic [15:0]          ride_first;
     logic [15:0]          ride_last;
+    logic [15:0]          ride_empty;
     logic [3:0]           ride_count;
   } op_t;
 
@@ -185,6 +188,7 @@ module jce_fetch #(
     logic         direct;
     logic [15:0]  ride_first;
     logic [15:0]  ride_last;
+    logic [15:0]  ride_empty;
     logic [3:0]   ride_count;
   } entry_t;
 
@@ -363,6 +367,12 @@ module jce_fetch #(
   // The job is built at acceptance, so the sequencer starts from registers.
   logic        f1_valid;
   job_t        f1_job;
+
+  // An accepted rider that joins the newest job never becomes a job itself.
+  // Whether the last field did is kept, so that an empty rider that found no
+  // job carries no later rider.
+  logic        attach;
+  logic        f1_attached;
   job_t        accept_job;
   logic [3:0]  accept_lane;
   logic        accept_long;
@@ -404,10 +414,17 @@ module jce_fetch #(
     // Rider mark. The operation riders are taken with frees at most one
     // record, so a string that ends its record never rides where the string
     // before it, or a rider ahead of it on the same operation, ends the
-    // record before.
-    accept_job.ride = accept_direct & ~string_empty & (string_span[12:4] == 9'd0) & ~f1_job.empty
-                    & (start[12:4] == f1_job.beat + f1_job.remaining) & (start[3:0] > f1_job.end_lane)
-                    & ~(f1_job.chain_free & held_last);
+    // record before. An empty string has no bytes, so it rides wherever it
+    // lies, on the lane after the last mark, and a later rider then follows
+    // that lane.
+    if (string_empty) begin
+      accept_job.ride = accept_direct & (~f1_job.empty | (f1_job.ride & f1_attached))
+                      & (f1_job.end_lane != 4'd15) & ~(f1_job.chain_free & held_last);
+    end else begin
+      accept_job.ride = accept_direct & (string_span[12:4] == 9'd0) & (~f1_job.empty | (f1_job.ride & f1_attached))
+                      & (start[12:4] == f1_job.beat + f1_job.remaining) & (start[3:0] > f1_job.end_lane)
+                      & ~(f1_job.chain_free & held_last);
+    end
     accept_job.chain_free = held_last | (accept_job.ride & f1_job.chain_free);
     case (accept_kind)
       KIND_STRING: begin
@@ -423,13 +440,22 @@ module jce_fetch #(
         accept_job.remaining = 9'd0;
       end
     endcase
+    if (string_empty & accept_job.ride) begin
+      accept_job.beat = f1_job.beat + f1_job.remaining;
+      accept_job.lane = f1_job.end_lane + 4'd1;
+      accept_job.end_lane = f1_job.end_lane + 4'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f1_valid <= 1'b0;
+      f1_attached <= 1'b0;
     end else begin
       f1_valid <= accept;
+      if (f1_valid) begin
+        f1_attached <= attach;
+      end
     end
   end
 
@@ -489,9 +515,6 @@ module jce_fetch #(
   logic [1:0] record_distance;
   logic       reuse;
 
-  // An accepted rider that joins the newest job never becomes a job itself
-  logic attach;
-
   assign job_in = pending_valid[0] ? pending : f1_job;
   assign job_in_valid = pending_valid[0] | (f1_valid & ~attach);
   assign source = current_valid ? current : job_in;
@@ -548,6 +571,7 @@ module jce_fetch #(
     with_rider = job;
     with_rider.ride_first = job.ride_first | (16'd1 << rider_job.lane);
     with_rider.ride_last = job.ride_last | (16'd1 << rider_job.end_lane);
+    with_rider.ride_empty = job.ride_empty | ({15'd0, rider_job.empty} << rider_job.lane);
     with_rider.ride_count = job.ride_count + 4'd1;
     with_rider.ride_free = job.ride_free | rider_job.free;
   endfunction
@@ -646,6 +670,7 @@ module jce_fetch #(
     if (target.remaining == 9'd0) begin
       op_next.ride_first = last_op.ride_first;
       op_next.ride_last = last_op.ride_last;
+      op_next.ride_empty = last_op.ride_empty;
       op_next.ride_count = last_op.ride_count;
     end
   end
@@ -714,6 +739,7 @@ module jce_fetch #(
     to_waiting.record_first = job.record_first;
     to_waiting.ride_first = job.ride_first;
     to_waiting.ride_last = job.ride_last;
+    to_waiting.ride_empty = job.ride_empty;
     to_waiting.ride_count = job.ride_count;
     to_waiting.ride_free = job.ride_free;
   endfunction
@@ -735,6 +761,7 @@ module jce_fetch #(
     from_waiting.record_first = entry.record_first;
     from_waiting.ride_first = entry.ride_first;
     from_waiting.ride_last = entry.ride_last;
+    from_waiting.ride_empty = entry.ride_empty;
     from_waiting.ride_count = entry.ride_count;
     from_waiting.ride_free = entry.ride_free;
   endfunction
@@ -764,6 +791,7 @@ module jce_fetch #(
     if (attach_ring) begin
       backlog[backlog_newest].ride_first <= backlog[backlog_newest].ride_first | (16'd1 << f1_job.lane);
       backlog[backlog_newest].ride_last <= backlog[backlog_newest].ride_last | (16'd1 << f1_job.end_lane);
+      backlog[backlog_newest].ride_empty <= backlog[backlog_newest].ride_empty | ({15'd0, f1_job.empty} << f1_job.lane);
       backlog[backlog_newest].ride_count <= backlog[backlog_newest].ride_count + 4'd1;
       backlog[backlog_newest].ride_free <= backlog[backlog_newest].ride_free | f1_job.free;
     end
@@ -1142,6 +1170,7 @@ module jce_fetch #(
       queue[queue_write].direct <= data_q.direct;
       queue[queue_write].ride_first <= data_q.ride_first;
       queue[queue_write].ride_last <= data_q.ride_last;
+      queue[queue_write].ride_empty <= data_q.ride_empty;
       queue[queue_write].ride_count <= data_q.ride_count;
     end
   end
@@ -1183,14 +1212,15 @@ module jce_fetch #(
 
   // Riders do not overlap, so a lane lies inside one when the starts up to it
   // and the ends before it add up to an odd count. The parity is a prefix
-  // tree, because a chain of 16 lanes is too slow behind the queue read.
+  // tree, because a chain of 16 lanes is too slow behind the queue read. An
+  // empty rider marks a lane that holds no byte of it.
   always_comb begin
     logic [15:0] parity;
     parity = head.ride_first ^ {head.ride_last[14:0], 1'b0};
     for (int step = 1; step < 16; step = step * 2) begin
       parity = parity ^ (parity << step);
     end
-    ride_lanes = parity;
+    ride_lanes = parity & ~head.ride_empty;
   end
 
   assign present_load = ~str_valid | str_ready;

@@ -148,7 +148,8 @@ module jce_top #(
   logic [15:0]  dec_last;
   logic         dec_empty;
   logic [15:0]  dec_bad_end;
-  logic [15:0]  dec_bad_split;
+  logic [15:0]  dec_void_end;
+  logic [15:0]  dec_void_split;
   logic [5:0]   dec_tag;
   logic         dec_pad;
   logic         escape_busy;
@@ -320,7 +321,8 @@ module jce_top #(
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
     .dec_bad_end    (dec_bad_end),
-    .dec_bad_split  (dec_bad_split),
+    .dec_void_end   (dec_void_end),
+    .dec_void_split (dec_void_split),
     .dec_tag        (dec_tag),
     .dec_pad        (dec_pad),
     .busy           (escape_busy)
@@ -340,7 +342,8 @@ module jce_top #(
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
     .dec_bad_end    (dec_bad_end),
-    .dec_bad_split  (dec_bad_split),
+    .dec_void_end   (dec_void_end),
+    .dec_void_split (dec_void_split),
     .dec_tag        (dec_tag),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid_int),
