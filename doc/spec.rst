@@ -152,7 +152,7 @@ port reads a beat a cycle, so the reads have no slack, while descriptors are
 accepted one every two cycles at most. A run of short strings after a long
 one is therefore read from fields accepted while the long one was read, and
 the queue must hold them. Numbers and timestamps enter only an empty queue,
-so the ring holds strings and descriptor errors alone, in 76 bits each, 37 of
+so the ring holds strings and descriptor errors alone, in 92 bits each, 53 of
 them for the riders that join an entry.
 
 A caster's multiply array serves a number for four cycles, so a caster takes a
@@ -192,8 +192,11 @@ its own. The strings of one presentation were accepted one after the other,
 so it carries only the tag of the last one, and the tags of the others count
 down from it. Columns do not travel with the beats: the compactor looks up a
 string's column by its tag, in a table written in the cycle after the
-string's acceptance. A zero-length string is a token with no lanes that
-carries both marks. The fetch marks a string "pad after" when, as it presents
+string's acceptance. A zero-length string that directly follows a string
+rides on that string's job as well, wherever it lies, with both marks on the
+lane after the last mark of the job's last beat and no lane of its own. One
+that follows any other field, or finds no job to join, is a token with no
+lanes that carries both marks. The fetch marks a string "pad after" when, as it presents
 the string's last beat, the next field is not a string or the next string has
 not been accepted yet. The compactor also pads after a string that adds no
 bytes (empty or malformed), so the bytes of the string before it never wait
@@ -223,7 +226,10 @@ lanes), and the partial beat can already hold 15, so two beats are not
 enough. When the accumulator can't take a beat, it stalls the decoder.
 
 Full beats go to O0 (even) and O1 (odd), an 8 KB circular store with one write
-and one read a cycle. A string is committed at its end, which makes its beats
+and one read a cycle. A write and a read of the same bank collide, and the
+write goes first, because the padding after an empty string can fill the
+accumulator faster than a beat a cycle for a while. The read then goes in
+the next cycle. A string is committed at its end, which makes its beats
 readable and sends its result. A malformed string rolls the write pointer and
 the accumulator back to the string's start, so none of its bytes leave. The
 beat in which each string starts is kept in flops until the string commits,
@@ -237,7 +243,8 @@ string's start, the start and end lanes, the malformed ends and the bytes
 through each lane, and unpacks the records into one string result a cycle,
 lowest end first. A malformed string that a later string start follows in the
 same presentation ends a pass, because its rollback and padding move the
-strings after it. The presentation is then taken again in the next cycle,
+strings after it. So does an empty string that a later string start follows,
+since it is padded after as well. The presentation is then taken again in the next cycle,
 from the lane after that string's end.
 
 Casters
