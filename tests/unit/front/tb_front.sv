@@ -48,6 +48,8 @@ module tb_front #(
   logic         accept_ok = 1'b1;
   logic         acc_valid;
   logic [5:0]   acc_tag;
+  logic         str_accept;
+  logic [5:0]   str_accept_column;
   logic         str_valid;
   logic         str_ready = 1'b1;
   logic [127:0] str_data;
@@ -56,8 +58,6 @@ module tb_front #(
   logic [15:0]  str_last;
   logic         str_empty;
   logic [5:0]   str_tag;
-  logic [5:0]   str_column;
-  logic [5:0]   str_end_column;
   logic         str_pad;
   logic [N_CASTERS-1:0] num_valid;
   logic [255:0] num_text;
@@ -128,6 +128,8 @@ module tb_front #(
     .accept_ok       (accept_ok),
     .acc_valid       (acc_valid),
     .acc_tag         (acc_tag),
+    .str_accept      (str_accept),
+    .str_accept_column (str_accept_column),
     .str_valid       (str_valid),
     .str_ready       (str_ready),
     .str_data        (str_data),
@@ -136,8 +138,6 @@ module tb_front #(
     .str_last        (str_last),
     .str_empty       (str_empty),
     .str_tag         (str_tag),
-    .str_column      (str_column),
-    .str_end_column  (str_end_column),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
     .num_text        (num_text),
@@ -172,6 +172,7 @@ module tb_front #(
   int string_heavy;
   int number_heavy;
   int big_records;
+  int array_dense;
   int record_total;
   int load_beats;
   int layout;
@@ -184,6 +185,7 @@ module tb_front #(
   localparam int LAYOUT_STRINGS = 2;
   localparam int LAYOUT_SINGLE = 3;
   localparam int LAYOUT_WIDE_TIMESTAMPS = 4;
+  localparam int LAYOUT_ARRAY = 5;
 
   // Records, beats and fields
   byte         stream [];
@@ -191,6 +193,8 @@ module tb_front #(
   int          record_length [MAX_RECORDS];
   int          record_last_beat [MAX_RECORDS];
   int          record_first_field [MAX_RECORDS];
+  int          record_first_beat [MAX_RECORDS];
+  int          record_first_lane [MAX_RECORDS];
   int          records;
   logic [127:0] beat_data [MAX_BEATS];
   logic        beat_last [MAX_BEATS];
@@ -243,6 +247,7 @@ module tb_front #(
     int kind;
     int gap;
     int record;
+    bit dense;
     int order [$];
     record = records;
     first_field = fields;
@@ -305,6 +310,30 @@ module tb_front #(
         fields++;
       end
       record_length[record] = position + 2;
+    end else if (layout == LAYOUT_ARRAY) begin
+      // {"t":["a","bc","d"],"d":"...100 to 340 characters..."}: three to six
+      // short strings that share beats, then a long one. Dense records hold
+      // up to 16 strings of one byte, abutting or one byte apart.
+      dense = array_dense && pick(2) == 0;
+      count = dense ? 3 + pick(14) : 3 + pick(4);
+      position = 7;
+      for (int f = 0; f < count; f++) begin
+        length = dense ? 1 : 1 + pick(2);
+        field_record[fields] = record;
+        field_offset[fields] = position;
+        field_length[fields] = length;
+        field_column[fields] = column_of(EXPECT_STRING);
+        position += length + (dense ? pick(2) : 3);
+        fields++;
+      end
+      position += 5;
+      length = 100 + pick(241);
+      field_record[fields] = record;
+      field_offset[fields] = position;
+      field_length[fields] = length;
+      field_column[fields] = column_of(EXPECT_STRING);
+      fields++;
+      record_length[record] = position + length + 2;
     end else if (layout == LAYOUT_SINGLE) begin
       // {"abcd":"...49 characters..."}
       field_record[fields] = record;
@@ -434,6 +463,8 @@ module tb_front #(
         continue;
       end
       position = record_base[r];
+      record_first_beat[r] = beats;
+      record_first_lane[r] = lane;
       for (int i = 0; i < length; i++) begin
         beat[8 * lane +: 8] = stream[position + i];
         lane++;
@@ -479,6 +510,10 @@ module tb_front #(
     column_type[2] = 2'd2;
     column_type[3] = 2'd3;
     for (int c = 0; c < 4; c++) type_map[2 * c +: 2] = column_type[c];
+    if (layout == LAYOUT_ARRAY) begin
+      for (int c = 0; c < 64; c++) column_type[c] = 2'd0;
+      type_map = '0;
+    end
     records = 0;
     fields = 0;
     base = 0;
@@ -562,12 +597,32 @@ module tb_front #(
   int expect_error [$];
   int accepted_last = -1;
 
+  // Column table as the compactor keeps it, written at each string acceptance
+  logic [5:0] column_table [64];
+  logic       column_written [64];
+
+  initial begin
+    for (int t = 0; t < 64; t++) column_written[t] = 1'b0;
+  end
+
   always @(posedge clk) begin
     accepted_last <= rst_n && acc_valid ? accepted : -1;
+    if (rst_n && str_accept && !acc_valid) fail("str_accept without acc_valid");
     if (rst_n && acc_valid) begin
       checks++;
       if (!(west_desc_valid && west_desc_ready)) fail("acc_valid without a handshake");
       if (acc_tag != 6'(accepted)) fail($sformatf("acc_tag %0d, expected %0d", acc_tag, accepted % 64));
+      if (str_accept != (field_kind[accepted] == EXPECT_STRING)) begin
+        fail($sformatf("str_accept %0d for tag %0d of kind %0d", str_accept, accepted % 64, field_kind[accepted]));
+      end
+      if (str_accept) begin
+        if (str_accept_column != 6'(field_column[accepted])) begin
+          fail($sformatf("str_accept_column %0d for tag %0d, expected %0d", str_accept_column, accepted % 64,
+                         field_column[accepted]));
+        end
+        column_table[acc_tag] = str_accept_column;
+        column_written[acc_tag] = 1'b1;
+      end
       accept_cycle[accepted] = cycle;
       case (field_kind[accepted])
         EXPECT_STRING: expect_string.push_back(accepted);
@@ -691,13 +746,24 @@ module tb_front #(
   int          current_field;
   byte         collected [$];
   logic        str_was_waiting = 1'b0;
-  logic [195:0] str_held;
+  logic [183:0] str_held;
   longint      string_bytes = 0;
   longint      presentations = 0;
   longint      merged = 0;
+  longint      crowded = 0;
+  int          most_strings = 0;
   longint      first_presentation = -1;
   longint      last_presentation = 0;
   longint      string_start [MAX_FIELDS];
+  int          beat_presented [MAX_BEATS];
+  int          beat_reads [MAX_BEATS];
+
+  // Position in the beat stream of byte p of string field f
+  function automatic int stream_position(int f, int p);
+    int record;
+    record = field_record[f];
+    return 16 * record_first_beat[record] + record_first_lane[record] + field_offset[f] + p;
+  endfunction
 
   task automatic finish_string();
     int f;
@@ -712,6 +778,12 @@ module tb_front #(
         end
       end
     end
+    checks++;
+    if (!column_written[f % 64] || column_table[f % 64] != 6'(field_column[f])) begin
+      fail($sformatf("string tag %0d ends with column %0d in the table, expected %0d", f % 64,
+                     column_table[f % 64], field_column[f]));
+    end
+    column_written[f % 64] = 1'b0;
     string_bytes += field_length[f];
     collected.delete();
     in_string = 1'b0;
@@ -729,20 +801,19 @@ module tb_front #(
     in_string = 1'b1;
   endtask
 
-  // A presentation holds at most two strings. It carries the tag and column
-  // of the last string that starts in it, and with two strings the end
-  // column of the first, which was accepted just before the second. The pad
-  // mark belongs to the last string, which must end here.
+  // A presentation holds the strings of one beat, which were accepted one
+  // after the other, and carries the tag of the last of them. The pad mark
+  // belongs to the last string, which must end here.
   always @(posedge clk) begin
-    if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_end_column, str_pad})) begin
+    if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_pad})) begin
       fail("string presentation changed before it was taken");
     end
     str_was_waiting <= rst_n && str_valid && !str_ready;
-    str_held <= {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_column, str_end_column, str_pad};
+    str_held <= {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_pad};
     if (rst_n && str_valid && str_ready) begin
       automatic logic [15:0] lanes = '0;
       automatic int touched [$] = {};
-      automatic int starts = 0;
+      automatic int beat = -1;
       presentations++;
       if (first_presentation < 0) first_presentation = cycle;
       last_presentation = cycle;
@@ -752,7 +823,6 @@ module tb_front #(
         start_string();
         checks++;
         if (str_tag != 6'(current_field)) fail($sformatf("str_tag %0d, expected %0d", str_tag, current_field % 64));
-        if (str_column != 6'(field_column[current_field])) fail("str_column");
         finish_string();
       end else begin
         if (in_string) touched.push_back(current_field);
@@ -761,9 +831,14 @@ module tb_front #(
             if (in_string) fail("string start inside a string");
             start_string();
             touched.push_back(current_field);
-            starts++;
           end
           if (in_string) begin
+            int position;
+            position = stream_position(current_field, collected.size());
+            if (position % 16 != i) fail($sformatf("string tag %0d byte %0d on lane %0d, expected lane %0d",
+                                                 current_field % 64, collected.size(), i, position % 16));
+            if (beat < 0) beat = position / 16;
+            else if (position / 16 != beat) fail("presentation holds bytes of two beats");
             collected.push_back(byte'(str_data[8 * i +: 8]));
             lanes[i] = 1'b1;
           end
@@ -772,24 +847,46 @@ module tb_front #(
             else finish_string();
           end
         end
-        if (touched.size() == 0) fail("presentation outside a string");
-        if (touched.size() > 2) fail($sformatf("presentation with %0d strings", touched.size()));
-        if (touched.size() == 2) begin
-          merged++;
+        if (beat >= 0 && beat < MAX_BEATS) beat_presented[beat]++;
+        if (touched.size() == 0) begin
+          fail("presentation outside a string");
+        end else begin
           checks++;
-          if (touched[1] != touched[0] + 1) fail($sformatf("strings %0d and %0d share a presentation", touched[0], touched[1]));
-          if (str_end_column != 6'(field_column[touched[0]])) fail("str_end_column");
-        end
-        if (starts > 0) begin
-          checks++;
+          if (touched.size() >= 2) merged++;
+          if (touched.size() >= 3) crowded++;
+          if (touched.size() > most_strings) most_strings = touched.size();
+          for (int k = 1; k < touched.size(); k++) begin
+            if (touched[k] != touched[k - 1] + 1) fail($sformatf("strings %0d and %0d share a presentation", touched[k - 1], touched[k]));
+          end
           if (str_tag != 6'(touched[touched.size() - 1])) begin
             fail($sformatf("str_tag %0d, expected %0d", str_tag, touched[touched.size() - 1] % 64));
           end
-          if (str_column != 6'(field_column[touched[touched.size() - 1]])) fail("str_column");
         end
         if (str_pad && (in_string || str_last == 16'd0)) fail("pad without a string end");
         if (str_lane != lanes) fail($sformatf("str_lane %h, expected %h", str_lane, lanes));
       end
+    end
+  end
+
+  // Where riders join the job that holds the string before them
+  int attach_count [4];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_fetch.attach_op) attach_count[0]++;
+      if (u_fetch.attach_current) attach_count[1]++;
+      if (u_fetch.attach_pending) attach_count[2]++;
+      if (u_fetch.attach_ring) attach_count[3]++;
+    end
+  end
+
+  // Window reads by stream beat. The window holds beat b at b mod 512, and a
+  // read only reaches a beat already taken on the west port.
+  always @(posedge clk) begin
+    if (rst_n && rd_en && !loading) begin
+      int beat;
+      beat = data_index - 1 - ((data_index - 1 - int'(rd_beat)) % 512 + 512) % 512;
+      if (beat >= 0 && beat < MAX_BEATS) beat_reads[beat]++;
     end
   end
 
@@ -823,6 +920,45 @@ module tb_front #(
     $display("rate: %0d record bytes in %0d cycles, %.3f bytes a cycle",
              record_base[high] - record_base[low], span, rate);
     if (rate < rate_floor) fail($sformatf("%.3f record bytes a cycle, at least %.2f needed", rate, rate_floor));
+  endtask
+
+  // Every beat of the middle half that holds string bytes, three or more
+  // strings included, is read once and presented once
+  task automatic shared_beat_check();
+    int strings_in [];
+    int low;
+    int high;
+    int crowded_beats;
+    int presented_again;
+    int read_again;
+    strings_in = new[beats];
+    for (int f = 0; f < fields; f++) begin
+      if (field_kind[f] == EXPECT_STRING && field_length[f] > 0) begin
+        for (int b = stream_position(f, 0) / 16; b <= stream_position(f, field_length[f] - 1) / 16; b++) begin
+          strings_in[b]++;
+        end
+      end
+    end
+    low = record_first_beat[records / 4];
+    high = record_first_beat[3 * records / 4];
+    crowded_beats = 0;
+    presented_again = 0;
+    read_again = 0;
+    for (int b = low; b < high; b++) begin
+      if (strings_in[b] >= 3) crowded_beats++;
+      if (strings_in[b] > 0) begin
+        checks++;
+        if (beat_presented[b] != 1) presented_again++;
+        if (beat_reads[b] != 1) read_again++;
+        if (beat_presented[b] != 1 || beat_reads[b] != 1) begin
+          fail($sformatf("beat %0d of %0d strings read %0d times and presented %0d times",
+                         b, strings_in[b], beat_reads[b], beat_presented[b]));
+        end
+      end
+    end
+    $display("shared beats: %0d of three or more strings in beats %0d to %0d, %0d string beats presented and %0d read other than once",
+             crowded_beats, low, high - 1, presented_again, read_again);
+    if (crowded_beats == 0) fail("no beat of three or more strings");
   endtask
 
   // Table load
@@ -880,6 +1016,7 @@ module tb_front #(
     string_heavy = 0;
     number_heavy = 0;
     big_records = 0;
+    array_dense = 0;
     record_total = 400;
     load_beats = 0;
     layout = LAYOUT_RANDOM;
@@ -965,6 +1102,20 @@ module tb_front #(
         accept_rate = 100;
         record_total = 600;
       end
+      "str_array": begin
+        layout = LAYOUT_ARRAY;
+        random_flush = 0;
+        data_rate = 100;
+        desc_rate = 100;
+        str_rate = 100;
+        accept_rate = 100;
+        record_total = 600;
+      end
+      "array_stall": begin
+        layout = LAYOUT_ARRAY;
+        array_dense = 1;
+        record_total = 300;
+      end
       "str_single": begin
         layout = LAYOUT_SINGLE;
         random_flush = 0;
@@ -1008,11 +1159,14 @@ module tb_front #(
     end
     if (in_string) fail("string left open");
     if (layout == LAYOUT_TIMESTAMPS || layout == LAYOUT_WIDE_TIMESTAMPS) rate_check_timestamps();
-    if (layout == LAYOUT_STRINGS || layout == LAYOUT_SINGLE) rate_check_strings();
+    if (test_name == "str_array" || layout == LAYOUT_STRINGS || layout == LAYOUT_SINGLE) rate_check_strings();
+    if (test_name == "str_array") shared_beat_check();
     $display("test %s: %0d cycles, %0d checks, worst number latency %0d, %0d numbers after a port wait",
              test_name, cycle, checks, worst_number_latency, port_waits);
-    $display("strings: %0d bytes in %0d presentations (%0d shared) over %0d cycles",
-             string_bytes, presentations, merged, last_presentation - first_presentation + 1);
+    $display("strings: %0d bytes in %0d presentations (%0d shared, %0d by three or more, at most %0d) over %0d cycles",
+             string_bytes, presentations, merged, crowded, most_strings, last_presentation - first_presentation + 1);
+    $display("riders joined the operation %0d, the job in progress %0d, the next job %0d, the ring %0d times",
+             attach_count[0], attach_count[1], attach_count[2], attach_count[3]);
     if (errors == 0) begin
       $display("%s: 1 passed, 0 failed", test_name);
     end else begin
