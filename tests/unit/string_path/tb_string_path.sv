@@ -10,8 +10,6 @@ module tb_string_path;
     logic [15:0]  last;
     logic         empty;
     logic [5:0]   tag;
-    logic [5:0]   column;
-    logic [5:0]   end_column;
     logic         pad;
   } present_t;
 
@@ -31,6 +29,9 @@ module tb_string_path;
 
   always #5 clk = ~clk;
 
+  logic         col_valid;
+  logic [5:0]   col_tag;
+  logic [5:0]   col_column;
   logic         str_valid;
   logic         str_ready;
   present_t     str;
@@ -41,11 +42,9 @@ module tb_string_path;
   logic [15:0]  dec_first;
   logic [15:0]  dec_last;
   logic         dec_empty;
-  logic         dec_bad;
-  logic         dec_next_bad;
+  logic [15:0]  dec_bad_end;
+  logic [15:0]  dec_bad_split;
   logic [5:0]   dec_tag;
-  logic [5:0]   dec_column;
-  logic [5:0]   dec_end_column;
   logic         dec_pad;
   logic         east_str_valid;
   logic         east_str_ready;
@@ -59,7 +58,7 @@ module tb_string_path;
 
   jce_clock_gate u_gate (
     .clk     (clk),
-    .enable  (str_valid | escape_busy | compact_busy | ~rst_n),
+    .enable  (str_valid | col_valid | escape_busy | compact_busy | ~rst_n),
     .test_en (1'b0),
     .gclk    (string_clk)
   );
@@ -75,8 +74,6 @@ module tb_string_path;
     .str_last   (str.last),
     .str_empty  (str.empty),
     .str_tag    (str.tag),
-    .str_column (str.column),
-    .str_end_column (str.end_column),
     .str_pad    (str.pad),
     .dec_valid  (dec_valid),
     .dec_ready  (dec_ready),
@@ -85,11 +82,9 @@ module tb_string_path;
     .dec_first  (dec_first),
     .dec_last   (dec_last),
     .dec_empty  (dec_empty),
-    .dec_bad    (dec_bad),
-    .dec_next_bad (dec_next_bad),
+    .dec_bad_end (dec_bad_end),
+    .dec_bad_split (dec_bad_split),
     .dec_tag    (dec_tag),
-    .dec_column (dec_column),
-    .dec_end_column (dec_end_column),
     .dec_pad    (dec_pad),
     .busy       (escape_busy)
   );
@@ -97,6 +92,9 @@ module tb_string_path;
   jce_compact u_compact (
     .clk            (string_clk),
     .rst_n          (rst_n),
+    .col_valid      (col_valid),
+    .col_tag        (col_tag),
+    .col_column     (col_column),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
     .dec_bytes      (dec_bytes),
@@ -104,11 +102,9 @@ module tb_string_path;
     .dec_first      (dec_first),
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
-    .dec_bad        (dec_bad),
-    .dec_next_bad   (dec_next_bad),
+    .dec_bad_end    (dec_bad_end),
+    .dec_bad_split  (dec_bad_split),
     .dec_tag        (dec_tag),
-    .dec_column     (dec_column),
-    .dec_end_column (dec_end_column),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid),
     .east_str_ready (east_str_ready),
@@ -206,10 +202,17 @@ module tb_string_path;
   endfunction
 
   // Record bytes, string fields and the expected outputs, built in field order
+  // A field is direct when the field accepted before it was a string, and
+  // only then may it share the presentation of the string before it. The
+  // index counts every tag taken, those of other fields included.
   typedef struct {
     int start;
     int length;
     bit pad;
+    bit ok;
+    bit direct;
+    bit share;
+    int index;
     logic [5:0] tag;
     logic [5:0] column;
   } field_t;
@@ -219,6 +222,8 @@ module tb_string_path;
   result_t  expected_results[$];
   bytes_t   expected_stream;
   int       next_tag = 0;
+  bit       after_other = 1'b0;
+  int       ride_share = 100;
   int       good_count = 0;
   int       bad_count = 0;
   int       empty_count = 0;
@@ -246,16 +251,21 @@ module tb_string_path;
     result_t result;
     bit ok;
     add_gap(gap);
+    ok = reference_decode(content, decoded);
     field.start = record.size();
     field.length = content.size();
     field.pad = pad;
+    field.ok = ok;
+    field.direct = !after_other;
+    field.share = $urandom_range(0, 99) < ride_share;
+    field.index = next_tag;
     field.tag = next_tag[5:0];
     field.column = $urandom_range(0, 63);
     next_tag++;
+    after_other = 1'b0;
     foreach (content[k]) record.push_back(content[k]);
     fields.push_back(field);
 
-    ok = reference_decode(content, decoded);
     result.tag = field.tag;
     result.column = field.column;
     if (ok) begin
@@ -272,6 +282,15 @@ module tb_string_path;
     // A string that adds no bytes pads as well
     if (pad || !ok || content.size() == 0) pad_stream();
     expected_results.push_back(result);
+  endfunction
+
+  // Fields of other kinds between strings take tags, and the string before
+  // them is padded, because the field after it is not a string
+  function automatic void add_other_fields(int count);
+    if (fields.size() > 0) fields[fields.size() - 1].pad = 1'b1;
+    pad_stream();
+    next_tag += count;
+    after_other = 1'b1;
   endfunction
 
   // Gap that puts the next string's first byte on the given lane
@@ -553,65 +572,244 @@ module tb_string_path;
     add_string(text, 5, 1'b1);
   endfunction
 
+  // Short string contents that fit the given number of lanes
+  function automatic bytes_t short_text(int room, bit malformed);
+    bytes_t text;
+    int choice;
+    if (malformed) begin
+      choice = $urandom_range(0, room >= 6 ? 5 : (room >= 2 ? 3 : 1));
+      case (choice)
+        0: push_bad_end(text, 0);
+        1: push_fault(text, 7);
+        2: push_fault(text, 0);
+        3: push_bad_end(text, 1);
+        4: push_fault(text, 3);
+        default: push_bad_end(text, 3);
+      endcase
+    end else begin
+      choice = $urandom_range(0, room >= 6 ? 3 : (room >= 2 ? 2 : 1));
+      case (choice)
+        0: push_plain(text, 1);
+        1: push_plain(text, $urandom_range(1, room > 3 ? 3 : room));
+        2: push_escape(text, 0);
+        default: push_escape(text, $urandom_range(1, 3));
+      endcase
+    end
+    return text;
+  endfunction
+
+  // Strings in one beat
+  // A group starts with the end of a string from earlier beats (lead) or
+  // with a string whole in the beat, goes on with whole strings as long as
+  // the beat has room for up to the given count, and may end with a string
+  // that starts in the beat and goes on (tail). Bit k of bad makes the k-th
+  // string of the group malformed. With strings of one byte the group starts
+  // on lane 0, so that it can hold sixteen.
+  function automatic void add_group(bit lead, int count, bit tail, int bad, int gap_limit, int size_limit);
+    bytes_t text;
+    int strings;
+    strings = 0;
+    text = {};
+    if (lead) begin
+      int end_lane;
+      end_lane = size_limit == 1 ? 0 : $urandom_range(0, 3);
+      if (bad[0] && $urandom_range(0, 1)) begin
+        push_plain(text, 16 + end_lane);
+        push_bad_end(text, 0);
+      end else begin
+        if (bad[0]) push_fault(text, $urandom_range(0, 1) ? 0 : 7);
+        push_plain(text, 17 + end_lane - text.size());
+      end
+      add_string(text, gap_to_lane(0), 1'b0);
+    end else begin
+      text = short_text(size_limit < 3 ? size_limit : 3, bad[0]);
+      add_string(text, gap_to_lane(size_limit == 1 ? 0 : $urandom_range(0, 2)), 1'b0);
+    end
+    strings++;
+
+    while (strings < count + 1) begin
+      int gap;
+      int room;
+      int lane;
+      lane = record.size() % 16;
+      gap = $urandom_range(0, gap_limit);
+      room = 16 - lane - gap;
+      if (lane == 0 || room < 1) break;
+      text = short_text(room < size_limit ? room : size_limit, bad[strings]);
+      add_string(text, gap, 1'b0);
+      strings++;
+    end
+
+    if (tail && record.size() % 16 != 0) begin
+      int gap;
+      int start_lane;
+      gap = $urandom_range(0, gap_limit);
+      start_lane = record.size() % 16 + gap;
+      if (start_lane > 15) begin
+        gap = 0;
+        start_lane = record.size() % 16;
+      end
+      text = {};
+      if (!bad[strings]) begin
+        push_plain(text, 17 - start_lane + $urandom_range(0, 24));
+      end else if ($urandom_range(0, 1)) begin
+        push_fault(text, $urandom_range(0, 8));
+        push_plain(text, 17 - start_lane + $urandom_range(0, 24));
+      end else begin
+        push_plain(text, 17 - start_lane + $urandom_range(0, 24));
+        push_bad_end(text, $urandom_range(0, 4));
+      end
+      add_string(text, gap, $urandom_range(0, 1));
+    end else begin
+      fields[fields.size() - 1].pad = $urandom_range(0, 1);
+      if (fields[fields.size() - 1].pad) pad_stream();
+    end
+  endfunction
+
+  function automatic void multi_string_cases();
+    // Every pattern of malformed strings among a lead, three whole strings
+    // and a tail, then the same without lead or tail
+    for (int shape = 0; shape < 4; shape++) begin
+      for (int bad = 0; bad < 32; bad++) begin
+        add_group(shape[0], 3, shape[1], bad, 1, 2);
+      end
+    end
+
+    // Sixteen strings of one byte in one beat, with and without a lead
+    for (int kind = 0; kind < 8; kind++) begin
+      int bad;
+      case (kind % 4)
+        0: bad = 0;
+        1: bad = 'hffff;
+        2: bad = 'h5555;
+        default: bad = $urandom_range(0, 'hffff);
+      endcase
+      add_group(kind >= 4, 15, 1'b0, bad, 0, 1);
+    end
+
+    // Abutting strings, where a malformed one ends inside an escape right
+    // before the next one starts
+    for (int lane = 0; lane < 14; lane++) begin
+      bytes_t text;
+      text = plain_text(lane);
+      push_bad_end(text, lane % 5);
+      add_string(text, gap_to_lane(0), 1'b0);
+      add_string(short_text(2, 1'b0), 0, 1'b0);
+      add_string(short_text(1, 1'b1), 0, 1'b0);
+      add_string(plain_text(20), 0, 1'b1);
+    end
+
+    // Groups of every size, some with riders presented again
+    ride_share = 80;
+    for (int n = 0; n < 300; n++) begin
+      add_group($urandom_range(0, 1), $urandom_range(1, 8), $urandom_range(0, 1),
+                $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 'hffff) & $urandom_range(0, 'hffff),
+                $urandom_range(0, 3), $urandom_range(1, 6));
+      if ($urandom_range(0, 5) == 0) add_other_fields($urandom_range(1, 3));
+    end
+    ride_share = 100;
+  endfunction
+
   function automatic void random_cases(int count);
+    ride_share = 90;
     for (int n = 0; n < count; n++) begin
       int pieces;
       bit malformed;
       int gap;
+      if ($urandom_range(0, 15) == 0) begin
+        add_group($urandom_range(0, 1), $urandom_range(1, 6), $urandom_range(0, 1),
+                  $urandom_range(0, 'hffff) & $urandom_range(0, 'hffff), $urandom_range(0, 3), $urandom_range(1, 6));
+        continue;
+      end
+      if ($urandom_range(0, 19) == 0) add_other_fields($urandom_range(1, 4));
       pieces = $urandom_range(0, 9) == 0 ? $urandom_range(20, 120) : $urandom_range(0, 12);
       malformed = $urandom_range(0, 3) == 0;
       gap = $urandom_range(0, 4) == 0 ? $urandom_range(2, 40) : $urandom_range(2, 6);
       add_string(random_text(pieces, malformed), gap, $urandom_range(0, 4) == 0);
     end
+    ride_share = 100;
   endfunction
 
   // Presentations as the fetch would make them
-  // A string that starts in the last beat of the string before it joins
-  // that presentation, unless the string before was marked to pad, which the
-  // fetch does only when no string follows at once. A string lying wholly in
-  // the beat rides along, and one that goes on carries its start there. The
-  // presentation then has the second string's tag and column and the first
-  // one's end column, and it never takes a third string.
-  present_t presents[$];
-  int       merged_count = 0;
-  int       ride_count = 0;
+  // A direct string that starts in the last beat of the string before it
+  // joins that presentation, unless the string before was marked to pad,
+  // which the fetch does only when no string follows at once. A string lying
+  // wholly in the beat rides along, and one that goes on carries its start
+  // there and closes the presentation, so a presentation can hold any number
+  // of strings. A rider accepted too late for the operation of the string
+  // before it is presented again on its own (share clear). The presentation
+  // carries the tag of its last string, and the decoder marks the last lane of
+  // each malformed string that ends there.
+  typedef struct {
+    present_t    port;
+    logic [15:0] bad_end;
+    logic [15:0] bad_split;
+    int          need;
+    int          strings;
+    int          ends;
+  } presentation_t;
 
-  function automatic present_t new_present(int beat);
-    present_t p;
-    p = '0;
+  presentation_t presents[$];
+  int            merged_count = 0;
+  int            ride_count = 0;
+  int            crowded_count = 0;
+  int            crowded_ends = 0;
+  int            most_strings = 0;
+
+  function automatic presentation_t new_present(int beat, int field);
+    presentation_t p;
+    p.port = '0;
     for (int k = 0; k < 16; k++) begin
       int at;
       at = 16 * beat + k;
-      p.data[8*k +: 8] = at < record.size() ? record[at] : 8'h00;
+      p.port.data[8*k +: 8] = at < record.size() ? record[at] : 8'h00;
     end
+    p.bad_end = '0;
+    p.bad_split = '0;
+    p.need = field + 1;
+    p.strings = 0;
+    p.ends = 0;
     return p;
   endfunction
 
+  function automatic void push_present(presentation_t p);
+    logic later;
+    later = 1'b0;
+    for (int i = 15; i >= 0; i--) begin
+      p.bad_split[i] = p.bad_end[i] & later;
+      later = later | p.port.first[i];
+    end
+    if (p.strings >= 3) crowded_count++;
+    if (p.ends >= 3) crowded_ends++;
+    if (p.strings > most_strings) most_strings = p.strings;
+    presents.push_back(p);
+  endfunction
+
   function automatic void make_presents();
-    present_t current;
+    presentation_t current;
     int current_beat;
     bit have_current;
-    bit current_pad;
-    int current_strings;
+    bit open_end;
     have_current = 1'b0;
+    open_end = 1'b0;
     current_beat = -1;
-    current_pad = 1'b0;
-    current_strings = 0;
     foreach (fields[n]) begin
       field_t f;
       int first_beat;
       int last_beat;
       f = fields[n];
       if (f.length == 0) begin
-        if (have_current) presents.push_back(current);
+        if (have_current) push_present(current);
         have_current = 1'b0;
-        current = '0;
-        current.empty = 1'b1;
-        current.tag = f.tag;
-        current.column = f.column;
-        current.end_column = f.column;
-        current.pad = f.pad;
-        presents.push_back(current);
+        open_end = 1'b0;
+        current = new_present(0, n);
+        current.port.data = '0;
+        current.port.empty = 1'b1;
+        current.port.tag = f.tag;
+        current.port.pad = f.pad;
+        current.strings = 1;
+        current.ends = 1;
+        push_present(current);
         continue;
       end
       first_beat = f.start / 16;
@@ -622,53 +820,54 @@ module tb_string_path;
         bit shared;
         lo = beat == first_beat ? f.start % 16 : 0;
         hi = beat == last_beat ? (f.start + f.length - 1) % 16 : 15;
-        shared = beat == first_beat && have_current && current_beat == beat
-            && current_strings == 1 && !current_pad;
+        shared = beat == first_beat && open_end && current_beat == beat && f.direct
+            && (first_beat != last_beat || f.share);
         if (shared) begin
-          current.tag = f.tag;
-          current.column = f.column;
-          current_strings = 2;
           if (first_beat == last_beat) ride_count++;
           else merged_count++;
         end else begin
-          if (have_current) presents.push_back(current);
-          current = new_present(beat);
-          current.end_column = f.column;
+          if (have_current) push_present(current);
+          current = new_present(beat, n);
           current_beat = beat;
           have_current = 1'b1;
-          current_pad = 1'b0;
-          current_strings = 1;
-          if (beat == first_beat) begin
-            current.tag = f.tag;
-            current.column = f.column;
-          end
         end
-        for (int k = lo; k <= hi; k++) current.lane[k] = 1'b1;
-        if (beat == first_beat) current.first[lo] = 1'b1;
+        current.port.tag = f.tag;
+        current.need = n + 1;
+        current.strings++;
+        for (int k = lo; k <= hi; k++) current.port.lane[k] = 1'b1;
+        if (beat == first_beat) current.port.first[lo] = 1'b1;
         if (beat == last_beat) begin
-          current.last[hi] = 1'b1;
-          current.pad = f.pad;
-          current_pad = f.pad;
+          current.port.last[hi] = 1'b1;
+          current.port.pad = f.pad;
+          current.bad_end[hi] = !f.ok;
+          current.ends++;
+          open_end = !f.pad;
         end else begin
-          presents.push_back(current);
+          push_present(current);
           have_current = 1'b0;
+          open_end = 1'b0;
         end
       end
     end
-    if (have_current) presents.push_back(current);
+    if (have_current) push_present(current);
   endfunction
 
   // Stimulus and checks
   int errors = 0;
+  int stream_errors = 0;
+  int result_errors = 0;
+  int decoder_errors = 0;
   int cycle = 0;
   int stall_from = -1;
   int stall_to = -1;
   int valid_gaps = 20;
+  int column_rate = 60;
   int east_stalls = 30;
   int result_stalls = 30;
   int results_seen = 0;
   int beats_seen = 0;
-  int split_count = 0;
+  int decoded_seen = 0;
+  int columns_written = 0;
   int dec_stall_cycles = 0;
   int largest_present = 0;
   int first_present_cycle = -1;
@@ -677,17 +876,19 @@ module tb_string_path;
   always @(posedge clk) cycle <= cycle + 1;
 
   // Fetch side
+  // A presentation waits for the column writes of its strings, which the
+  // fetch makes at acceptance
   initial begin
     str_valid = 1'b0;
     str = '0;
     wait (rst_n === 1'b1);
     @(negedge clk);
     foreach (presents[n]) begin
-      while ($urandom_range(0, 99) < valid_gaps) begin
+      while ($urandom_range(0, 99) < valid_gaps || columns_written < presents[n].need) begin
         str_valid = 1'b0;
         @(negedge clk);
       end
-      str = presents[n];
+      str = presents[n].port;
       str_valid = 1'b1;
       while (!str_ready) @(negedge clk);
       if (first_present_cycle < 0) first_present_cycle = cycle;
@@ -695,6 +896,32 @@ module tb_string_path;
       @(negedge clk);
     end
     str_valid = 1'b0;
+  end
+
+  // Column writes
+  // One acceptance every two cycles at most. A tag is written again only
+  // after the result of its previous field has left, which is as late as the
+  // compactor's table allows (the acceptance limit keeps it to 32).
+  initial begin
+    col_valid = 1'b0;
+    col_tag = '0;
+    col_column = '0;
+    wait (rst_n === 1'b1);
+    @(negedge clk);
+    forever begin
+      col_valid = 1'b0;
+      if (columns_written < fields.size()
+          && (results_seen >= fields.size() || fields[columns_written].index < fields[results_seen].index + 64)
+          && $urandom_range(0, 99) < column_rate) begin
+        col_valid = 1'b1;
+        col_tag = fields[columns_written].tag;
+        col_column = fields[columns_written].column;
+        columns_written++;
+        @(negedge clk);
+        col_valid = 1'b0;
+      end
+      @(negedge clk);
+    end
   end
 
   // Column writer side
@@ -717,11 +944,13 @@ module tb_string_path;
         if (at >= expected_stream.size()) begin
           if (errors < 20) $display("beat %0d: unexpected beat", beats_seen);
           errors++;
+          stream_errors++;
           break;
         end else if (east_str_data[8*k +: 8] !== expected_stream[at]) begin
           if (errors < 20) $display("beat %0d byte %0d: got %02x, expected %02x", beats_seen, k,
                                     east_str_data[8*k +: 8], expected_stream[at]);
           errors++;
+          stream_errors++;
         end
       end
       beats_seen++;
@@ -732,14 +961,78 @@ module tb_string_path;
       if (results_seen >= expected_results.size()) begin
         if (errors < 20) $display("result %0d: unexpected", results_seen);
         errors++;
+        result_errors++;
       end else if (got !== expected_results[results_seen]) begin
         if (errors < 20) $display("result %0d: got tag %0d column %0d status %0d data %016x, expected tag %0d column %0d status %0d data %016x",
                                   results_seen, sres_tag, sres_column, sres_status, sres_data,
                                   expected_results[results_seen].tag, expected_results[results_seen].column,
                                   expected_results[results_seen].status, expected_results[results_seen].data);
         errors++;
+        result_errors++;
       end
       results_seen++;
+    end
+  end
+
+  // Decoder output against the presentations: marks, tag, pad and the
+  // malformed ends, which must hold while the compactor takes its passes
+  logic         dec_waiting = 1'b0;
+  logic [631:0] dec_held;
+  int           split_presents = 0;
+  int           double_splits = 0;
+  int           whole_then_new = 0;
+
+  always @(posedge string_clk) begin
+    automatic logic [631:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_tag, dec_pad,
+                                     dec_bad_end, dec_bad_split};
+    if (rst_n && dec_waiting && !(dec_valid && marks == dec_held)) begin
+      if (errors < 20) $display("decoder output %0d changed before it was taken", decoded_seen);
+      errors++;
+      decoder_errors++;
+    end
+    dec_waiting <= rst_n && dec_valid && !dec_ready;
+    dec_held <= marks;
+    if (rst_n && dec_valid && dec_ready) begin
+      if (decoded_seen >= presents.size()) begin
+        if (errors < 20) $display("decoder output %0d: unexpected", decoded_seen);
+        errors++;
+        decoder_errors++;
+      end else begin
+        presentation_t p;
+        p = presents[decoded_seen];
+        if (dec_first !== p.port.first || dec_last !== p.port.last || dec_empty !== p.port.empty
+            || dec_tag !== p.port.tag || dec_pad !== p.port.pad
+            || dec_bad_end !== p.bad_end || dec_bad_split !== p.bad_split) begin
+          if (errors < 20) $display("decoder output %0d: first %h last %h empty %0d tag %0d pad %0d bad end %h split %h, expected %h %h %0d %0d %0d %h %h",
+                                    decoded_seen, dec_first, dec_last, dec_empty, dec_tag, dec_pad, dec_bad_end,
+                                    dec_bad_split, p.port.first, p.port.last, p.port.empty, p.port.tag, p.port.pad,
+                                    p.bad_end, p.bad_split);
+          errors++;
+          decoder_errors++;
+        end
+      end
+      if (dec_bad_split != '0) split_presents++;
+      if (!$onehot0(dec_bad_split)) double_splits++;
+      begin
+        bit open;
+        bit whole;
+        bit seen;
+        open = 1'b0;
+        whole = 1'b0;
+        seen = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+          if (dec_first[i]) begin
+            if (whole) seen = 1'b1;
+            open = 1'b1;
+          end
+          if (dec_last[i]) begin
+            whole = whole | open;
+            open = 1'b0;
+          end
+        end
+        if (seen) whole_then_new++;
+      end
+      decoded_seen++;
     end
   end
 
@@ -754,12 +1047,14 @@ module tb_string_path;
         if (dec_count[3*i +: 3] > 3'd4) begin
           $display("lane %0d count %0d", i, dec_count[3*i +: 3]);
           errors++;
+          decoder_errors++;
         end
         for (int j = i; j < 16; j++) begin
           group += dec_count[3*j +: 3];
           if (group > j - i + 4) begin
             $display("lanes %0d to %0d hold %0d bytes", i, j, group);
             errors++;
+            decoder_errors++;
           end
         end
         total += dec_count[3*i +: 3];
@@ -767,6 +1062,7 @@ module tb_string_path;
       if (total > 19) begin
         $display("presentation of %0d bytes", total);
         errors++;
+        decoder_errors++;
       end
       if (total > largest_present) largest_present = total;
       if (!dec_ready) dec_stall_cycles++;
@@ -774,6 +1070,8 @@ module tb_string_path;
   end
 
   // Coverage of the compactor's rarer events
+  int split_count = 0;
+  int second_split_count = 0;
   int rollback_in_acc = 0;
   int rollback_restored = 0;
   int restore_bypass = 0;
@@ -782,12 +1080,14 @@ module tb_string_path;
   int pad_count = 0;
   int no_room_cycles = 0;
   int full_partial_cases = 0;
-  int whole_then_new = 0;
-  int second_results = 0;
+  int two_result_records = 0;
+  int three_result_records = 0;
+  int records_full_cycles = 0;
 
   always @(posedge string_clk) begin
     if (rst_n) begin
-      if (u_compact.split && u_compact.advance && !u_compact.second_half) split_count++;
+      if (u_compact.split && u_compact.advance) split_count++;
+      if (u_compact.split && u_compact.advance && u_compact.keep != 16'hffff) second_split_count++;
       if (u_compact.rollback && u_compact.start_in_acc) rollback_in_acc++;
       if (u_compact.rollback && !u_compact.start_in_acc) rollback_restored++;
       if (u_compact.rollback && !u_compact.start_in_acc && u_compact.write_en
@@ -797,8 +1097,9 @@ module tb_string_path;
       if (u_compact.pad_now) pad_count++;
       if (!u_compact.room) no_room_cycles++;
       if (u_compact.append && u_compact.q_count == 19 && u_compact.base[3:0] == 15) full_partial_cases++;
-      if (u_compact.take && u_compact.q_whole) whole_then_new++;
-      if (u_compact.result_push_second) second_results++;
+      if (u_compact.result_load && !u_compact.record_done && u_compact.unpacked == '0) two_result_records++;
+      if (u_compact.result_load && !u_compact.record_done && u_compact.unpacked != '0) three_result_records++;
+      if (!u_compact.result_room) records_full_cycles++;
     end
   end
 
@@ -815,11 +1116,13 @@ module tb_string_path;
     if (mode == "rate") begin
       // Long plain strings with no stalls, to measure the rate
       valid_gaps = 0;
+      column_rate = 100;
       east_stalls = 0;
       result_stalls = 0;
       for (int n = 0; n < 40; n++) add_string(plain_text(200), 3, n == 39);
     end else begin
       directed_cases();
+      multi_string_cases();
       random_cases(count);
       // Hold the string stream long enough to fill the store
       stall_from = 3000;
@@ -841,7 +1144,7 @@ module tb_string_path;
     fork
       wait (results_seen == expected_results.size() && 16 * beats_seen == expected_stream.size());
       begin
-        repeat (400000) @(posedge clk);
+        repeat (600000) @(posedge clk);
         $display("timeout: %0d of %0d results, %0d of %0d beats", results_seen, expected_results.size(),
                  beats_seen, expected_stream.size() / 16);
         errors++;
@@ -855,20 +1158,29 @@ module tb_string_path;
       errors++;
     end
     if (16 * beats_seen != expected_stream.size()) errors++;
+    if (decoded_seen != presents.size()) begin
+      $display("%0d of %0d presentations left the decoder", decoded_seen, presents.size());
+      errors++;
+    end
 
-    $display("presentations with a carried start %0d, with a rider %0d, split %0d, decoder stall cycles %0d, largest %0d bytes",
-             merged_count, ride_count, split_count, dec_stall_cycles, largest_present);
-    $display("whole string then a new one %0d, two results from one presentation %0d",
-             whole_then_new, second_results);
-    $display("presentations from cycle %0d to %0d", first_present_cycle, last_present_cycle);
+    $display("presentations with a carried start %0d, with a rider %0d, of three or more strings %0d (three or more ends %0d, most %0d)",
+             merged_count, ride_count, crowded_count, crowded_ends, most_strings);
+    $display("split passes %0d (after the first split of a presentation %0d), presentations with a malformed end before a start %0d (two or more %0d)",
+             split_count, second_split_count, split_presents, double_splits);
+    $display("whole string then a new one %0d, records of two or more results %0d (three or more %0d), record queue full %0d cycles",
+             whole_then_new, two_result_records, three_result_records, records_full_cycles);
+    $display("decoder stall cycles %0d, largest %0d bytes, presentations from cycle %0d to %0d",
+             dec_stall_cycles, largest_present, first_present_cycle, last_present_cycle);
     $display("rollbacks in the accumulator %0d, from the saved beat %0d (bypass %0d), pads %0d",
              rollback_in_acc, rollback_restored, restore_bypass, pad_count);
     $display("store full %0d cycles, collisions %0d, no room %0d cycles, 19 bytes onto 15 %0d times",
              store_full_cycles, collisions, no_room_cycles, full_partial_cases);
     // The directed cases must have reached the compactor's rarer paths
-    if (mode != "rate" && (split_count == 0 || rollback_in_acc == 0 || rollback_restored == 0
-                           || restore_bypass == 0 || store_full_cycles == 0 || full_partial_cases == 0
-                           || largest_present != 19 || whole_then_new == 0 || second_results == 0)) begin
+    if (mode != "rate" && (split_count == 0 || second_split_count == 0 || rollback_in_acc == 0
+                           || rollback_restored == 0 || restore_bypass == 0 || store_full_cycles == 0
+                           || full_partial_cases == 0 || largest_present != 19 || whole_then_new == 0
+                           || two_result_records == 0 || three_result_records == 0
+                           || records_full_cycles == 0 || double_splits == 0 || most_strings != 16)) begin
       $display("a directed case missed its event");
       errors++;
     end
@@ -876,7 +1188,8 @@ module tb_string_path;
     if (errors == 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("FAIL: %0d errors (%0d stream bytes, %0d results, %0d at the decoder output)",
+               errors, stream_errors, result_errors, decoder_errors);
       $fatal(1, "string path test failed");
     end
     $finish;
