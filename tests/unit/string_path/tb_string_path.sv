@@ -43,7 +43,8 @@ module tb_string_path;
   logic [15:0]  dec_last;
   logic         dec_empty;
   logic [15:0]  dec_bad_end;
-  logic [15:0]  dec_bad_split;
+  logic [15:0]  dec_void_end;
+  logic [15:0]  dec_void_split;
   logic [5:0]   dec_tag;
   logic         dec_pad;
   logic         east_str_valid;
@@ -83,7 +84,8 @@ module tb_string_path;
     .dec_last   (dec_last),
     .dec_empty  (dec_empty),
     .dec_bad_end (dec_bad_end),
-    .dec_bad_split (dec_bad_split),
+    .dec_void_end (dec_void_end),
+    .dec_void_split (dec_void_split),
     .dec_tag    (dec_tag),
     .dec_pad    (dec_pad),
     .busy       (escape_busy)
@@ -103,7 +105,8 @@ module tb_string_path;
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
     .dec_bad_end    (dec_bad_end),
-    .dec_bad_split  (dec_bad_split),
+    .dec_void_end   (dec_void_end),
+    .dec_void_split (dec_void_split),
     .dec_tag        (dec_tag),
     .dec_pad        (dec_pad),
     .east_str_valid (east_str_valid),
@@ -605,7 +608,8 @@ module tb_string_path;
   // that starts in the beat and goes on (tail). Bit k of bad makes the k-th
   // string of the group malformed. With strings of one byte the group starts
   // on lane 0, so that it can hold sixteen.
-  function automatic void add_group(bit lead, int count, bit tail, int bad, int gap_limit, int size_limit);
+  function automatic void add_group(bit lead, int count, bit tail, int bad, int gap_limit, int size_limit,
+                                    int empty_rate = 0);
     bytes_t text;
     int strings;
     strings = 0;
@@ -636,6 +640,7 @@ module tb_string_path;
       room = 16 - lane - gap;
       if (lane == 0 || room < 1) break;
       text = short_text(room < size_limit ? room : size_limit, bad[strings]);
+      if ($urandom_range(0, 99) < empty_rate) text = {};
       add_string(text, gap, 1'b0);
       strings++;
     end
@@ -699,12 +704,34 @@ module tb_string_path;
       add_string(plain_text(20), 0, 1'b1);
     end
 
-    // Groups of every size, some with riders presented again
+    // Empty strings after a string ending on every lane, after a malformed
+    // one, in runs, and before a rider or a carried start
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        bytes_t text;
+        text = {};
+        if (kind == 1) begin
+          push_plain(text, 16 + lane);
+          push_bad_end(text, $urandom_range(0, 4));
+        end else begin
+          if (kind == 2) push_fault(text, 0);
+          push_plain(text, 17 + lane - text.size());
+        end
+        add_string(text, gap_to_lane(0), 1'b0);
+        add_string(plain_text(0), $urandom_range(0, 3), 1'b0);
+        if (kind == 3) add_string(plain_text(0), 0, 1'b0);
+        if ($urandom_range(0, 1)) add_string(plain_text($urandom_range(1, 2)), $urandom_range(0, 2), 1'b0);
+        add_string(plain_text($urandom_range(1, 30)), $urandom_range(0, 2), $urandom_range(0, 1));
+      end
+    end
+
+    // Groups of every size, some with riders presented again and some with
+    // empty strings
     ride_share = 80;
     for (int n = 0; n < 300; n++) begin
       add_group($urandom_range(0, 1), $urandom_range(1, 8), $urandom_range(0, 1),
                 $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 'hffff) & $urandom_range(0, 'hffff),
-                $urandom_range(0, 3), $urandom_range(1, 6));
+                $urandom_range(0, 3), $urandom_range(1, 6), $urandom_range(0, 1) ? 25 : 0);
       if ($urandom_range(0, 5) == 0) add_other_fields($urandom_range(1, 3));
     end
     ride_share = 100;
@@ -718,7 +745,7 @@ module tb_string_path;
       int gap;
       if ($urandom_range(0, 15) == 0) begin
         add_group($urandom_range(0, 1), $urandom_range(1, 6), $urandom_range(0, 1),
-                  $urandom_range(0, 'hffff) & $urandom_range(0, 'hffff), $urandom_range(0, 3), $urandom_range(1, 6));
+                  $urandom_range(0, 'hffff) & $urandom_range(0, 'hffff), $urandom_range(0, 3), $urandom_range(1, 6), 15);
         continue;
       end
       if ($urandom_range(0, 19) == 0) add_other_fields($urandom_range(1, 4));
@@ -737,13 +764,17 @@ module tb_string_path;
   // wholly in the beat rides along, and one that goes on carries its start
   // there and closes the presentation, so a presentation can hold any number
   // of strings. A rider accepted too late for the operation of the string
-  // before it is presented again on its own (share clear). The presentation
-  // carries the tag of its last string, and the decoder marks the last lane of
-  // each malformed string that ends there.
+  // before it is presented again on its own (share clear). An empty string
+  // rides in the same way wherever it lies, on the lane after the last mark
+  // and with no lane of bytes, so a later string shares the beat only if it
+  // starts past that lane. The presentation carries the tag of its last
+  // string, and the decoder marks the last lane of each malformed string that
+  // ends there and, as void ends, those of empty riders as well.
   typedef struct {
     present_t    port;
     logic [15:0] bad_end;
-    logic [15:0] bad_split;
+    logic [15:0] void_end;
+    logic [15:0] void_split;
     int          need;
     int          strings;
     int          ends;
@@ -755,6 +786,15 @@ module tb_string_path;
   int            crowded_count = 0;
   int            crowded_ends = 0;
   int            most_strings = 0;
+  int            empty_ride_count = 0;
+
+  // Highest lane that holds a mark, or -1
+  function automatic int top_mark(presentation_t p);
+    for (int i = 15; i >= 0; i--) begin
+      if (p.port.first[i] || p.port.last[i]) return i;
+    end
+    return -1;
+  endfunction
 
   function automatic presentation_t new_present(int beat, int field);
     presentation_t p;
@@ -765,7 +805,8 @@ module tb_string_path;
       p.port.data[8*k +: 8] = at < record.size() ? record[at] : 8'h00;
     end
     p.bad_end = '0;
-    p.bad_split = '0;
+    p.void_end = '0;
+    p.void_split = '0;
     p.need = field + 1;
     p.strings = 0;
     p.ends = 0;
@@ -775,8 +816,9 @@ module tb_string_path;
   function automatic void push_present(presentation_t p);
     logic later;
     later = 1'b0;
+    p.void_end = p.void_end | p.bad_end;
     for (int i = 15; i >= 0; i--) begin
-      p.bad_split[i] = p.bad_end[i] & later;
+      p.void_split[i] = p.void_end[i] & later;
       later = later | p.port.first[i];
     end
     if (p.strings >= 3) crowded_count++;
@@ -798,6 +840,25 @@ module tb_string_path;
       int first_beat;
       int last_beat;
       f = fields[n];
+
+      // An empty string rides on the lane after the last mark, with no lane
+      // of bytes, unless the string before it ends on lane 15
+      if (f.length == 0 && have_current && open_end && f.direct && f.share && top_mark(current) < 15) begin
+        int lane;
+        lane = top_mark(current) + 1;
+        current.port.first[lane] = 1'b1;
+        current.port.last[lane] = 1'b1;
+        current.port.tag = f.tag;
+        current.port.pad = f.pad;
+        current.void_end[lane] = 1'b1;
+        current.need = n + 1;
+        current.strings++;
+        current.ends++;
+        open_end = !f.pad;
+        ride_count++;
+        empty_ride_count++;
+        continue;
+      end
       if (f.length == 0) begin
         if (have_current) push_present(current);
         have_current = 1'b0;
@@ -821,7 +882,7 @@ module tb_string_path;
         lo = beat == first_beat ? f.start % 16 : 0;
         hi = beat == last_beat ? (f.start + f.length - 1) % 16 : 15;
         shared = beat == first_beat && open_end && current_beat == beat && f.direct
-            && (first_beat != last_beat || f.share);
+            && (first_beat != last_beat || f.share) && lo > top_mark(current);
         if (shared) begin
           if (first_beat == last_beat) ride_count++;
           else merged_count++;
@@ -975,16 +1036,18 @@ module tb_string_path;
   end
 
   // Decoder output against the presentations: marks, tag, pad and the
-  // malformed ends, which must hold while the compactor takes its passes
+  // malformed and void ends, which must hold while the compactor takes its
+  // passes
   logic         dec_waiting = 1'b0;
-  logic [631:0] dec_held;
+  logic [647:0] dec_held;
   int           split_presents = 0;
   int           double_splits = 0;
   int           whole_then_new = 0;
+  int           empty_splits = 0;
 
   always @(posedge string_clk) begin
-    automatic logic [631:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_tag, dec_pad,
-                                     dec_bad_end, dec_bad_split};
+    automatic logic [647:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_tag, dec_pad,
+                                     dec_bad_end, dec_void_end, dec_void_split};
     if (rst_n && dec_waiting && !(dec_valid && marks == dec_held)) begin
       if (errors < 20) $display("decoder output %0d changed before it was taken", decoded_seen);
       errors++;
@@ -1002,17 +1065,18 @@ module tb_string_path;
         p = presents[decoded_seen];
         if (dec_first !== p.port.first || dec_last !== p.port.last || dec_empty !== p.port.empty
             || dec_tag !== p.port.tag || dec_pad !== p.port.pad
-            || dec_bad_end !== p.bad_end || dec_bad_split !== p.bad_split) begin
-          if (errors < 20) $display("decoder output %0d: first %h last %h empty %0d tag %0d pad %0d bad end %h split %h, expected %h %h %0d %0d %0d %h %h",
+            || dec_bad_end !== p.bad_end || dec_void_end !== p.void_end || dec_void_split !== p.void_split) begin
+          if (errors < 20) $display("decoder output %0d: first %h last %h empty %0d tag %0d pad %0d bad end %h void end %h split %h, expected %h %h %0d %0d %0d %h %h %h",
                                     decoded_seen, dec_first, dec_last, dec_empty, dec_tag, dec_pad, dec_bad_end,
-                                    dec_bad_split, p.port.first, p.port.last, p.port.empty, p.port.tag, p.port.pad,
-                                    p.bad_end, p.bad_split);
+                                    dec_void_end, dec_void_split, p.port.first, p.port.last, p.port.empty, p.port.tag,
+                                    p.port.pad, p.bad_end, p.void_end, p.void_split);
           errors++;
           decoder_errors++;
         end
       end
-      if (dec_bad_split != '0) split_presents++;
-      if (!$onehot0(dec_bad_split)) double_splits++;
+      if (dec_void_split != '0) split_presents++;
+      if (!$onehot0(dec_void_split)) double_splits++;
+      if ((dec_void_split & ~dec_bad_end) != '0) empty_splits++;
       begin
         bit open;
         bit whole;
@@ -1094,6 +1158,11 @@ module tb_string_path;
           && u_compact.write_beat == u_compact.start_beat) restore_bypass++;
       if (u_compact.fill >= 16 && !u_compact.write_want) store_full_cycles++;
       if (u_compact.collide) collisions++;
+      // A store write wins a bank collision, and the read goes next cycle
+      if (u_compact.collide && (!u_compact.write_en || u_compact.read_en)) begin
+        if (errors < 20) $display("collision at cycle %0d: write %0d, read %0d", cycle, u_compact.write_en, u_compact.read_en);
+        errors++;
+      end
       if (u_compact.pad_now) pad_count++;
       if (!u_compact.room) no_room_cycles++;
       if (u_compact.append && u_compact.q_count == 19 && u_compact.base[3:0] == 15) full_partial_cases++;
@@ -1165,8 +1234,9 @@ module tb_string_path;
 
     $display("presentations with a carried start %0d, with a rider %0d, of three or more strings %0d (three or more ends %0d, most %0d)",
              merged_count, ride_count, crowded_count, crowded_ends, most_strings);
-    $display("split passes %0d (after the first split of a presentation %0d), presentations with a malformed end before a start %0d (two or more %0d)",
-             split_count, second_split_count, split_presents, double_splits);
+    $display("split passes %0d (after the first split of a presentation %0d), presentations with a void end before a start %0d (two or more %0d, after an empty string %0d)",
+             split_count, second_split_count, split_presents, double_splits, empty_splits);
+    $display("empty strings riding on the string before them %0d", empty_ride_count);
     $display("whole string then a new one %0d, records of two or more results %0d (three or more %0d), record queue full %0d cycles",
              whole_then_new, two_result_records, three_result_records, records_full_cycles);
     $display("decoder stall cycles %0d, largest %0d bytes, presentations from cycle %0d to %0d",
@@ -1180,7 +1250,8 @@ module tb_string_path;
                            || rollback_restored == 0 || restore_bypass == 0 || store_full_cycles == 0
                            || full_partial_cases == 0 || largest_present != 19 || whole_then_new == 0
                            || two_result_records == 0 || three_result_records == 0
-                           || records_full_cycles == 0 || double_splits == 0 || most_strings != 16)) begin
+                           || records_full_cycles == 0 || double_splits == 0 || most_strings != 16
+                           || collisions == 0 || empty_ride_count == 0 || empty_splits == 0)) begin
       $display("a directed case missed its event");
       errors++;
     end
