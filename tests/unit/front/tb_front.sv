@@ -49,6 +49,7 @@ module tb_front #(
   logic         acc_valid;
   logic [5:0]   acc_tag;
   logic         str_accept;
+  logic [5:0]   str_accept_tag;
   logic [5:0]   str_accept_column;
   logic         str_valid;
   logic         str_ready = 1'b1;
@@ -129,6 +130,7 @@ module tb_front #(
     .acc_valid       (acc_valid),
     .acc_tag         (acc_tag),
     .str_accept      (str_accept),
+    .str_accept_tag  (str_accept_tag),
     .str_accept_column (str_accept_column),
     .str_valid       (str_valid),
     .str_ready       (str_ready),
@@ -313,12 +315,13 @@ module tb_front #(
     end else if (layout == LAYOUT_ARRAY) begin
       // {"t":["a","bc","d"],"d":"...100 to 340 characters..."}: three to six
       // short strings that share beats, then a long one. Dense records hold
-      // up to 16 strings of one byte, abutting or one byte apart.
+      // up to 16 strings of one byte, abutting or one byte apart. One short
+      // string in five is empty.
       dense = array_dense && pick(2) == 0;
       count = dense ? 3 + pick(14) : 3 + pick(4);
       position = 7;
       for (int f = 0; f < count; f++) begin
-        length = dense ? 1 : 1 + pick(2);
+        length = pick(5) == 0 ? 0 : (dense ? 1 : 1 + pick(2));
         field_record[fields] = record;
         field_offset[fields] = position;
         field_length[fields] = length;
@@ -597,9 +600,12 @@ module tb_front #(
   int expect_error [$];
   int accepted_last = -1;
 
-  // Column table as the compactor keeps it, written at each string acceptance
+  // Column table as the compactor keeps it, written a cycle after each string
+  // acceptance. Whether a job waited or was in progress then decides whether
+  // an empty string after a string rides on it.
   logic [5:0] column_table [64];
   logic       column_written [64];
+  logic       job_waited [MAX_FIELDS];
 
   initial begin
     for (int t = 0; t < 64; t++) column_written[t] = 1'b0;
@@ -607,22 +613,10 @@ module tb_front #(
 
   always @(posedge clk) begin
     accepted_last <= rst_n && acc_valid ? accepted : -1;
-    if (rst_n && str_accept && !acc_valid) fail("str_accept without acc_valid");
     if (rst_n && acc_valid) begin
       checks++;
       if (!(west_desc_valid && west_desc_ready)) fail("acc_valid without a handshake");
       if (acc_tag != 6'(accepted)) fail($sformatf("acc_tag %0d, expected %0d", acc_tag, accepted % 64));
-      if (str_accept != (field_kind[accepted] == EXPECT_STRING)) begin
-        fail($sformatf("str_accept %0d for tag %0d of kind %0d", str_accept, accepted % 64, field_kind[accepted]));
-      end
-      if (str_accept) begin
-        if (str_accept_column != 6'(field_column[accepted])) begin
-          fail($sformatf("str_accept_column %0d for tag %0d, expected %0d", str_accept_column, accepted % 64,
-                         field_column[accepted]));
-        end
-        column_table[acc_tag] = str_accept_column;
-        column_written[acc_tag] = 1'b1;
-      end
       accept_cycle[accepted] = cycle;
       case (field_kind[accepted])
         EXPECT_STRING: expect_string.push_back(accepted);
@@ -633,6 +627,29 @@ module tb_front #(
       accepted++;
     end
     if (rst_n && west_desc_valid && west_desc_ready && !acc_valid) fail("handshake without acc_valid");
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && str_accept && accepted_last < 0) fail("str_accept without an acceptance the cycle before");
+    if (rst_n && accepted_last >= 0) begin
+      checks++;
+      if (str_accept != (field_kind[accepted_last] == EXPECT_STRING)) begin
+        fail($sformatf("str_accept %0d for tag %0d of kind %0d", str_accept, accepted_last % 64,
+                       field_kind[accepted_last]));
+      end
+      if (str_accept) begin
+        if (str_accept_tag != 6'(accepted_last)) begin
+          fail($sformatf("str_accept_tag %0d, expected %0d", str_accept_tag, accepted_last % 64));
+        end
+        if (str_accept_column != 6'(field_column[accepted_last])) begin
+          fail($sformatf("str_accept_column %0d for tag %0d, expected %0d", str_accept_column,
+                         accepted_last % 64, field_column[accepted_last]));
+        end
+        column_table[str_accept_tag] = str_accept_column;
+        column_written[str_accept_tag] = 1'b1;
+        job_waited[accepted_last] = u_fetch.current_valid || u_fetch.pending_valid[0];
+      end
+    end
   end
 
   // Window checks
@@ -758,11 +775,42 @@ module tb_front #(
   int          beat_presented [MAX_BEATS];
   int          beat_reads [MAX_BEATS];
 
+  // Empty strings on the lane after the string before them, or alone
+  int          empty_lane [MAX_FIELDS];
+  int          empty_riders = 0;
+  int          empty_tokens = 0;
+
   // Position in the beat stream of byte p of string field f
   function automatic int stream_position(int f, int p);
     int record;
     record = field_record[f];
     return 16 * record_first_beat[record] + record_first_lane[record] + field_offset[f] + p;
+  endfunction
+
+  // An empty string after a string rides on that string's job when a job
+  // waited or was in progress a cycle after its acceptance. It can't when the
+  // string before it ends on lane 15, when that string was an empty one alone,
+  // or when both end their records. The record rule is taken loosely here, as
+  // any string back to a record end could have ridden.
+  function automatic bit empty_must_ride(int f);
+    int previous;
+    int end_lane;
+    if (f == 0 || field_kind[f - 1] != EXPECT_STRING || !job_waited[f]) return 1'b0;
+    previous = f - 1;
+    if (field_length[previous] == 0) begin
+      if (empty_lane[previous] < 0) return 1'b0;
+      end_lane = empty_lane[previous];
+    end else begin
+      end_lane = stream_position(previous, field_length[previous] - 1) % 16;
+    end
+    if (end_lane == 15) return 1'b0;
+    if (field_last[f]) begin
+      for (int g = previous; g >= 0 && field_kind[g] == EXPECT_STRING; g--) begin
+        if (field_last[g]) return 1'b0;
+        if (field_length[g] > 0 && stream_position(g, 0) / 16 != stream_position(g, field_length[g] - 1) / 16) break;
+      end
+    end
+    return 1'b1;
   endfunction
 
   task automatic finish_string();
@@ -814,6 +862,7 @@ module tb_front #(
       automatic logic [15:0] lanes = '0;
       automatic int touched [$] = {};
       automatic int beat = -1;
+      automatic int last_mark = -1;
       presentations++;
       if (first_presentation < 0) first_presentation = cycle;
       last_presentation = cycle;
@@ -823,6 +872,11 @@ module tb_front #(
         start_string();
         checks++;
         if (str_tag != 6'(current_field)) fail($sformatf("str_tag %0d, expected %0d", str_tag, current_field % 64));
+        if (empty_must_ride(current_field)) begin
+          fail($sformatf("empty string tag %0d presented on its own while a job waited", current_field % 64));
+        end
+        empty_lane[current_field] = -1;
+        empty_tokens++;
         finish_string();
       end else begin
         if (in_string) touched.push_back(current_field);
@@ -832,19 +886,34 @@ module tb_front #(
             start_string();
             touched.push_back(current_field);
           end
-          if (in_string) begin
-            int position;
-            position = stream_position(current_field, collected.size());
-            if (position % 16 != i) fail($sformatf("string tag %0d byte %0d on lane %0d, expected lane %0d",
-                                                 current_field % 64, collected.size(), i, position % 16));
-            if (beat < 0) beat = position / 16;
-            else if (position / 16 != beat) fail("presentation holds bytes of two beats");
-            collected.push_back(byte'(str_data[8 * i +: 8]));
-            lanes[i] = 1'b1;
-          end
-          if (str_last[i]) begin
-            if (!in_string) fail("string end outside a string");
-            else finish_string();
+          // An empty rider holds no byte, and sits on the lane after the last
+          // mark before it
+          if (in_string && field_length[current_field] == 0) begin
+            checks++;
+            if (!str_first[i] || !str_last[i]) fail($sformatf("empty rider tag %0d without both marks on lane %0d", current_field % 64, i));
+            if (last_mark < 0 || i != last_mark + 1) begin
+              fail($sformatf("empty rider tag %0d on lane %0d, last mark before it on lane %0d", current_field % 64, i, last_mark));
+            end
+            empty_lane[current_field] = i;
+            empty_riders++;
+            last_mark = i;
+            finish_string();
+          end else begin
+            if (str_first[i] || str_last[i]) last_mark = i;
+            if (in_string) begin
+              int position;
+              position = stream_position(current_field, collected.size());
+              if (position % 16 != i) fail($sformatf("string tag %0d byte %0d on lane %0d, expected lane %0d",
+                                                   current_field % 64, collected.size(), i, position % 16));
+              if (beat < 0) beat = position / 16;
+              else if (position / 16 != beat) fail("presentation holds bytes of two beats");
+              collected.push_back(byte'(str_data[8 * i +: 8]));
+              lanes[i] = 1'b1;
+            end
+            if (str_last[i]) begin
+              if (!in_string) fail("string end outside a string");
+              else finish_string();
+            end
           end
         end
         if (beat >= 0 && beat < MAX_BEATS) beat_presented[beat]++;
@@ -1165,6 +1234,7 @@ module tb_front #(
              test_name, cycle, checks, worst_number_latency, port_waits);
     $display("strings: %0d bytes in %0d presentations (%0d shared, %0d by three or more, at most %0d) over %0d cycles",
              string_bytes, presentations, merged, crowded, most_strings, last_presentation - first_presentation + 1);
+    $display("empty strings: %0d riders, %0d alone", empty_riders, empty_tokens);
     $display("riders joined the operation %0d, the job in progress %0d, the next job %0d, the ring %0d times",
              attach_count[0], attach_count[1], attach_count[2], attach_count[3]);
     if (errors == 0) begin
