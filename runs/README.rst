@@ -16,7 +16,9 @@ again. Runs 19 to 22 are of the grade jce2_fast (release 1.5, 855 ps), and
 runs 21 and 22 also built jce, jce2 and jce2_rev again, with run 18's routed
 DEFs byte for byte and its figures. Runs 23 to 28 are of release 1.6, the
 repairs of the string path and the register crossing, at every level. Runs 24
-to 26 were judged by the flow's final report and the utilization check alone.
+to 26 were judged by the flow's final report and the utilization check alone. Runs 33
+to 36 are of release 1.8, the string rate on beats of many strings, and run
+33's WNS is that of placement.
 Run 19 is timed at placement, once without SLVT and once
 with it. Run 14 is timed by the flow's own final report, since it ran only part
 of the sign-off. At jce2_rev the overflow is that of the change's own global
@@ -477,4 +479,59 @@ the patched RTL; the layout keeps 1.3's cells.
      - 0
      - 72,059
      - 11,480
+     - 42,132
+   * - ``r33_release_1_8.rst``
+     - eafe73f
+     - run 33, jce: placement, stopped at the clock tree
+     - -285.5
+     - -
+     - -
+     - -
+     - -
+     - 64,557
+     - -
+     - 38,616
+   * - ``r33_release_1_8.rst``
+     - 6d68cf8
+     - run 34, jce: sign-off, FAIL (hold into P0, record), utilization 60.42%
+     - +24.7
+     - 0
+     - -1.9
+     - -
+     - 0
+     - 64,548
+     - 10,853
+     - 38,616
+   * - ``r33_release_1_8.rst``
+     - b27cffd
+     - run 36, jce: clean checkout, SIGNOFF PASS, utilization 60.76% (FAIL)
+     - +10.9
+     - 0
+     - +13.1
+     - 263
+     - 0
+     - 64,923
+     - 10,977
+     - 38,616
+   * - ``r33_release_1_8.rst``
+     - b27cffd
+     - run 36, jce2: clean checkout, SIGNOFF PASS, utilization 59.98% (FAIL)
+     - +15.9
+     - 0
+     - +9.7
+     - 47
+     - 0
+     - 77,317
+     - 12,745
+     - 42,132
+   * - ``r33_release_1_8.rst``
+     - b27cffd
+     - run 36, jce2_fast: clean checkout, SIGNOFF PASS, utilization 60.19% (FAIL)
+     - +9.8
+     - 0
+     - +8.7
+     - 45
+     - 0
+     - 78,210
+     - 12,831
      - 42,132
