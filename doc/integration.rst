@@ -1968,10 +1968,10 @@ with its own views, as for release 1.3. The figures are those of run 27
      - 64.5 mW
      - 70.9 mW
 
-The string rate of 16 record bytes a cycle now holds wherever every 12
-consecutive string fields hold at least 384 record bytes and no beat holds
-parts of three strings, so a tokenizer that sends a column of short strings
-after long ones keeps the rate. ``reg_ack`` never rises from an acknowledge
+The string rate of 16 record bytes a cycle held in release 1.6 wherever
+every 12 consecutive string fields hold at least 384 record bytes, as long as
+no beat held parts of three strings. Release 1.8 lifts that limit (see
+Release 1.8). ``reg_ack`` never rises from an acknowledge
 that a core reset cut short. An access that the core has performed when its
 reset acts is acknowledged once with the data read before the reset, and the
 reset clears what such a write wrote, so software that resets the core while
@@ -2007,6 +2007,52 @@ the used cells are ``spare_063_nor2_0``, ``spare_063_nor2_1``,
 ``spare_063_ao22_0``, ``spare_072_nor2_0``, ``spare_072_nand2_0``,
 ``spare_072_oa22_0`` and ``spare_072_ao22_0``. ``jce_top_spares.txt`` of
 release 1.7 marks them, and a later change must not take them.
+
+Release 1.8 (string rate)
+-------------------------
+
+Release 1.8 holds the string rate of 16 record bytes a cycle wherever every 12
+consecutive string fields hold at least 384 record bytes, however many
+strings a beat holds. A beat of short strings such as ``["a","b","c","d"]``
+is read and presented once, and an empty string costs no cycle when it
+follows a string (``spec.rst``, Fetch). Ports, pins, outlines, macros, bumps,
+grid, reserved tracks, scan ports and the register map are those of the
+releases before, and the string results, their offsets and the padding of
+the string stream follow the same rules, but every level is placed and routed
+again, so a chip must time release 1.8 with its own views, as for release
+1.6. The figures are those of run 36 (``runs/r33_release_1_8.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - jce
+     - jce2
+     - jce2_fast
+   * - Setup at SS (func), hold at FF
+     - +10.9 ps, +13.1 ps
+     - +15.9 ps, +9.7 ps
+     - +9.8 ps at 855 ps, +8.7 ps
+   * - Utilization in the frozen outline
+     - 60.76%
+     - 59.98%
+     - 60.19%
+   * - Power at the workload (*estimate*)
+     - 64.9 mW
+     - 66.3 mW
+     - 73.0 mW
+   * - Static IR drop, worst rail (*estimate*)
+     - 1.76%
+     - 1.76%
+     - 1.93%
+
+Release 1.8 is not signed off, because the own utilization check holds the
+frozen outlines to 56% within one point, and the new string path raised the
+cell area by about 15%. Sign-off itself passes at every level listed above,
+and jce2_fast's abstract, reserved tracks and model tables equal jce2's, so
+the two still swap. Two empty strings in a row cost a cycle (15,425 record
+bytes per 1,000 cycles on records of two empty strings and one of 120
+letters).
 
 Known limits
 ------------

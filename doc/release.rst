@@ -4,7 +4,11 @@ Lightship-JCE releases
 Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner,
 but for the grade ``jce2_fast``, closed at 855 ps in jce2's outline, which
-drops into jce2's place (``integration.rst``, Release 1.5). Release 1.7 makes
+drops into jce2's place (``integration.rst``, Release 1.5). Release 1.8
+presents every string of a beat at once, so that the string rate holds
+however many strings a beat holds, and lays out every level again
+(``integration.rst``, Release 1.8). It is not signed off, because its
+utilization check fails at every level, though sign-off passes. Release 1.7 makes
 jce2_rev again on release 1.6 of jce2 (``integration.rst``, Release 1.7 of
 jce2_rev). Release 1.6
 repairs three faults of the string path and the register crossing in the RTL
@@ -20,8 +24,10 @@ jce2, and its sections Release 1.2 to Release 1.6 what changes from the
 releases before. An ECO team finds in Release 1.3 where the spares stand,
 and in Release 1.4 of jce2 which of them the ``REVISION`` change took.
 
-Release 1.7 is signed off at jce2_rev and release 1.6 at jce, jce2 and
-jce2_fast, each with SIGNOFF PASS, under the release bars too, and every own
+Release 1.8 gives ``SIGNOFF PASS`` at jce, jce2 and jce2_fast, but the own
+utilization check fails there (60.76%, 59.98% and 60.19% against 56% +- 1
+point), so it is not signed off (section Open items). Release 1.7 is signed
+off at jce2_rev and release 1.6 at jce, jce2 and jce2_fast, each with SIGNOFF PASS, under the release bars too, and every own
 check passed. Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level
 they hold: their release runs gave SIGNOFF PASS, under the release bars too, and every own
 check passed at each level. Releases 1.0 and 1.1 were not signed off, because
@@ -36,6 +42,29 @@ Each release run ran ``make signoff`` in a clean checkout with an empty build
 folder, then the sign-off command's release bars. The commits from the built
 commit to the release commit change mostly documents and run records, and
 each release below names what they change.
+
+Release 1.8 (string rate, not signed off)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 mends the string rate on beats that hold parts of three or more
+strings and on records with empty strings (``runs/r33_release_1_8.rst``). A
+string that lies wholly in the last beat of the string before it joins that
+string's job wherever it waits and is read and presented with it, an empty
+string that follows a string rides in the same way, and the compactor
+unpacks the results of a presentation one a cycle. Every level keeps its
+outline, pins, macros, grid and scan ports and is placed and routed again, so
+a chip must time release 1.8 with its own views. ``ID`` still reads version 1.
+
+Run 36 built jce, jce2 and jce2_fast from one clean checkout of b27cffd with
+an empty build folder and ``SIGNOFF_FLAGS=--record``::
+
+    SIGNOFF PASS jce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jce2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jce2_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every own check passed there but utilization, and jce2_fast's abstract,
+reserved tracks and model tables equal jce2's. The commits after b27cffd
+change documents and run records only.
 
 Release 1.7 (jce2_rev)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -484,15 +513,16 @@ Derivative jce2 of ``spec.rst`` gives the derivation.
 Known weaknesses
 ----------------
 
-- Release 1.6's string rate holds where every 12 consecutive string fields
-  hold 384 record bytes and no beat holds parts of three strings. Each beat
-  that does costs a cycle, and fields shorter than a beat in a long run can
-  drop the rate below 16 record bytes a cycle. The testbench's rate check
-  covers the issue's eight streams; random streams were tried only in a
-  harness outside the repository.
-- The testbench reaches the two-result presentations rarely (a few dozen
-  beats over all runs) and never fills the three-entry result queue; the
-  harness outside the repository did, with stalls of the result merge.
+- In release 1.8 two empty strings in a row still split a compactor pass,
+  because the padding after the first moves the second, and each such pair
+  costs a cycle. A probe of ``{"k":"","k":"","k":"<120>"}`` outside the
+  testbench gave 15,425 record bytes per 1,000 cycles. A rider that is
+  accepted when no job waits or is in progress is read again as a field of
+  its own, and a job takes at most 15 riders.
+- The testbench's string rate check runs twelve streams of plain letters at
+  full readies, with no escapes and no back-pressure. The string path unit
+  testbench fills the four-entry record queue and splits passes, but how
+  often the top-level testbench does so was not measured.
 - The core reset sweep runs at four ``reg_clk`` phases and places the switch
   between "performed after the reset" and "before it" only to within a
   cycle. That ``xrdata`` is still when captured is checked by an assertion
@@ -550,6 +580,12 @@ Known weaknesses
 Open items
 ----------
 
+Release 1.8 is not signed off. Its own utilization check fails at every
+level, because the new string path added about 1,465 um2 of cell area at jce
+(1,360 at jce2) in outlines that were frozen with the RTL at 56%, and so
+that every release keeps its pins and its place in the chip. The layouts
+route clean and meet timing at about 60%. Either the outline or the target
+must be decided again (``signoff/pending``, rows ``utilization/...``).
 Nothing is open in release 1.7 of jce2_rev or in release 1.6 of jce, jce2
 and jce2_fast. The pending list holds three rows of the early check that CI runs on
 synthesized netlists, a fault of the sign-off command that the whole runs
