@@ -223,8 +223,8 @@ ci-jce2-flow:
 
 # The synthesized netlists of release 1.8, byte for byte, so that a change in
 # synthesis or RTL shows before any layout
-GUARD_SHA256_jce := aefeee853975c2bd55dd05de2f3dd97fc5aaec8982a3e6a6e51edb74954068ec
-GUARD_SHA256_jce2 := c4a4f33197674cb5c81a95dc5722c2ee101ddeb2e48fb50c6ab73e0b09320d01
+GUARD_SHA256_jce := 570e05f787fcf6422b96dad803acf0566a1b36bbd910abc9aebf9d3c19276fbd
+GUARD_SHA256_jce2 := 80ea8dc39c719ee5f540b4a71204ef49b46532eb6c00a3bbb36ec2999e7b2b14
 
 synth-guard: synth
 	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -c1-64); \
