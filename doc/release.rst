@@ -62,7 +62,9 @@ an empty build folder and ``SIGNOFF_FLAGS=--record``::
     SIGNOFF PASS jce2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS jce2_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Every own check passed there but utilization, and jce2_fast's abstract,
+jce2_rev, the ``REVISION`` change made again on that jce2, gave ``SIGNOFF
+PASS jce2_rev: 30 passed`` in the same checkout, with the frozen check at 17
+of 17 items. Every own check passed there but utilization, and jce2_fast's abstract,
 reserved tracks and model tables equal jce2's. The commits after b27cffd
 change documents and run records only.
 

@@ -100,7 +100,14 @@ jce2_fast side by side and then at jce2_rev (``THREADS=3``)::
     SIGNOFF PASS jce2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS jce2_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The figures it recorded are committed in ``runs/signoff.csv``.
+jce2_rev, the ``REVISION`` change made again on run 36's routed jce2 with
+the same ten spares' functions (clusters 064 and 056 this time), gave::
+
+    SIGNOFF PASS jce2_rev: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with the frozen check at 17 of 17 items, and its views equal jce2's but for
+the netlist, parasitics and GDS (models within 0.02 ps). The figures that
+run 36 recorded at the four levels are committed in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +164,7 @@ draw.
 What is open
 ------------
 
-The utilization check fails at every level. The string path of release 1.8
+The utilization check fails at every level (jce2_rev 59.98%, as jce2). The string path of release 1.8
 added 6,513 synthesized cells at jce and 1,465 um2 of cell area, and the
 outline, frozen with the RTL so that every release keeps its pins and its
 place in the chip, left 77 um2 of room under 57% in release 1.6. The layouts
