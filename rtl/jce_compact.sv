@@ -2,11 +2,12 @@
 // Lane bytes from the escape decoder are packed by a tree of pairwise merges
 // and appended to a three-beat accumulator, whose lowest beat goes to the store
 // (O0 even beats, O1 odd beats) as soon as it is full. The reader sends a beat
-// on east_str once it is written and all its bytes are committed. A malformed
-// string moves the write pointer back to its start and restores its start beat,
-// either from the accumulator or from the copy taken when that beat was written.
-// Every presentation that ends strings queues one record for all of them, and
-// the records are unpacked into one string result a cycle.
+// on east_str once it is written and all its bytes are committed. The lanes of
+// a malformed string are dropped, and one that began in an earlier presentation
+// moves the write pointer back to its start and restores its start beat, either
+// from the accumulator or from the copy taken when that beat was written. Every
+// presentation that ends strings queues one record for all of them, and the
+// records are unpacked into one string result a cycle.
 module jce_compact (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,7 +23,9 @@ module jce_compact (
   input  logic [15:0]  dec_first,
   input  logic [15:0]  dec_last,
   input  logic         dec_empty,
+  input  logic [1:0]   dec_trail,
   input  logic [15:0]  dec_bad_end,
+  input  logic [15:0]  dec_drop,
   input  logic [15:0]  dec_void_end,
   input  logic [15:0]  dec_void_split,
   input  logic [5:0]   dec_tag,
@@ -70,23 +73,54 @@ module jce_compact (
   assign advance = room & result_room;
 
   // Passes
-  // A presentation in which a string that adds no bytes (malformed or empty)
-  // ends ahead of a later string start is taken in passes. The rollback and
-  // padding after that string move the later strings' start, so a pass ends
-  // with it and the next pass keeps only the lanes after it. Every other
-  // presentation is a single pass.
+  // A string that adds no bytes (malformed or empty) pads, so the strings
+  // after it in the presentation start on the next beat. The pass places them
+  // there beside the bytes ahead of it. A second such point that bytes part
+  // from the first ends the pass, and the next pass keeps the lanes after it.
+  // So does a first point on lane 14 with bytes on lane 15, where the bytes
+  // ahead could leave the next beat too little room.
   logic [15:0] keep;
+  logic [15:0] kept;
+  logic [15:0] lane_has;
+  logic [15:0] points;
+  logic [15:0] first_point;
+  logic [15:0] after_first;
+  logic [15:0] bytes_after_first;
   logic [15:0] split_ends;
   logic [15:0] split_lane;
   logic [15:0] after_split;
   logic [15:0] pass_lanes;
   logic        split;
+  logic        in_split;
+  logic [3:0]  point_index;
 
-  assign split_ends = dec_void_split & keep;
+  assign kept = keep & ~dec_drop;
+  assign points = dec_void_split & keep;
+  assign first_point = points & (~points + 16'd1);
+  assign after_first = ~((first_point << 1) - 16'd1);
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      lane_has[i] = kept[i] & (dec_count[3*i +: 3] != 3'd0);
+    end
+    bytes_after_first = lane_has & after_first;
+    for (int step = 1; step < 16; step = step * 2) begin
+      bytes_after_first = bytes_after_first | (bytes_after_first << step);
+    end
+    point_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (first_point[i]) begin
+        point_index = 4'(i);
+      end
+    end
+  end
+
+  assign split_ends = (points & after_first & bytes_after_first) | (first_point[14] & lane_has[15] ? first_point : 16'd0);
   assign split = dec_valid & |split_ends;
   assign split_lane = split_ends & (~split_ends + 16'd1);
   assign after_split = ~((split_lane << 1) - 16'd1);
   assign pass_lanes = keep & ~after_split;
+  assign in_split = |(points & pass_lanes & ~split_lane);
   assign dec_ready = advance & ~split;
 
   always_ff @(posedge clk) begin
@@ -101,15 +135,17 @@ module jce_compact (
   logic [15:0] pass_first;
   logic [15:0] pass_last;
   logic [15:0] pass_bad;
-  logic [15:0] pass_void;
   logic [15:0] in_new;
   logic [15:0] before_first;
   logic [4:0]  starts_kept;
+  logic [1:0]  pass_trail;
+  logic        end_void;
 
   assign pass_first = dec_first & pass_lanes;
   assign pass_last = dec_last & pass_lanes;
   assign pass_bad = dec_bad_end & pass_lanes;
-  assign pass_void = dec_void_end & pass_lanes;
+  assign pass_trail = split ? 2'd0 : dec_trail;
+  assign end_void = split | |(dec_void_end & ~dec_void_split & pass_lanes) | (pass_trail != 2'd0);
 
   // Lanes from the last start of the pass on, and lanes ahead of its first start
   always_comb begin
@@ -129,11 +165,10 @@ module jce_compact (
   logic [4:0]   pair_count [8];
   logic [151:0] quad_bytes [4];
   logic [4:0]   quad_count [4];
-  logic [2:0]   quad_old_count [4];
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      lane_count[i] = keep[i] ? dec_count[3*i +: 3] : 3'd0;
+      lane_count[i] = kept[i] ? dec_count[3*i +: 3] : 3'd0;
     end
     for (int k = 0; k < 8; k++) begin
       pair_bytes[k] = merge({120'b0, dec_bytes[64*k +: 32]}, {2'b0, lane_count[2*k]},
@@ -145,14 +180,6 @@ module jce_compact (
                             {112'b0, pair_bytes[2*k+1][39:0]}, 5, 7);
       quad_count[k] = pair_count[2*k] + pair_count[2*k+1];
     end
-    for (int k = 0; k < 4; k++) begin
-      quad_old_count[k] = '0;
-      for (int i = 4 * k; i < 4 * k + 4; i++) begin
-        if (!in_new[i]) begin
-          quad_old_count[k] = quad_old_count[k] + lane_count[i];
-        end
-      end
-    end
   end
 
   // Stage P
@@ -160,7 +187,8 @@ module jce_compact (
   logic [55:0] p_quad [4];
   logic [2:0]  p_quad_count [4];
   logic [3:0]  p_half_count [2];
-  logic [2:0]  p_quad_old_count [4];
+  logic [15:0] p_in_new;
+  logic [15:0] p_pass_lanes;
   logic [47:0] p_lane_count;
   logic [15:0] p_first;
   logic [15:0] p_last;
@@ -168,8 +196,11 @@ module jce_compact (
   logic        p_start;
   logic        p_finish;
   logic        p_open;
-  logic        p_void;
-  logic        p_void_old;
+  logic        p_end_void;
+  logic        p_rollback;
+  logic        p_in_split;
+  logic [3:0]  p_point;
+  logic [1:0]  p_trail;
   logic        p_old_ends;
   logic        p_empty;
   logic        p_pad;
@@ -193,9 +224,8 @@ module jce_compact (
       for (int k = 0; k < 2; k++) begin
         p_half_count[k] <= quad_count[2*k][3:0] + quad_count[2*k+1][3:0];
       end
-      for (int k = 0; k < 4; k++) begin
-        p_quad_old_count[k] <= quad_old_count[k];
-      end
+      p_in_new <= in_new;
+      p_pass_lanes <= pass_lanes;
       for (int i = 0; i < 16; i++) begin
         p_lane_count[3*i +: 3] <= lane_count[i];
       end
@@ -203,15 +233,18 @@ module jce_compact (
       p_last <= pass_last;
       p_bad_lanes <= pass_bad;
       p_start <= |pass_first | dec_empty;
-      p_finish <= |pass_last | dec_empty;
+      p_finish <= |pass_last | dec_empty | (pass_trail != 2'd0);
       p_open <= |pass_first & ~|(pass_last & in_new);
-      p_void <= |pass_void;
-      p_void_old <= |pass_void & ~|pass_first;
+      p_end_void <= end_void;
+      p_rollback <= |(pass_bad & before_first);
+      p_in_split <= in_split;
+      p_point <= point_index;
+      p_trail <= pass_trail;
       p_old_ends <= |(pass_last & before_first);
       p_empty <= dec_empty;
       p_pad <= dec_pad;
       p_tag <= dec_tag;
-      p_new_tag <= dec_empty ? dec_tag : dec_tag + 6'd1 - {1'b0, starts_kept};
+      p_new_tag <= dec_empty ? dec_tag : dec_tag + 6'd1 - {1'b0, starts_kept} - {4'd0, pass_trail};
     end
   end
 
@@ -219,8 +252,9 @@ module jce_compact (
   logic [151:0] half_bytes [2];
   logic [4:0]   half_count [2];
   logic [151:0] beat_bytes;
-  logic [4:0]   beat_count;
   logic [4:0]   old_count;
+  logic [4:0]   pass_count;
+  logic [4:0]   pre_count;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -230,9 +264,20 @@ module jce_compact (
     end
     beat_bytes = merge({64'b0, half_bytes[0][87:0]}, half_count[0],
                        {64'b0, half_bytes[1][87:0]}, 11, 19);
-    beat_count = half_count[0] + half_count[1];
-    old_count = {2'b0, p_quad_old_count[0]} + {2'b0, p_quad_old_count[1]}
-              + {2'b0, p_quad_old_count[2]} + {2'b0, p_quad_old_count[3]};
+    old_count = '0;
+    pass_count = '0;
+    pre_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (!p_in_new[i]) begin
+        old_count = old_count + {2'b0, p_lane_count[3*i +: 3]};
+      end
+      if (p_pass_lanes[i]) begin
+        pass_count = pass_count + {2'b0, p_lane_count[3*i +: 3]};
+      end
+      if (i <= p_point) begin
+        pre_count = pre_count + {2'b0, p_lane_count[3*i +: 3]};
+      end
+    end
   end
 
   // Stage Q
@@ -247,8 +292,12 @@ module jce_compact (
   logic         q_start;
   logic         q_finish;
   logic         q_open;
-  logic         q_void;
-  logic         q_void_old;
+  logic         q_end_void;
+  logic         q_rollback;
+  logic         q_in_split;
+  logic [3:0]   q_point;
+  logic [4:0]   q_pre_count;
+  logic [1:0]   q_trail;
   logic         q_old_ends;
   logic         q_empty;
   logic         q_pad;
@@ -266,7 +315,7 @@ module jce_compact (
   always_ff @(posedge clk) begin
     if (advance) begin
       q_bytes <= beat_bytes;
-      q_count <= beat_count;
+      q_count <= pass_count;
       q_old_count <= old_count;
       q_lane_count <= p_lane_count;
       q_first <= p_first;
@@ -275,8 +324,12 @@ module jce_compact (
       q_start <= p_start;
       q_finish <= p_finish;
       q_open <= p_open;
-      q_void <= p_void;
-      q_void_old <= p_void_old;
+      q_end_void <= p_end_void;
+      q_rollback <= p_rollback;
+      q_in_split <= p_in_split;
+      q_point <= p_point;
+      q_pre_count <= p_in_split ? pre_count : pass_count;
+      q_trail <= p_trail;
       q_old_ends <= p_old_ends;
       q_empty <= p_empty;
       q_pad <= p_pad;
@@ -327,24 +380,21 @@ module jce_compact (
   assign write_en = write_want;
 
   // Events of the pass in stage Q
-  // Only the last string of a pass can add no bytes. A malformed one that
-  // started in an earlier presentation rolls back to its start. One that
-  // starts in this pass, malformed or empty, is dropped after its bytes were
-  // placed, which leaves the fill where it starts.
+  // A malformed string that started in an earlier presentation rolls back to
+  // its start. The bytes ahead of the pass's pad go at the fill and the rest
+  // from the next beat.
   logic take;
   logic rollback;
-  logic drop;
   logic append;
   logic pad_now;
 
   assign take = q_valid & advance;
-  assign rollback = take & q_void & q_void_old;
-  assign drop = take & q_void & ~q_void_old;
+  assign rollback = take & q_rollback;
   assign append = take & ~rollback;
 
   // A string that adds no bytes (empty or malformed) pads as well, so that
   // the beat holding the string before it is never held by it
-  assign pad_now = take & q_finish & (q_pad | q_void | q_empty);
+  assign pad_now = take & q_finish & (q_pad | q_end_void | q_empty);
 
   // Beat written out this cycle leaves the accumulator
   logic [383:0] acc_shifted;
@@ -360,18 +410,35 @@ module jce_compact (
   logic [9:0]   start_distance;
   logic         start_in_acc;
   logic [127:0] restore;
+  logic [5:0]   rollback_fill;
 
   assign start_beat = start_offset[13:4];
   assign start_distance = start_beat - write_beat_shifted;
   assign start_in_acc = start_distance[9:2] == 8'd0 && start_distance[1:0] != 2'd3;
   assign restore = (write_en && write_beat == start_beat) ? acc[127:0] : saved;
+  assign rollback_fill = start_in_acc ? {start_distance[1:0], start_offset[3:0]} : {2'b00, start_offset[3:0]};
 
-  // Place the new bytes at the fill level
+  // Pad ahead of the strings after the split, and where they go
+  logic [5:0] split_at;
+  logic [3:0] split_low;
+  logic [3:0] split_pad;
+  logic [5:0] post_at;
+  logic [4:0] main_count;
+  logic [4:0] post_count;
+
+  assign split_at = rollback ? rollback_fill : base + {1'b0, q_pre_count};
+  assign split_low = q_rollback ? start_offset[3:0] : fill[3:0] + q_pre_count[3:0];
+  assign split_pad = q_in_split ? 4'd0 - split_low : 4'd0;
+  assign post_at = split_at + {2'b0, split_pad};
+  assign main_count = q_pre_count;
+  assign post_count = q_count - q_pre_count;
+
+  // Bytes ahead of the split, placed at the fill level
   logic [8:0] placed [6][48];
 
   always_comb begin
     for (int p = 0; p < 48; p++) begin
-      placed[0][p] = p < 19 ? {p < q_count, q_bytes[8*(p < 19 ? p : 0) +: 8]} : 9'd0;
+      placed[0][p] = p < 19 ? {p < main_count, q_bytes[8*(p < 19 ? p : 0) +: 8]} : 9'd0;
     end
     for (int b = 0; b < 5; b++) begin
       for (int p = 0; p < 48; p++) begin
@@ -386,24 +453,45 @@ module jce_compact (
     end
   end
 
-  // Fill level and padding
-  // A dropped string keeps only the bytes ahead of it. The count is chosen
-  // ahead of the adders, which head the accumulator's long path.
-  logic [4:0]  added;
-  logic [5:0]  fill_before_pad;
-
-  assign added = drop ? q_old_count : append ? q_count : 5'd0;
-
-  logic [5:0]  fill_next;
-  logic [47:0] pad_zero;
+  // Bytes after the split, from the next beat. Those lanes follow a string
+  // end in the same beat, so they hold at most 15 bytes.
+  logic [7:0] post [6][19];
+  logic [8:0] post_placed [48];
 
   always_comb begin
-    if (rollback) begin
-      fill_before_pad = start_in_acc ? {start_distance[1:0], start_offset[3:0]} : {2'b00, start_offset[3:0]};
-    end else begin
-      fill_before_pad = base + {1'b0, added};
+    for (int t = 0; t < 19; t++) begin
+      post[0][t] = q_bytes[8*t +: 8];
     end
+    for (int b = 0; b < 5; b++) begin
+      for (int t = 0; t < 19; t++) begin
+        if (!q_pre_count[b]) begin
+          post[b+1][t] = post[b][t];
+        end else if (t + (1 << b) < 19) begin
+          post[b+1][t] = post[b][(t + (1 << b) < 19) ? t + (1 << b) : 0];
+        end else begin
+          post[b+1][t] = 8'd0;
+        end
+      end
+    end
+    for (int p = 0; p < 48; p++) begin
+      logic [5:0] t;
+      t = 6'(p) - {post_at[5:4], 4'b0000};
+      post_placed[p] = (6'(p) >= {post_at[5:4], 4'b0000} && t < {1'b0, post_count})
+                     ? {1'b1, post[5][{1'b0, t[3:0]}]} : 9'd0;
+    end
+  end
 
+  // Fill level and padding
+  logic [5:0]  added;
+  logic [5:0]  fill_before_pad;
+  logic [5:0]  fill_next;
+  logic [47:0] pad_zero;
+  logic [47:0] split_zero;
+
+  assign added = take ? {1'b0, q_count} + {2'b0, split_pad} : 6'd0;
+
+  always_comb begin
+    fill_before_pad = (rollback ? rollback_fill : base) + added;
     fill_next = fill_before_pad;
     if (pad_now) begin
       fill_next = {fill_before_pad[5:4] + {1'b0, |fill_before_pad[3:0]}, 4'b0000};
@@ -412,11 +500,12 @@ module jce_compact (
     for (int p = 0; p < 48; p++) begin
       pad_zero[p] = pad_now && fill_before_pad[3:0] != 4'd0
                  && p[5:4] == fill_before_pad[5:4] && p[3:0] >= fill_before_pad[3:0];
+      split_zero[p] = take && split_pad != 4'd0
+                   && p[5:4] == split_at[5:4] && p[3:0] >= split_at[3:0];
     end
   end
 
   // Accumulator update
-  // Padding wins over new bytes, which a dropped string leaves past the fill
   logic [383:0] acc_next;
 
   always_comb begin
@@ -427,6 +516,10 @@ module jce_compact (
         source = restore[8*(p < 16 ? p : 0) +: 8];
       end
       if (pad_zero[p]) begin
+        acc_next[8*p +: 8] = 8'h00;
+      end else if (take && q_in_split && post_placed[p][8]) begin
+        acc_next[8*p +: 8] = post_placed[p][7:0];
+      end else if (split_zero[p]) begin
         acc_next[8*p +: 8] = 8'h00;
       end else if (append && placed[5][p][8]) begin
         acc_next[8*p +: 8] = placed[5][p][7:0];
@@ -441,19 +534,16 @@ module jce_compact (
   end
 
   // Offsets on the string stream
+  logic [31:0] offset_origin;
   logic [31:0] offset_before_pad;
   logic [31:0] write_offset_next;
   logic [31:0] old_end;
 
-  assign old_end = write_offset + {27'b0, q_old_count};
+  assign offset_origin = q_rollback ? start_offset : write_offset;
+  assign old_end = offset_origin + {27'b0, q_old_count} + {28'b0, split_pad};
 
   always_comb begin
-    if (rollback) begin
-      offset_before_pad = start_offset;
-    end else begin
-      offset_before_pad = write_offset + {27'b0, added};
-    end
-
+    offset_before_pad = (rollback ? start_offset : write_offset) + {26'b0, added};
     write_offset_next = offset_before_pad;
     if (pad_now) begin
       write_offset_next = {offset_before_pad[31:4] + {27'b0, |offset_before_pad[3:0]}, 4'b0000};
@@ -493,11 +583,12 @@ module jce_compact (
   // Result records
   // A record keeps what the strings that end in one pass need: the write
   // offset ahead of the pass, the open string's start, the lanes where strings
-  // start and end, the malformed ends, the bytes up to each lane and the tag
-  // of the first result. The room flag looks at the pass that stage Q holds
-  // next cycle. Four records let the unpacker fall behind by the ends of a
-  // few beats of short strings without stalling the pass.
-  localparam int RECORDS = 4;
+  // start and end, the malformed ends, the bytes up to each lane, the split
+  // lane and its pad, the empty strings after lane 15 and the tag of the first
+  // result. The room flag looks at the pass that stage Q holds next cycle.
+  // Three records let the unpacker fall behind by the ends of a few beats of
+  // short strings without stalling the pass.
+  localparam int RECORDS = 3;
 
   typedef struct packed {
     logic [31:0] write_offset;
@@ -506,6 +597,10 @@ module jce_compact (
     logic [15:0] last;
     logic [15:0] bad;
     logic [79:0] bytes_through;
+    logic        split;
+    logic [3:0]  point;
+    logic [3:0]  pad;
+    logic [1:0]  trail;
     logic [5:0]  tag;
     logic        empty;
   } record_t;
@@ -524,8 +619,12 @@ module jce_compact (
   assign record_head = record[record_read];
 
   always_comb begin
-    record_new.write_offset = write_offset;
+    record_new.write_offset = offset_origin;
     record_new.start_offset = start_offset;
+    record_new.split = q_in_split;
+    record_new.point = q_point;
+    record_new.pad = split_pad;
+    record_new.trail = q_trail;
     record_new.first = q_first;
     record_new.last = q_last;
     record_new.bad = q_bad_lanes;
@@ -550,8 +649,12 @@ module jce_compact (
       record_count <= '0;
       result_room <= 1'b1;
     end else begin
-      record_read <= record_read + {1'b0, record_pop};
-      record_write <= record_write + {1'b0, record_push};
+      if (record_pop) begin
+        record_read <= record_read == 2'(RECORDS - 1) ? 2'd0 : record_read + 2'd1;
+      end
+      if (record_push) begin
+        record_write <= record_write == 2'(RECORDS - 1) ? 2'd0 : record_write + 2'd1;
+      end
       record_count <= record_count_next;
       result_room <= record_count_next < 3'(RECORDS);
     end
@@ -565,18 +668,24 @@ module jce_compact (
 
   // Unpacking, lowest end first
   // A string that starts in the record's lanes begins at the write offset
-  // plus the bytes of the lanes before its start. One that started earlier
-  // begins at the open string's start. Ends of one record belong to strings
-  // accepted one after the other, so their tags count up. The result
+  // plus the bytes of the lanes before its start, and after the split lane
+  // plus the split's pad. One that started earlier begins at the open string's
+  // start. The empty strings after lane 15 come last, the first at the end
+  // of the pass and the others at the next beat. Ends of one record belong to
+  // strings accepted one after the other, so their tags count up. The result
   // register keeps the byte counts, and the offset and length are summed
   // behind it.
   logic [15:0] unpacked;
+  logic [1:0]  trailed;
   logic [15:0] ends_left;
+  logic        in_lanes;
   logic [15:0] end_lane;
   logic [15:0] up_to_end;
   logic [15:0] starts_up_to_end;
   logic [15:0] start_lane;
+  logic [15:0] after_point;
   logic        whole;
+  logic        after_split_lane;
   logic        end_bad;
   logic        record_done;
   logic [4:0]  bytes_to_end;
@@ -586,13 +695,18 @@ module jce_compact (
   logic        result_load;
 
   assign ends_left = record_head.last & ~unpacked;
+  assign in_lanes = |ends_left;
   assign end_lane = ends_left & (~ends_left + 16'd1);
   assign up_to_end = 16'((({1'b0, end_lane} << 1) - 17'd1));
-  assign starts_up_to_end = record_head.first & up_to_end;
-  assign whole = |starts_up_to_end;
+  assign starts_up_to_end = in_lanes ? record_head.first & up_to_end : 16'd0;
+  assign after_point = 16'hfffe << record_head.point;
+  assign whole = |starts_up_to_end | ~in_lanes;
+  assign after_split_lane = record_head.split & (~in_lanes | |(start_lane & after_point));
   assign end_bad = |(record_head.bad & end_lane);
-  assign record_done = record_head.empty | ~|(ends_left & ~end_lane);
-  assign result_tag = unpacked == 16'd0 ? record_head.tag : next_tag;
+  assign record_done = record_head.empty
+                     | (in_lanes ? ~|(ends_left & ~end_lane) & (record_head.trail == 2'd0)
+                                 : trailed + 2'd1 == record_head.trail);
+  assign result_tag = (unpacked == 16'd0 && trailed == 2'd0) ? record_head.tag : next_tag;
 
   // Highest start up to the end, and the byte counts through the lanes
   // before it and through the end
@@ -603,8 +717,13 @@ module jce_compact (
       start_lane[i] = starts_up_to_end[i] & ~higher;
       higher = higher | starts_up_to_end[i];
     end
-    bytes_to_end = '0;
-    bytes_to_start = '0;
+    if (in_lanes) begin
+      bytes_to_end = '0;
+      bytes_to_start = '0;
+    end else begin
+      bytes_to_end = record_head.bytes_through[75 +: 5];
+      bytes_to_start = record_head.bytes_through[75 +: 5];
+    end
     for (int i = 0; i < 16; i++) begin
       bytes_to_end = bytes_to_end | (end_lane[i] ? record_head.bytes_through[5*i +: 5] : 5'd0);
       if (i > 0) begin
@@ -619,10 +738,12 @@ module jce_compact (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unpacked <= '0;
+      trailed <= '0;
       sres_valid <= 1'b0;
     end else begin
       if (result_load) begin
         unpacked <= record_done ? 16'd0 : unpacked | end_lane;
+        trailed <= record_done ? 2'd0 : trailed + {1'b0, ~in_lanes};
       end
       if (result_load) begin
         sres_valid <= 1'b1;
@@ -633,35 +754,40 @@ module jce_compact (
   end
 
   // Column of each accepted string, by tag. A tag comes back only after its
-  // result has left, because the acceptance limit keeps fewer than 64 tags
-  // in flight.
-  logic [5:0]  column_table [64];
+  // result has left, because acceptance keeps fewer than 32 fields younger
+  // than the oldest one without a result, so the table needs 32 rows.
+  logic [5:0]  column_table [32];
   logic        result_empty;
   logic        result_bad;
   logic        result_whole;
+  logic        result_align;
   logic [4:0]  result_to_start;
   logic [4:0]  result_to_end;
+  logic [3:0]  result_pad;
   logic [31:0] result_write_offset;
   logic [31:0] result_start_offset;
   logic [31:0] result_offset;
+  logic [31:0] result_sum;
   logic [15:0] result_end;
   logic [15:0] result_length;
 
   always_ff @(posedge clk) begin
     if (col_valid) begin
-      column_table[col_tag] <= col_column;
+      column_table[col_tag[4:0]] <= col_column;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_load) begin
       sres_tag <= result_tag;
-      sres_column <= column_table[result_tag];
+      sres_column <= column_table[result_tag[4:0]];
       result_empty <= record_head.empty;
       result_bad <= end_bad & ~record_head.empty;
       result_whole <= whole;
+      result_align <= ~in_lanes & (trailed != 2'd0);
       result_to_start <= bytes_to_start;
       result_to_end <= bytes_to_end;
+      result_pad <= after_split_lane ? record_head.pad : 4'd0;
       result_write_offset <= record_head.write_offset;
       result_start_offset <= record_head.start_offset;
       next_tag <= result_tag + 6'd1;
@@ -669,6 +795,7 @@ module jce_compact (
   end
 
   assign result_end = result_write_offset[15:0] + {11'd0, result_to_end};
+  assign result_sum = result_write_offset + {26'd0, {1'b0, result_to_start} + {2'b0, result_pad}};
 
   always_comb begin
     if (result_empty) begin
@@ -677,8 +804,11 @@ module jce_compact (
     end else if (result_bad) begin
       result_offset = 32'd0;
       result_length = 16'd0;
+    end else if (result_align) begin
+      result_offset = {result_sum[31:4] + {27'd0, |result_sum[3:0]}, 4'b0000};
+      result_length = 16'd0;
     end else if (result_whole) begin
-      result_offset = result_write_offset + {27'd0, result_to_start};
+      result_offset = result_sum;
       result_length = {11'd0, result_to_end - result_to_start};
     end else begin
       result_offset = result_start_offset;
@@ -691,6 +821,24 @@ module jce_compact (
 
   // Room for the next presentation of up to 19 bytes. Above 29 bytes there is
   // room only if next cycle's write is certain, that is, the store is not full.
+  // A pass with bytes after its split also needs the beat after the split to
+  // lie in the accumulator, which holds for a base of up to 32 less the bytes
+  // ahead of the split.
+  logic       next_split;
+  logic [4:0] next_pre;
+  logic [5:0] base_limit;
+  logic       write_next;
+  logic [5:0] base_next;
+  logic       split_room;
+
+  assign next_split = advance ? p_valid & p_in_split & (pass_count != pre_count)
+                              : q_valid & q_in_split & (q_count != q_pre_count);
+  assign next_pre = advance ? pre_count : q_pre_count;
+  assign base_limit = 6'd32 - {1'b0, next_pre};
+  assign write_next = fill_next >= 6'd16 && !store_full_next;
+  assign base_next = write_next ? fill_next - 6'd16 : fill_next;
+  assign split_room = !next_split || base_next <= base_limit;
+
   assign write_beat_next = rollback && !start_in_acc ? start_beat : write_beat_shifted;
   assign read_beat_next = read_beat + {9'b0, read_en};
   assign store_full_next = (write_beat_next[8:0] == read_beat_next[8:0])
@@ -702,7 +850,7 @@ module jce_compact (
       readable <= 1'b0;
       store_full <= 1'b0;
     end else begin
-      room <= fill_next <= 6'd29 || (fill_next <= 6'd45 && !store_full_next);
+      room <= (fill_next <= 6'd29 || (fill_next <= 6'd45 && !store_full_next)) && split_room;
       readable <= read_beat_next != write_beat_next && read_beat_next != commit_beat_next;
       store_full <= store_full_next;
     end

@@ -16,6 +16,7 @@ module jce_escape (
   input  logic [15:0]  str_first,
   input  logic [15:0]  str_last,
   input  logic         str_empty,
+  input  logic [1:0]   str_trail,
   input  logic [5:0]   str_tag,
   input  logic         str_pad,
 
@@ -26,7 +27,9 @@ module jce_escape (
   output logic [15:0]  dec_first,
   output logic [15:0]  dec_last,
   output logic         dec_empty,
+  output logic [1:0]   dec_trail,
   output logic [15:0]  dec_bad_end,
+  output logic [15:0]  dec_drop,
   output logic [15:0]  dec_void_end,
   output logic [15:0]  dec_void_split,
   output logic [5:0]   dec_tag,
@@ -41,6 +44,7 @@ module jce_escape (
     logic [15:0]  first;
     logic [15:0]  last;
     logic         empty;
+    logic [1:0]   trail;
     logic [5:0]   tag;
     logic         pad;
   } beat_t;
@@ -55,7 +59,7 @@ module jce_escape (
   logic  valid2;
 
   assign advance = ~dec_valid | dec_ready;
-  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_pad};
+  assign port_beat = {str_data, str_lane, str_first, str_last, str_empty, str_trail, str_tag, str_pad};
 
   // Input skid, so that str_ready comes from a flop
   assign str_ready = ~skid_valid;
@@ -367,9 +371,10 @@ module jce_escape (
   // Errors of each string, marked on its last lane
   // A string's errors gather from its first lane, or from lane 0 with those
   // carried from earlier presentations, by a segmented prefix OR. An end of a
-  // string that adds no bytes, malformed or empty, pads, so one that a later
-  // start follows splits the presentation in the compactor. An empty rider
-  // ends on a lane that holds none of its bytes.
+  // string that adds no bytes, malformed or empty, pads, and the compactor
+  // moves the strings after it to the next beat. An empty rider ends on a lane
+  // that holds none of its bytes. Every lane of a malformed string that ends
+  // here is dropped, found from its end by a segmented suffix OR.
   logic [15:0] string_error;
   logic [15:0] bad_end;
   logic [15:0] void_end;
@@ -402,6 +407,31 @@ module jce_escape (
 
   assign bad_end = beat2.empty ? 16'd0 : beat2.last & (string_error | (open_at_end & beat2.lane));
   assign void_end = bad_end | (beat2.empty ? 16'd0 : beat2.first & beat2.last & ~beat2.lane);
+
+  logic [15:0] drop;
+
+  always_comb begin
+    logic [15:0] stop;
+    logic [15:0] value;
+    logic [15:0] stop_next;
+    logic [15:0] value_next;
+    stop = beat2.last;
+    value = bad_end;
+    for (int step = 1; step < 16; step = step * 2) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i + step < 16) begin
+          stop_next[i] = stop[i] | stop[i+step];
+          value_next[i] = value[i] | (~stop[i] & value[i+step]);
+        end else begin
+          stop_next[i] = stop[i];
+          value_next[i] = value[i];
+        end
+      end
+      stop = stop_next;
+      value = value_next;
+    end
+    drop = value;
+  end
 
   always_comb begin
     if (beat2.empty) begin
@@ -454,7 +484,9 @@ module jce_escape (
       dec_first <= beat2.first;
       dec_last <= beat2.last;
       dec_empty <= beat2.empty;
+      dec_trail <= beat2.trail;
       dec_bad_end <= bad_end;
+      dec_drop <= drop;
       dec_void_end <= void_end;
       dec_void_split <= void_end & start_after;
       dec_tag <= beat2.tag;

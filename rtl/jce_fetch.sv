@@ -49,6 +49,7 @@ module jce_fetch #(
   output logic [15:0]  str_first,
   output logic [15:0]  str_last,
   output logic         str_empty,
+  output logic [1:0]   str_trail,
   output logic [5:0]   str_tag,
   output logic         str_pad,
 
@@ -90,7 +91,9 @@ module jce_fetch #(
   localparam int PENDING_DEPTH = 6;
   localparam int BACKLOG_DEPTH = PENDING_DEPTH - 1;
   localparam int BACKLOG_BITS = $clog2(BACKLOG_DEPTH);
-  localparam int WAITING_BITS = $clog2(PENDING_DEPTH + 5);
+  // Directly following strings still to be queued, riders included, stay
+  // below the 32 fields that acceptance lets into flight
+  localparam int WAITING_BITS = 6;
 
   typedef struct packed {
     logic [1:0]           kind;
@@ -118,13 +121,16 @@ module jce_fetch #(
     logic [15:0]          ride_first;
     logic [15:0]          ride_last;
     logic [15:0]          ride_empty;
-    logic [3:0]           ride_count;
+    logic [4:0]           ride_count;
     logic                 ride_free;
+    logic [1:0]           trail;
+    logic [1:0]           ride_trail;
   } job_t;
 
   // A job past the next one is a string or a descriptor error that has not
   // started, so the ring keeps only what those need. Its tag follows the
-  // tags of the job before it and of that job's riders.
+  // tags of the job before it and of that job's riders, and strings take
+  // their columns from the compactor's table.
   typedef struct packed {
     logic                 is_string;
     logic [8:0]           beat;
@@ -132,7 +138,6 @@ module jce_fetch #(
     logic [3:0]           lane;
     logic [3:0]           end_lane;
     logic                 empty;
-    logic [5:0]           column;
     logic                 direct;
     logic                 free;
     logic [1:0]           record;
@@ -140,8 +145,9 @@ module jce_fetch #(
     logic [15:0]          ride_first;
     logic [15:0]          ride_last;
     logic [15:0]          ride_empty;
-    logic [3:0]           ride_count;
+    logic [4:0]           ride_count;
     logic                 ride_free;
+    logic [1:0]           ride_trail;
   } waiting_t;
 
   typedef struct packed {
@@ -171,7 +177,8 @@ module jce_fetch #(
     logic [15:0]          ride_first;
     logic [15:0]          ride_last;
     logic [15:0]          ride_empty;
-    logic [3:0]           ride_count;
+    logic [4:0]           ride_count;
+    logic [1:0]           ride_trail;
   } op_t;
 
   typedef struct packed {
@@ -189,7 +196,8 @@ module jce_fetch #(
     logic [15:0]  ride_first;
     logic [15:0]  ride_last;
     logic [15:0]  ride_empty;
-    logic [3:0]   ride_count;
+    logic [4:0]   ride_count;
+    logic [1:0]   ride_trail;
   } entry_t;
 
   // Descriptor copy
@@ -367,6 +375,7 @@ module jce_fetch #(
   // The job is built at acceptance, so the sequencer starts from registers.
   logic        f1_valid;
   job_t        f1_job;
+  job_t        f1_stored;
 
   // An accepted rider that joins the newest job never becomes a job itself.
   // Whether the last field did is kept, so that an empty rider that found no
@@ -416,10 +425,11 @@ module jce_fetch #(
     // before it, or a rider ahead of it on the same operation, ends the
     // record before. An empty string has no bytes, so it rides wherever it
     // lies, on the lane after the last mark, and a later rider then follows
-    // that lane.
+    // that lane. After a mark on lane 15 up to three empty strings trail the
+    // presentation instead.
     if (string_empty) begin
       accept_job.ride = accept_direct & (~f1_job.empty | (f1_job.ride & f1_attached))
-                      & (f1_job.end_lane != 4'd15) & ~(f1_job.chain_free & held_last);
+                      & ((f1_job.end_lane != 4'd15) | (f1_job.trail != 2'd3)) & ~(f1_job.chain_free & held_last);
     end else begin
       accept_job.ride = accept_direct & (string_span[12:4] == 9'd0) & (~f1_job.empty | (f1_job.ride & f1_attached))
                       & (start[12:4] == f1_job.beat + f1_job.remaining) & (start[3:0] > f1_job.end_lane)
@@ -442,8 +452,14 @@ module jce_fetch #(
     endcase
     if (string_empty & accept_job.ride) begin
       accept_job.beat = f1_job.beat + f1_job.remaining;
-      accept_job.lane = f1_job.end_lane + 4'd1;
-      accept_job.end_lane = f1_job.end_lane + 4'd1;
+      if (f1_job.end_lane == 4'd15) begin
+        accept_job.lane = 4'd15;
+        accept_job.end_lane = 4'd15;
+        accept_job.trail = f1_job.trail + 2'd1;
+      end else begin
+        accept_job.lane = f1_job.end_lane + 4'd1;
+        accept_job.end_lane = f1_job.end_lane + 4'd1;
+      end
     end
   end
 
@@ -461,8 +477,21 @@ module jce_fetch #(
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      f1_job <= accept_job;
+      f1_stored <= accept_job;
     end
+  end
+
+  // An accepted field has no riders yet, so those bits need no flops
+  always_comb begin
+    f1_job = f1_stored;
+    f1_job.first = 1'b1;
+    f1_job.index = 2'd0;
+    f1_job.ride_first = '0;
+    f1_job.ride_last = '0;
+    f1_job.ride_empty = '0;
+    f1_job.ride_count = '0;
+    f1_job.ride_free = 1'b0;
+    f1_job.ride_trail = '0;
   end
 
   // Column of each accepted string, for its result, a cycle after acceptance
@@ -569,10 +598,14 @@ module jce_fetch #(
 
   function automatic job_t with_rider(input job_t job, input job_t rider_job);
     with_rider = job;
-    with_rider.ride_first = job.ride_first | (16'd1 << rider_job.lane);
-    with_rider.ride_last = job.ride_last | (16'd1 << rider_job.end_lane);
-    with_rider.ride_empty = job.ride_empty | ({15'd0, rider_job.empty} << rider_job.lane);
-    with_rider.ride_count = job.ride_count + 4'd1;
+    if (rider_job.trail != 2'd0) begin
+      with_rider.ride_trail = rider_job.trail;
+    end else begin
+      with_rider.ride_first = job.ride_first | (16'd1 << rider_job.lane);
+      with_rider.ride_last = job.ride_last | (16'd1 << rider_job.end_lane);
+      with_rider.ride_empty = job.ride_empty | ({15'd0, rider_job.empty} << rider_job.lane);
+    end
+    with_rider.ride_count = job.ride_count + 5'd1;
     with_rider.ride_free = job.ride_free | rider_job.free;
   endfunction
 
@@ -672,6 +705,7 @@ module jce_fetch #(
       op_next.ride_last = last_op.ride_last;
       op_next.ride_empty = last_op.ride_empty;
       op_next.ride_count = last_op.ride_count;
+      op_next.ride_trail = last_op.ride_trail;
     end
   end
 
@@ -709,7 +743,7 @@ module jce_fetch #(
 
   always_comb begin
     if (pending_pop & pending_valid[1]) begin
-      pending_next = from_waiting(backlog[backlog_read], pending.tag + 6'd1 + {2'd0, pending.ride_count});
+      pending_next = from_waiting(backlog[backlog_read], pending.tag + 6'd1 + {1'b0, pending.ride_count});
     end else if (pending_pop | ~pending_valid[0]) begin
       pending_next = f1_job;
     end else begin
@@ -732,7 +766,6 @@ module jce_fetch #(
     to_waiting.lane = job.lane;
     to_waiting.end_lane = job.end_lane;
     to_waiting.empty = job.empty;
-    to_waiting.column = job.column;
     to_waiting.direct = job.direct;
     to_waiting.free = job.free;
     to_waiting.record = job.record;
@@ -742,6 +775,7 @@ module jce_fetch #(
     to_waiting.ride_empty = job.ride_empty;
     to_waiting.ride_count = job.ride_count;
     to_waiting.ride_free = job.ride_free;
+    to_waiting.ride_trail = job.ride_trail;
   endfunction
 
   function automatic job_t from_waiting(input waiting_t entry, input logic [5:0] tag);
@@ -754,7 +788,6 @@ module jce_fetch #(
     from_waiting.end_lane = entry.end_lane;
     from_waiting.empty = entry.empty;
     from_waiting.tag = tag;
-    from_waiting.column = entry.column;
     from_waiting.direct = entry.direct;
     from_waiting.free = entry.free;
     from_waiting.record = entry.record;
@@ -764,6 +797,7 @@ module jce_fetch #(
     from_waiting.ride_empty = entry.ride_empty;
     from_waiting.ride_count = entry.ride_count;
     from_waiting.ride_free = entry.ride_free;
+    from_waiting.ride_trail = entry.ride_trail;
   endfunction
 
   function automatic logic [BACKLOG_BITS-1:0] backlog_step(input logic [BACKLOG_BITS-1:0] slot);
@@ -788,11 +822,15 @@ module jce_fetch #(
     if (f1_valid & pending_valid[0]) begin
       backlog[backlog_write] <= to_waiting(f1_job);
     end
-    if (attach_ring) begin
+    if (attach_ring && f1_job.trail != 2'd0) begin
+      backlog[backlog_newest].ride_trail <= f1_job.trail;
+    end else if (attach_ring) begin
       backlog[backlog_newest].ride_first <= backlog[backlog_newest].ride_first | (16'd1 << f1_job.lane);
       backlog[backlog_newest].ride_last <= backlog[backlog_newest].ride_last | (16'd1 << f1_job.end_lane);
       backlog[backlog_newest].ride_empty <= backlog[backlog_newest].ride_empty | ({15'd0, f1_job.empty} << f1_job.lane);
-      backlog[backlog_newest].ride_count <= backlog[backlog_newest].ride_count + 4'd1;
+    end
+    if (attach_ring) begin
+      backlog[backlog_newest].ride_count <= backlog[backlog_newest].ride_count + 5'd1;
       backlog[backlog_newest].ride_free <= backlog[backlog_newest].ride_free | f1_job.free;
     end
   end
@@ -1172,6 +1210,7 @@ module jce_fetch #(
       queue[queue_write].ride_last <= data_q.ride_last;
       queue[queue_write].ride_empty <= data_q.ride_empty;
       queue[queue_write].ride_count <= data_q.ride_count;
+      queue[queue_write].ride_trail <= data_q.ride_trail;
     end
   end
 
@@ -1248,12 +1287,14 @@ module jce_fetch #(
         str_first <= (head.first ? 16'd1 << head.low : 16'd0) | head.ride_first | (16'd1 << second.carry_lane);
         str_last <= (16'd1 << head.high) | head.ride_last;
         str_tag <= second.tag;
+        str_trail <= 2'd0;
         str_pad <= 1'b0;
       end else begin
         str_lane <= head_lanes | ride_lanes;
         str_first <= ((head.first & ~head.empty) ? 16'd1 << head.low : 16'd0) | head.ride_first;
         str_last <= ((head.last & ~head.empty) ? 16'd1 << head.high : 16'd0) | head.ride_last;
-        str_tag <= head.tag + {2'd0, head.ride_count};
+        str_tag <= head.tag + {1'b0, head.ride_count};
+        str_trail <= head.ride_trail;
         str_pad <= head.last & ~(have_two & second.direct);
       end
     end

@@ -116,6 +116,7 @@ module jce_top #(
   logic [15:0]  str_first;
   logic [15:0]  str_last;
   logic         str_empty;
+  logic [1:0]   str_trail;
   logic [5:0]   str_tag;
   logic         str_pad;
 
@@ -147,7 +148,9 @@ module jce_top #(
   logic [15:0]  dec_first;
   logic [15:0]  dec_last;
   logic         dec_empty;
+  logic [1:0]   dec_trail;
   logic [15:0]  dec_bad_end;
+  logic [15:0]  dec_drop;
   logic [15:0]  dec_void_end;
   logic [15:0]  dec_void_split;
   logic [5:0]   dec_tag;
@@ -280,6 +283,7 @@ module jce_top #(
     .str_first       (str_first),
     .str_last        (str_last),
     .str_empty       (str_empty),
+    .str_trail       (str_trail),
     .str_tag         (str_tag),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
@@ -311,6 +315,7 @@ module jce_top #(
     .str_first      (str_first),
     .str_last       (str_last),
     .str_empty      (str_empty),
+    .str_trail      (str_trail),
     .str_tag        (str_tag),
     .str_pad        (str_pad),
     .dec_valid      (dec_valid),
@@ -320,7 +325,9 @@ module jce_top #(
     .dec_first      (dec_first),
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
+    .dec_trail      (dec_trail),
     .dec_bad_end    (dec_bad_end),
+    .dec_drop       (dec_drop),
     .dec_void_end   (dec_void_end),
     .dec_void_split (dec_void_split),
     .dec_tag        (dec_tag),
@@ -341,7 +348,9 @@ module jce_top #(
     .dec_first      (dec_first),
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
+    .dec_trail      (dec_trail),
     .dec_bad_end    (dec_bad_end),
+    .dec_drop       (dec_drop),
     .dec_void_end   (dec_void_end),
     .dec_void_split (dec_void_split),
     .dec_tag        (dec_tag),
