@@ -152,7 +152,7 @@ port reads a beat a cycle, so the reads have no slack, while descriptors are
 accepted one every two cycles at most. A run of short strings after a long
 one is therefore read from fields accepted while the long one was read, and
 the queue must hold them. Numbers and timestamps enter only an empty queue,
-so the ring holds strings and descriptor errors alone, in 92 bits each, 53 of
+so the ring holds strings and descriptor errors alone, in 89 bits each, 56 of
 them for the riders that join an entry.
 
 A caster's multiply array serves a number for four cycles, so a caster takes a
@@ -194,9 +194,11 @@ down from it. Columns do not travel with the beats: the compactor looks up a
 string's column by its tag, in a table written in the cycle after the
 string's acceptance. A zero-length string that directly follows a string
 rides on that string's job as well, wherever it lies, with both marks on the
-lane after the last mark of the job's last beat and no lane of its own. One
-that follows any other field, or finds no job to join, is a token with no
-lanes that carries both marks. The fetch marks a string "pad after" when, as it presents
+lane after the last mark of the job's last beat and no lane of its own. When
+that last mark is on lane 15, up to three zero-length strings in a row trail
+the presentation instead. They carry no marks, and the presentation carries
+their count. One that follows any other field, finds no job to join or comes
+fourth after lane 15 is a token with no lanes that carries both marks. The fetch marks a string "pad after" when, as it presents
 the string's last beat, the next field is not a string or the next string has
 not been accepted yet. The compactor also pads after a string that adds no
 bytes (empty or malformed), so the bytes of the string before it never wait
@@ -214,7 +216,10 @@ An escape's output bytes (1 to 4) are placed on the lane of its last input
 byte. A surrogate pair gives its four bytes on the lane of the low half's last
 hex digit. The state resets at a string's first lane. Errors are flagged on the
 lane where they are found, gathered for each string by a segmented OR from its
-first lane, and reach the compactor on the string's last lane.
+first lane, and reach the compactor on the string's last lane. A segmented OR
+from that end back to the string's first lane then marks every lane of a
+malformed string that ends in the presentation, and the compactor drops those
+lanes.
 
 Compactor and string store
 --------------------------
@@ -237,15 +242,28 @@ because the SRAMs have no write mask and a rollback must restore the bytes of
 the string before it. Padding (see ``interface.rst``) fills the partial beat
 with zeros and writes it.
 
+The lanes of a malformed string are dropped before the merge, so only a
+malformed string that began in an earlier presentation rolls back. A string
+that adds no bytes pads, so when a later string starts after it in the same
+presentation, the bytes after it are placed from the next beat of the
+accumulator, in the same cycle as the bytes ahead of it. For example, in
+``...xyz","","ab`` the tail ``xyz`` completes the partial beat, the empty
+string's pad fills it, and ``ab`` starts the next beat. Further strings that
+add no bytes before the next byte only move that point along, and their pads
+are empty. Such a pass needs the beat after the split inside the
+accumulator, so it waits while the fill is above 32 less the bytes ahead of
+the split. A second split point that bytes separate from the first ends the
+pass, and the presentation is taken again in the next cycle from the lane
+after it. So is a first point on lane 14 with bytes on lane 15, where the
+bytes ahead of it could leave no room for the next beat.
+
 A presentation can end several strings. For each one that does, the
-compactor queues a record (four deep) with the write offset, the open
-string's start, the start and end lanes, the malformed ends and the bytes
-through each lane, and unpacks the records into one string result a cycle,
-lowest end first. A malformed string that a later string start follows in the
-same presentation ends a pass, because its rollback and padding move the
-strings after it. So does an empty string that a later string start follows,
-since it is padded after as well. The presentation is then taken again in the next cycle,
-from the lane after that string's end.
+compactor queues a record (three deep) with the write offset, the open
+string's start, the start and end lanes, the malformed ends, the bytes of
+each lane, the split lane and its pad and the count of trailing empty
+strings. It unpacks the records into one string result a cycle, lowest end
+first. The trailing empty strings come last, the first at the end of the
+pass's bytes and the others at the next beat, after its pad.
 
 Casters
 -------
