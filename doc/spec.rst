@@ -103,10 +103,15 @@ descriptors it is taking. A record's bytes are released once the fetch has
 read its last field, and a beat shared by two records once both are released.
 
 A write and a read go in the same cycle when they fall in different banks.
-Reads win a conflict, and the writes wait in a skid of four beats. The two
+Reads win a conflict, and the writes wait in a skid of six beats. The two
 oldest beats in the skid always fall in different banks, so when a read holds
 one bank the other beat is written first, and with no read both are written in
-the same cycle. A read therefore never costs an input cycle for good.
+the same cycle. Such a pair may end one record with its first beat and start
+the next with its second, but never ends two. When two reads in a row take the
+head's bank, the skid grows by a beat, and while the fetch reads every cycle
+it shrinks only when the read port rests. The two beats beyond the four that
+the pairs need absorb that, so short records of short strings lose no input
+cycle to it.
 ``west_data_ready`` comes from a register and is high while the skid will
 still have a place for the next beat, the window has room, ``CONTROL.enable``
 is set and the core is out of reset. Bytes of a record past 4,095 are taken
@@ -195,10 +200,12 @@ string's column by its tag, in a table written in the cycle after the
 string's acceptance. A zero-length string that directly follows a string
 rides on that string's job as well, wherever it lies, with both marks on the
 lane after the last mark of the job's last beat and no lane of its own. When
-that last mark is on lane 15, up to three zero-length strings in a row trail
+that last mark is on lane 15, up to seven zero-length strings in a row trail
 the presentation instead. They carry no marks, and the presentation carries
-their count. One that follows any other field, finds no job to join or comes
-fourth after lane 15 is a token with no lanes that carries both marks. The fetch marks a string "pad after" when, as it presents
+their count. One that follows any other field or finds no job to join is a
+token with no lanes that carries both marks, and up to seven zero-length
+strings after it trail the token in the same way. An eighth in a row is a
+token again. The fetch marks a string "pad after" when, as it presents
 the string's last beat, the next field is not a string or the next string has
 not been accepted yet. The compactor also pads after a string that adds no
 bytes (empty or malformed), so the bytes of the string before it never wait
@@ -258,12 +265,13 @@ after it. So is a first point on lane 14 with bytes on lane 15, where the
 bytes ahead of it could leave no room for the next beat.
 
 A presentation can end several strings. For each one that does, the
-compactor queues a record (three deep) with the write offset, the open
+compactor queues a record (four deep) with the write offset, the open
 string's start, the start and end lanes, the malformed ends, the bytes of
 each lane, the split lane and its pad and the count of trailing empty
 strings. It unpacks the records into one string result a cycle, lowest end
 first. The trailing empty strings come last, the first at the end of the
-pass's bytes and the others at the next beat, after its pad.
+pass's bytes and the others at the next beat, after its pad. Behind a token
+they all go at the next beat.
 
 Casters
 -------

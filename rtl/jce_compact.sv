@@ -23,7 +23,7 @@ module jce_compact (
   input  logic [15:0]  dec_first,
   input  logic [15:0]  dec_last,
   input  logic         dec_empty,
-  input  logic [1:0]   dec_trail,
+  input  logic [2:0]   dec_trail,
   input  logic [15:0]  dec_bad_end,
   input  logic [15:0]  dec_drop,
   input  logic [15:0]  dec_void_end,
@@ -138,14 +138,14 @@ module jce_compact (
   logic [15:0] in_new;
   logic [15:0] before_first;
   logic [4:0]  starts_kept;
-  logic [1:0]  pass_trail;
+  logic [2:0]  pass_trail;
   logic        end_void;
 
   assign pass_first = dec_first & pass_lanes;
   assign pass_last = dec_last & pass_lanes;
   assign pass_bad = dec_bad_end & pass_lanes;
-  assign pass_trail = split ? 2'd0 : dec_trail;
-  assign end_void = split | |(dec_void_end & ~dec_void_split & pass_lanes) | (pass_trail != 2'd0);
+  assign pass_trail = split ? 3'd0 : dec_trail;
+  assign end_void = split | |(dec_void_end & ~dec_void_split & pass_lanes) | (pass_trail != 3'd0);
 
   // Lanes from the last start of the pass on, and lanes ahead of its first start
   always_comb begin
@@ -200,7 +200,7 @@ module jce_compact (
   logic        p_rollback;
   logic        p_in_split;
   logic [3:0]  p_point;
-  logic [1:0]  p_trail;
+  logic [2:0]  p_trail;
   logic        p_old_ends;
   logic        p_empty;
   logic        p_pad;
@@ -233,7 +233,7 @@ module jce_compact (
       p_last <= pass_last;
       p_bad_lanes <= pass_bad;
       p_start <= |pass_first | dec_empty;
-      p_finish <= |pass_last | dec_empty | (pass_trail != 2'd0);
+      p_finish <= |pass_last | dec_empty | (pass_trail != 3'd0);
       p_open <= |pass_first & ~|(pass_last & in_new);
       p_end_void <= end_void;
       p_rollback <= |(pass_bad & before_first);
@@ -244,7 +244,7 @@ module jce_compact (
       p_empty <= dec_empty;
       p_pad <= dec_pad;
       p_tag <= dec_tag;
-      p_new_tag <= dec_empty ? dec_tag : dec_tag + 6'd1 - {1'b0, starts_kept} - {4'd0, pass_trail};
+      p_new_tag <= dec_empty ? dec_tag - {3'd0, pass_trail} : dec_tag + 6'd1 - {1'b0, starts_kept} - {3'd0, pass_trail};
     end
   end
 
@@ -297,7 +297,7 @@ module jce_compact (
   logic         q_in_split;
   logic [3:0]   q_point;
   logic [4:0]   q_pre_count;
-  logic [1:0]   q_trail;
+  logic [2:0]   q_trail;
   logic         q_old_ends;
   logic         q_empty;
   logic         q_pad;
@@ -586,9 +586,10 @@ module jce_compact (
   // start and end, the malformed ends, the bytes up to each lane, the split
   // lane and its pad, the empty strings after lane 15 and the tag of the first
   // result. The room flag looks at the pass that stage Q holds next cycle.
-  // Three records let the unpacker fall behind by the ends of a few beats of
+  // Four records let the unpacker fall behind by the ends of a few beats of
   // short strings without stalling the pass.
-  localparam int RECORDS = 3;
+  localparam int RECORDS = 4;
+  localparam int RECORD_BITS = $clog2(RECORDS);
 
   typedef struct packed {
     logic [31:0] write_offset;
@@ -600,7 +601,7 @@ module jce_compact (
     logic        split;
     logic [3:0]  point;
     logic [3:0]  pad;
-    logic [1:0]  trail;
+    logic [2:0]  trail;
     logic [5:0]  tag;
     logic        empty;
   } record_t;
@@ -608,10 +609,10 @@ module jce_compact (
   record_t    record [RECORDS];
   record_t    record_new;
   record_t    record_head;
-  logic [1:0] record_read;
-  logic [1:0] record_write;
-  logic [2:0] record_count;
-  logic [2:0] record_count_next;
+  logic [RECORD_BITS-1:0] record_read;
+  logic [RECORD_BITS-1:0] record_write;
+  logic [RECORD_BITS:0]   record_count;
+  logic [RECORD_BITS:0]   record_count_next;
   logic       record_push;
   logic       record_pop;
 
@@ -640,7 +641,7 @@ module jce_compact (
     record_new.empty = q_empty;
   end
 
-  assign record_count_next = record_count + {2'd0, record_push} - {2'd0, record_pop};
+  assign record_count_next = record_count + (RECORD_BITS+1)'(record_push) - (RECORD_BITS+1)'(record_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -650,13 +651,13 @@ module jce_compact (
       result_room <= 1'b1;
     end else begin
       if (record_pop) begin
-        record_read <= record_read == 2'(RECORDS - 1) ? 2'd0 : record_read + 2'd1;
+        record_read <= record_read == RECORD_BITS'(RECORDS - 1) ? '0 : record_read + 1'b1;
       end
       if (record_push) begin
-        record_write <= record_write == 2'(RECORDS - 1) ? 2'd0 : record_write + 2'd1;
+        record_write <= record_write == RECORD_BITS'(RECORDS - 1) ? '0 : record_write + 1'b1;
       end
       record_count <= record_count_next;
-      result_room <= record_count_next < 3'(RECORDS);
+      result_room <= record_count_next < (RECORD_BITS+1)'(RECORDS);
     end
   end
 
@@ -671,12 +672,13 @@ module jce_compact (
   // plus the bytes of the lanes before its start, and after the split lane
   // plus the split's pad. One that started earlier begins at the open string's
   // start. The empty strings after lane 15 come last, the first at the end
-  // of the pass and the others at the next beat. Ends of one record belong to
+  // of the pass and the others at the next beat. Those behind an empty
+  // string that is a presentation of its own all go at the next beat. Ends of one record belong to
   // strings accepted one after the other, so their tags count up. The result
   // register keeps the byte counts, and the offset and length are summed
   // behind it.
   logic [15:0] unpacked;
-  logic [1:0]  trailed;
+  logic [2:0]  trailed;
   logic [15:0] ends_left;
   logic        in_lanes;
   logic [15:0] end_lane;
@@ -703,10 +705,10 @@ module jce_compact (
   assign whole = |starts_up_to_end | ~in_lanes;
   assign after_split_lane = record_head.split & (~in_lanes | |(start_lane & after_point));
   assign end_bad = |(record_head.bad & end_lane);
-  assign record_done = record_head.empty
-                     | (in_lanes ? ~|(ends_left & ~end_lane) & (record_head.trail == 2'd0)
-                                 : trailed + 2'd1 == record_head.trail);
-  assign result_tag = (unpacked == 16'd0 && trailed == 2'd0) ? record_head.tag : next_tag;
+  assign record_done = record_head.empty ? trailed == record_head.trail
+                     : in_lanes ? ~|(ends_left & ~end_lane) & (record_head.trail == 3'd0)
+                     : trailed + 3'd1 == record_head.trail;
+  assign result_tag = (unpacked == 16'd0 && trailed == 3'd0) ? record_head.tag : next_tag;
 
   // Highest start up to the end, and the byte counts through the lanes
   // before it and through the end
@@ -732,7 +734,7 @@ module jce_compact (
     end
   end
 
-  assign result_load = (record_count != 3'd0) & (~sres_valid | sres_ready);
+  assign result_load = (record_count != '0) & (~sres_valid | sres_ready);
   assign record_pop = result_load & record_done;
 
   always_ff @(posedge clk) begin
@@ -743,7 +745,7 @@ module jce_compact (
     end else begin
       if (result_load) begin
         unpacked <= record_done ? 16'd0 : unpacked | end_lane;
-        trailed <= record_done ? 2'd0 : trailed + {1'b0, ~in_lanes};
+        trailed <= record_done ? 3'd0 : trailed + {2'b0, ~in_lanes};
       end
       if (result_load) begin
         sres_valid <= 1'b1;
@@ -781,10 +783,10 @@ module jce_compact (
     if (result_load) begin
       sres_tag <= result_tag;
       sres_column <= column_table[result_tag[4:0]];
-      result_empty <= record_head.empty;
+      result_empty <= record_head.empty & (trailed == 3'd0);
       result_bad <= end_bad & ~record_head.empty;
       result_whole <= whole;
-      result_align <= ~in_lanes & (trailed != 2'd0);
+      result_align <= ~in_lanes & (trailed != 3'd0);
       result_to_start <= bytes_to_start;
       result_to_end <= bytes_to_end;
       result_pad <= after_split_lane ? record_head.pad : 4'd0;
@@ -944,6 +946,6 @@ module jce_compact (
 
   assign busy = p_valid | q_valid | (fill != 6'd0)
               | (write_beat != read_beat) | in_flight | (out_count != 2'd0)
-              | (record_count != 3'd0) | sres_valid;
+              | (record_count != '0) | sres_valid;
 
 endmodule

@@ -16,7 +16,7 @@ module jce_escape (
   input  logic [15:0]  str_first,
   input  logic [15:0]  str_last,
   input  logic         str_empty,
-  input  logic [1:0]   str_trail,
+  input  logic [2:0]   str_trail,
   input  logic [5:0]   str_tag,
   input  logic         str_pad,
 
@@ -27,7 +27,7 @@ module jce_escape (
   output logic [15:0]  dec_first,
   output logic [15:0]  dec_last,
   output logic         dec_empty,
-  output logic [1:0]   dec_trail,
+  output logic [2:0]   dec_trail,
   output logic [15:0]  dec_bad_end,
   output logic [15:0]  dec_drop,
   output logic [15:0]  dec_void_end,
@@ -44,7 +44,7 @@ module jce_escape (
     logic [15:0]  first;
     logic [15:0]  last;
     logic         empty;
-    logic [1:0]   trail;
+    logic [2:0]   trail;
     logic [5:0]   tag;
     logic         pad;
   } beat_t;

@@ -49,7 +49,7 @@ module jce_fetch #(
   output logic [15:0]  str_first,
   output logic [15:0]  str_last,
   output logic         str_empty,
-  output logic [1:0]   str_trail,
+  output logic [2:0]   str_trail,
   output logic [5:0]   str_tag,
   output logic         str_pad,
 
@@ -123,8 +123,8 @@ module jce_fetch #(
     logic [15:0]          ride_empty;
     logic [4:0]           ride_count;
     logic                 ride_free;
-    logic [1:0]           trail;
-    logic [1:0]           ride_trail;
+    logic [2:0]           trail;
+    logic [2:0]           ride_trail;
   } job_t;
 
   // A job past the next one is a string or a descriptor error that has not
@@ -147,7 +147,7 @@ module jce_fetch #(
     logic [15:0]          ride_empty;
     logic [4:0]           ride_count;
     logic                 ride_free;
-    logic [1:0]           ride_trail;
+    logic [2:0]           ride_trail;
   } waiting_t;
 
   typedef struct packed {
@@ -178,7 +178,7 @@ module jce_fetch #(
     logic [15:0]          ride_last;
     logic [15:0]          ride_empty;
     logic [4:0]           ride_count;
-    logic [1:0]           ride_trail;
+    logic [2:0]           ride_trail;
   } op_t;
 
   typedef struct packed {
@@ -197,7 +197,7 @@ module jce_fetch #(
     logic [15:0]  ride_last;
     logic [15:0]  ride_empty;
     logic [4:0]   ride_count;
-    logic [1:0]   ride_trail;
+    logic [2:0]   ride_trail;
   } entry_t;
 
   // Descriptor copy
@@ -399,6 +399,16 @@ module jce_fetch #(
   assign string_empty = held_length == 16'd0;
   assign text_empty = accept_bytes == 6'd0;
 
+  // An empty string that rode on nothing is a job with no lanes, and those
+  // after it trail it
+  logic       f1_token;
+  logic       trails;
+  logic [2:0] trail_from;
+
+  assign f1_token = f1_job.empty & ~(f1_job.ride & f1_attached);
+  assign trails = f1_token | (f1_job.end_lane == 4'd15);
+  assign trail_from = f1_token ? 3'd0 : f1_job.trail;
+
   always_comb begin
     logic [12:0] start;
     start = rec_start + held_offset[12:0];
@@ -425,11 +435,10 @@ module jce_fetch #(
     // before it, or a rider ahead of it on the same operation, ends the
     // record before. An empty string has no bytes, so it rides wherever it
     // lies, on the lane after the last mark, and a later rider then follows
-    // that lane. After a mark on lane 15 up to three empty strings trail the
-    // presentation instead.
+    // that lane. After a mark on lane 15, or behind an empty string that is a
+    // job of its own, up to seven empty strings trail the presentation instead.
     if (string_empty) begin
-      accept_job.ride = accept_direct & (~f1_job.empty | (f1_job.ride & f1_attached))
-                      & ((f1_job.end_lane != 4'd15) | (f1_job.trail != 2'd3)) & ~(f1_job.chain_free & held_last);
+      accept_job.ride = accept_direct & (~trails | (trail_from != 3'd7)) & ~(f1_job.chain_free & held_last);
     end else begin
       accept_job.ride = accept_direct & (string_span[12:4] == 9'd0) & (~f1_job.empty | (f1_job.ride & f1_attached))
                       & (start[12:4] == f1_job.beat + f1_job.remaining) & (start[3:0] > f1_job.end_lane)
@@ -452,10 +461,10 @@ module jce_fetch #(
     endcase
     if (string_empty & accept_job.ride) begin
       accept_job.beat = f1_job.beat + f1_job.remaining;
-      if (f1_job.end_lane == 4'd15) begin
+      if (trails) begin
         accept_job.lane = 4'd15;
         accept_job.end_lane = 4'd15;
-        accept_job.trail = f1_job.trail + 2'd1;
+        accept_job.trail = trail_from + 3'd1;
       end else begin
         accept_job.lane = f1_job.end_lane + 4'd1;
         accept_job.end_lane = f1_job.end_lane + 4'd1;
@@ -598,7 +607,7 @@ module jce_fetch #(
 
   function automatic job_t with_rider(input job_t job, input job_t rider_job);
     with_rider = job;
-    if (rider_job.trail != 2'd0) begin
+    if (rider_job.trail != 3'd0) begin
       with_rider.ride_trail = rider_job.trail;
     end else begin
       with_rider.ride_first = job.ride_first | (16'd1 << rider_job.lane);
@@ -822,7 +831,7 @@ module jce_fetch #(
     if (f1_valid & pending_valid[0]) begin
       backlog[backlog_write] <= to_waiting(f1_job);
     end
-    if (attach_ring && f1_job.trail != 2'd0) begin
+    if (attach_ring && f1_job.trail != 3'd0) begin
       backlog[backlog_newest].ride_trail <= f1_job.trail;
     end else if (attach_ring) begin
       backlog[backlog_newest].ride_first <= backlog[backlog_newest].ride_first | (16'd1 << f1_job.lane);
@@ -1287,7 +1296,7 @@ module jce_fetch #(
         str_first <= (head.first ? 16'd1 << head.low : 16'd0) | head.ride_first | (16'd1 << second.carry_lane);
         str_last <= (16'd1 << head.high) | head.ride_last;
         str_tag <= second.tag;
-        str_trail <= 2'd0;
+        str_trail <= 3'd0;
         str_pad <= 1'b0;
       end else begin
         str_lane <= head_lanes | ride_lanes;

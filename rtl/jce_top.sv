@@ -116,7 +116,7 @@ module jce_top #(
   logic [15:0]  str_first;
   logic [15:0]  str_last;
   logic         str_empty;
-  logic [1:0]   str_trail;
+  logic [2:0]   str_trail;
   logic [5:0]   str_tag;
   logic         str_pad;
 
@@ -148,7 +148,7 @@ module jce_top #(
   logic [15:0]  dec_first;
   logic [15:0]  dec_last;
   logic         dec_empty;
-  logic [1:0]   dec_trail;
+  logic [2:0]   dec_trail;
   logic [15:0]  dec_bad_end;
   logic [15:0]  dec_drop;
   logic [15:0]  dec_void_end;

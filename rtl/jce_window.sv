@@ -1,5 +1,5 @@
 // Record window: 512 beats of packed records over W0 (even) and W1 (odd).
-// Beats land in a four-beat write skid straight from the port. The two oldest
+// Beats land in a six-beat write skid straight from the port. The two oldest
 // beats fall in different banks, and each is written in a cycle where the
 // fetch is not reading its bank, so reads cost no input cycles. A table of up
 // to eight records gives the fetch the start, written byte count and end of
@@ -39,14 +39,25 @@ module jce_window (
   localparam logic [12:0] RECORD_LIMIT = 13'd4096;
 
   // Write skid
-  logic [127:0] skid_data [4];
-  logic [3:0]   skid_end [4];
-  logic [3:0]   skid_last;
-  logic [3:0]   skid_flush;
-  logic [3:0]   skid_load;
-  logic [1:0]   skid_head;
-  logic [1:0]   skid_tail;
-  logic [2:0]   skid_count;
+  // Two reads in a row in the head's bank hold the writes for two cycles, and
+  // with a read every cycle the skid drains only when the read port rests, so
+  // it holds six beats.
+  localparam int SKID = 6;
+
+  logic [127:0] skid_data [SKID];
+  logic [3:0]   skid_end [SKID];
+  logic [SKID-1:0] skid_last;
+  logic [SKID-1:0] skid_flush;
+  logic [SKID-1:0] skid_load;
+  logic [2:0]   skid_head;
+  logic [2:0]   skid_tail;
+  logic [3:0]   skid_count;
+
+  function automatic logic [2:0] skid_step(input logic [2:0] slot, input logic [1:0] count);
+    logic [3:0] sum;
+    sum = {1'b0, slot} + {2'b0, count};
+    skid_step = sum >= 4'(SKID) ? 3'(sum - 4'(SKID)) : sum[2:0];
+  endfunction
   logic         ready_q;
   logic         push;
   logic         pop;
@@ -65,7 +76,7 @@ module jce_window (
   end
 
   // Skid head and the beat behind it
-  logic [1:0]   second_slot;
+  logic [2:0]   second_slot;
   logic [3:0]   head_end;
   logic         head_last;
   logic         head_flush;
@@ -77,17 +88,17 @@ module jce_window (
   logic         second_load;
   logic         second_valid;
 
-  assign second_slot = skid_head + 2'd1;
+  assign second_slot = skid_step(skid_head, 2'd1);
   assign head_end = skid_end[skid_head];
   assign head_last = skid_last[skid_head];
   assign head_flush = skid_flush[skid_head];
   assign head_load = skid_load[skid_head];
-  assign head_valid = skid_count != 3'd0;
+  assign head_valid = skid_count != 4'd0;
   assign second_end = skid_end[second_slot];
   assign second_last = skid_last[second_slot];
   assign second_flush = skid_flush[second_slot];
   assign second_load = skid_load[second_slot];
-  assign second_valid = skid_count >= 3'd2;
+  assign second_valid = skid_count >= 4'd2;
 
   // Record table
   logic [12:0] rec_start_table [RECORDS];
@@ -105,7 +116,9 @@ module jce_window (
   // the pair retires once the head follows. With no read both go at once.
   // One write a cycle could never drain the skid while beats arrive every
   // cycle, so each read in the writes' bank would cost an input cycle. Pairs
-  // stay inside one record and below its byte limit.
+  // stay below the record's byte limit. A pair may also close a record with
+  // its first beat and open the next with its second, so that short records
+  // cost no input cycle either, but it never closes two.
   logic        second_done;
   logic        tail_full;
   logic        head_write;
@@ -118,7 +131,8 @@ module jce_window (
 
   assign tail_full = tail_count[12];
   assign head_write = ~head_load & (~tail_full | (head_last & ~head_flush & (head_end != 4'd15)));
-  assign pair_ok = second_valid & ~head_load & ~second_load & ~head_last & (tail_count < 13'd4080);
+  assign pair_ok = second_valid & ~head_load & ~second_load
+                 & (head_last ? ~second_last & ~tail_full : tail_count < 13'd4080);
   assign head_busy = rd_en & (rd_beat[0] == write_beat[0]);
   assign other_busy = rd_en & (rd_beat[0] != write_beat[0]);
 
@@ -145,7 +159,9 @@ module jce_window (
     end
   end
 
-  // Beats retired in this cycle, classified by the last of them
+  // Beats retired in this cycle, classified by the one that closes a record,
+  // or else by the last of them
+  logic        closes_first;
   logic        retire_last;
   logic [3:0]  retire_end;
   logic        retire_flush;
@@ -159,19 +175,20 @@ module jce_window (
   logic [12:0] next_start;
   logic [12:0] next_count;
 
-  assign retire_last = retire_two ? second_last : head_last;
-  assign retire_end = retire_two ? second_end : head_end;
-  assign retire_flush = retire_two ? second_flush : head_flush;
+  assign closes_first = retire_two & head_last;
+  assign retire_last = closes_first | (retire_two ? second_last : head_last);
+  assign retire_end = retire_two & ~closes_first ? second_end : head_end;
+  assign retire_flush = retire_two & ~closes_first ? second_flush : head_flush;
   assign retire_written = write_head;
-  assign retire_beat = write_beat + {8'd0, retire_two};
-  assign beat_bytes = {1'b0, retire_two, 4'd0} + (retire_last ? {2'd0, retire_end} + 6'd1 : 6'd16);
+  assign retire_beat = write_beat + {8'd0, retire_two & ~closes_first};
+  assign beat_bytes = {1'b0, retire_two & ~closes_first, 4'd0} + (retire_last ? {2'd0, retire_end} + 6'd1 : 6'd16);
   assign count_sum = {1'b0, tail_count} + {8'd0, beat_bytes};
   assign count_after = count_sum > {1'b0, RECORD_LIMIT} ? RECORD_LIMIT : count_sum[12:0];
   assign next_in_beat = retire_last & ~retire_flush & (retire_end != 4'd15);
   assign record_end = pop & ~head_load & retire_last;
   assign next_start = next_in_beat ? {retire_beat, retire_end + 4'd1}
                                    : {retire_beat + {8'd0, retire_written}, 4'd0};
-  assign next_count = next_in_beat ? {9'd0, 4'd15 - retire_end} : 13'd0;
+  assign next_count = (next_in_beat ? {9'd0, 4'd15 - retire_end} : 13'd0) + {8'd0, closes_first, 4'd0};
 
   assign load_valid = pop & head_load;
 
@@ -264,18 +281,18 @@ module jce_window (
   end
 
   // Skid pointers
-  logic [2:0] skid_count_next;
+  logic [3:0] skid_count_next;
 
-  assign skid_count_next = skid_count + {2'd0, push} - {2'd0, pop} - {2'd0, retire_two};
+  assign skid_count_next = skid_count + {3'd0, push} - {3'd0, pop} - {3'd0, retire_two};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_head <= 2'd0;
-      skid_tail <= 2'd0;
-      skid_count <= 3'd0;
+      skid_head <= 3'd0;
+      skid_tail <= 3'd0;
+      skid_count <= 4'd0;
     end else begin
-      skid_head <= skid_head + {1'b0, pop} + {1'b0, retire_two};
-      skid_tail <= skid_tail + {1'b0, push};
+      skid_head <= skid_step(skid_head, {1'b0, pop} + {1'b0, retire_two});
+      skid_tail <= skid_step(skid_tail, {1'b0, push});
       skid_count <= skid_count_next;
     end
   end
@@ -301,8 +318,8 @@ module jce_window (
   assign used_beats = write_beat - rec_start_table[head_ptr[2:0]][12:4];
   assign records_held = tail_ptr - head_ptr + 4'd1;
   assign ready_next = enable
-                    & (skid_count_next <= 3'd3)
-                    & ({1'b0, used_beats} + {7'd0, skid_count} <= 10'd506)
+                    & (skid_count_next <= 4'(SKID - 1))
+                    & ({1'b0, used_beats} + {6'd0, skid_count} <= 10'd506)
                     & ({1'b0, records_held} + {2'd0, skid_ends} <= 5'd5);
 
   always_ff @(posedge clk) begin
@@ -320,8 +337,8 @@ module jce_window (
   logic         read1;
   logic         write0;
   logic         write1;
-  logic [1:0]   slot0;
-  logic [1:0]   slot1;
+  logic [2:0]   slot0;
+  logic [2:0]   slot1;
   logic [127:0] wdata0;
   logic [127:0] wdata1;
   logic [7:0]   waddr0;
@@ -333,8 +350,8 @@ module jce_window (
   assign read1 = rd_en & rd_beat[0];
   assign write0 = write_beat[0] ? write_second : write_head;
   assign write1 = write_beat[0] ? write_head : write_second;
-  assign slot0 = skid_head + {1'b0, write_beat[0] & ~head_load};
-  assign slot1 = skid_head + {1'b0, ~write_beat[0]};
+  assign slot0 = (write_beat[0] & ~head_load) ? second_slot : skid_head;
+  assign slot1 = ~write_beat[0] ? second_slot : skid_head;
   assign wdata0 = skid_data[slot0];
   assign wdata1 = skid_data[slot1];
   assign waddr0 = write_beat[8:1] + {7'd0, write_beat[0]};
@@ -364,6 +381,6 @@ module jce_window (
 
   assign rd_data = read_bank ? rdata1 : rdata0;
 
-  assign idle = (skid_count == 3'd0) & (head_ptr == tail_ptr) & (tail_count == 13'd0);
+  assign idle = (skid_count == 4'd0) & (head_ptr == tail_ptr) & (tail_count == 13'd0);
 
 endmodule
