@@ -103,11 +103,14 @@ cases:
 # Verilator ends a run with a summary of its own after the bench's last line, so
 # the verdict is the last line that starts with BENCH, and a run fails on any
 # BENCH FAIL, error or failed assertion, as sign-off judges it.
+# SIM_ARGS adds plusargs (make sim TEST=string_rates SIM_ARGS=+stream=rate_void_0_55).
+SIM_ARGS ?=
+
 sim:
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module jce_tb $(addprefix -D,$(DEFINES)) \
 	  --Mdir $(SIM_DIR)/obj -o jce_tb $(BENCH) $(MODELS) $(RTL)
-	$(SIM_DIR)/obj/jce_tb +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_DIR)/$(TEST).log
+	$(SIM_DIR)/obj/jce_tb +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) $(SIM_ARGS) | tee $(SIM_DIR)/$(TEST).log
 	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(TEST).log
 
 # Mutants and coverage repeat the bench many times, so they can be left out
