@@ -224,9 +224,10 @@ byte. A surrogate pair gives its four bytes on the lane of the low half's last
 hex digit. The state resets at a string's first lane. Errors are flagged on the
 lane where they are found, gathered for each string by a segmented OR from its
 first lane, and reach the compactor on the string's last lane. A segmented OR
-from that end back to the string's first lane then marks every lane of a
-malformed string that ends in the presentation, and the compactor drops those
-lanes.
+from that end back to the end of the string before it, or to lane 0, then
+marks every lane of a malformed string that ends in the presentation, and the
+compactor drops those lanes. The lanes between the two strings are marked
+too, which does no harm, because they hold no bytes.
 
 Compactor and string store
 --------------------------
@@ -270,8 +271,9 @@ string's start, the start and end lanes, the malformed ends, the bytes of
 each lane, the split lane and its pad and the count of trailing empty
 strings. It unpacks the records into one string result a cycle, lowest end
 first. The trailing empty strings come last, the first at the end of the
-pass's bytes and the others at the next beat, after its pad. Behind a token
-they all go at the next beat.
+pass's bytes and the others at the next beat, after its pad. When the string
+that ends on lane 15 adds no bytes, or behind a token, they all go at the next
+beat.
 
 Casters
 -------

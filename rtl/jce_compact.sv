@@ -202,6 +202,7 @@ module jce_compact (
   logic [3:0]  p_point;
   logic [2:0]  p_trail;
   logic        p_old_ends;
+  logic        p_trail_padded;
   logic        p_empty;
   logic        p_pad;
   logic [5:0]  p_tag;
@@ -240,6 +241,7 @@ module jce_compact (
       p_in_split <= in_split;
       p_point <= point_index;
       p_trail <= pass_trail;
+      p_trail_padded <= dec_last[15] & dec_void_end[15];
       p_old_ends <= |(pass_last & before_first);
       p_empty <= dec_empty;
       p_pad <= dec_pad;
@@ -299,6 +301,7 @@ module jce_compact (
   logic [4:0]   q_pre_count;
   logic [2:0]   q_trail;
   logic         q_old_ends;
+  logic         q_trail_padded;
   logic         q_empty;
   logic         q_pad;
   logic [5:0]   q_tag;
@@ -330,6 +333,7 @@ module jce_compact (
       q_point <= p_point;
       q_pre_count <= p_in_split ? pre_count : pass_count;
       q_trail <= p_trail;
+      q_trail_padded <= p_trail_padded;
       q_old_ends <= p_old_ends;
       q_empty <= p_empty;
       q_pad <= p_pad;
@@ -602,6 +606,7 @@ module jce_compact (
     logic [3:0]  point;
     logic [3:0]  pad;
     logic [2:0]  trail;
+    logic        trail_padded;
     logic [5:0]  tag;
     logic        empty;
   } record_t;
@@ -626,6 +631,7 @@ module jce_compact (
     record_new.point = q_point;
     record_new.pad = split_pad;
     record_new.trail = q_trail;
+    record_new.trail_padded = q_trail_padded;
     record_new.first = q_first;
     record_new.last = q_last;
     record_new.bad = q_bad_lanes;
@@ -672,8 +678,9 @@ module jce_compact (
   // plus the bytes of the lanes before its start, and after the split lane
   // plus the split's pad. One that started earlier begins at the open string's
   // start. The empty strings after lane 15 come last, the first at the end
-  // of the pass and the others at the next beat. Those behind an empty
-  // string that is a presentation of its own all go at the next beat. Ends of one record belong to
+  // of the pass and the others at the next beat. When the string that ends
+  // on lane 15 adds no bytes, or they follow an empty string that is a
+  // presentation of its own, they all go at the next beat, after its pad. Ends of one record belong to
   // strings accepted one after the other, so their tags count up. The result
   // register keeps the byte counts, and the offset and length are summed
   // behind it.
@@ -786,7 +793,7 @@ module jce_compact (
       result_empty <= record_head.empty & (trailed == 3'd0);
       result_bad <= end_bad & ~record_head.empty;
       result_whole <= whole;
-      result_align <= ~in_lanes & (trailed != 3'd0);
+      result_align <= ~in_lanes & ((trailed != 3'd0) | record_head.trail_padded);
       result_to_start <= bytes_to_start;
       result_to_end <= bytes_to_end;
       result_pad <= after_split_lane ? record_head.pad : 4'd0;
