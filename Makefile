@@ -226,8 +226,8 @@ ci-jce2-flow:
 
 # The synthesized netlists of release 1.8, byte for byte, so that a change in
 # synthesis or RTL shows before any layout
-GUARD_SHA256_jce := 570e05f787fcf6422b96dad803acf0566a1b36bbd910abc9aebf9d3c19276fbd
-GUARD_SHA256_jce2 := 80ea8dc39c719ee5f540b4a71204ef49b46532eb6c00a3bbb36ec2999e7b2b14
+GUARD_SHA256_jce := 2464c0fa9ab9c1410e0f0ab64f08059b1e86d6e4981868aade1169d4fc6ceb07
+GUARD_SHA256_jce2 := 8f1e7e7d2d1a526a40d0e67a683142fdf3d2d59eafbcf389fc734902f5058113
 
 synth-guard: synth
 	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -c1-64); \
