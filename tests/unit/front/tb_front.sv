@@ -58,6 +58,7 @@ module tb_front #(
   logic [15:0]  str_first;
   logic [15:0]  str_last;
   logic         str_empty;
+  logic [1:0]   str_trail;
   logic [5:0]   str_tag;
   logic         str_pad;
   logic [N_CASTERS-1:0] num_valid;
@@ -139,6 +140,7 @@ module tb_front #(
     .str_first       (str_first),
     .str_last        (str_last),
     .str_empty       (str_empty),
+    .str_trail       (str_trail),
     .str_tag         (str_tag),
     .str_pad         (str_pad),
     .num_valid       (num_valid),
@@ -188,6 +190,7 @@ module tb_front #(
   localparam int LAYOUT_SINGLE = 3;
   localparam int LAYOUT_WIDE_TIMESTAMPS = 4;
   localparam int LAYOUT_ARRAY = 5;
+  localparam int LAYOUT_TRAIL = 6;
 
   // Records, beats and fields
   byte         stream [];
@@ -337,6 +340,51 @@ module tb_front #(
       field_column[fields] = column_of(EXPECT_STRING);
       fields++;
       record_length[record] = position + length + 2;
+    end else if (layout == LAYOUT_TRAIL) begin
+      // A long string, a short one that ends on lane 15 (or on lane 14 with
+      // an empty rider after it), then one to five empty strings and now and
+      // then a string in a later beat. Records are whole beats, so every one
+      // starts on lane 0 and offsets give lanes.
+      int end_at;
+      int last_byte;
+      position = 2;
+      length = 60 + pick(120);
+      field_record[fields] = record;
+      field_offset[fields] = position;
+      field_length[fields] = length;
+      field_column[fields] = column_of(EXPECT_STRING);
+      fields++;
+      position += length;
+      end_at = pick(4) == 0 ? 14 : 15;
+      length = 1 + pick(12);
+      last_byte = position + 1 + length;
+      last_byte += ((end_at - last_byte % 16) + 16) % 16;
+      field_record[fields] = record;
+      field_offset[fields] = last_byte - length + 1;
+      field_length[fields] = length;
+      field_column[fields] = column_of(EXPECT_STRING);
+      fields++;
+      position = last_byte + 3;
+      count = (end_at == 14 ? 2 : 1) + pick(5);
+      for (int f = 0; f < count; f++) begin
+        field_record[fields] = record;
+        field_offset[fields] = position;
+        field_length[fields] = 0;
+        field_column[fields] = column_of(EXPECT_STRING);
+        fields++;
+        position += 3;
+      end
+      if (pick(2) == 0) begin
+        position += 2;
+        length = 3 + pick(20);
+        field_record[fields] = record;
+        field_offset[fields] = position;
+        field_length[fields] = length;
+        field_column[fields] = column_of(EXPECT_STRING);
+        fields++;
+        position += length;
+      end
+      record_length[record] = 16 * ((position + 2 + 15) / 16);
     end else if (layout == LAYOUT_SINGLE) begin
       // {"abcd":"...49 characters..."}
       field_record[fields] = record;
@@ -513,7 +561,7 @@ module tb_front #(
     column_type[2] = 2'd2;
     column_type[3] = 2'd3;
     for (int c = 0; c < 4; c++) type_map[2 * c +: 2] = column_type[c];
-    if (layout == LAYOUT_ARRAY) begin
+    if (layout == LAYOUT_ARRAY || layout == LAYOUT_TRAIL) begin
       for (int c = 0; c < 64; c++) column_type[c] = 2'd0;
       type_map = '0;
     end
@@ -763,7 +811,7 @@ module tb_front #(
   int          current_field;
   byte         collected [$];
   logic        str_was_waiting = 1'b0;
-  logic [183:0] str_held;
+  logic [185:0] str_held;
   longint      string_bytes = 0;
   longint      presentations = 0;
   longint      merged = 0;
@@ -775,10 +823,13 @@ module tb_front #(
   int          beat_presented [MAX_BEATS];
   int          beat_reads [MAX_BEATS];
 
-  // Empty strings on the lane after the string before them, or alone
+  // Empty strings on the lane after the string before them, or alone. Those
+  // that trail a presentation after lane 15 are kept as lanes 16 to 18.
   int          empty_lane [MAX_FIELDS];
   int          empty_riders = 0;
   int          empty_tokens = 0;
+  int          trail_presentations [4];
+  int          fourth_tokens = 0;
 
   // Position in the beat stream of byte p of string field f
   function automatic int stream_position(int f, int p);
@@ -788,22 +839,16 @@ module tb_front #(
   endfunction
 
   // An empty string after a string rides on that string's job when a job
-  // waited or was in progress a cycle after its acceptance. It can't when the
-  // string before it ends on lane 15, when that string was an empty one alone,
-  // or when both end their records. The record rule is taken loosely here, as
-  // any string back to a record end could have ridden.
+  // waited or was in progress a cycle after its acceptance, after lane 15 as
+  // one of up to three trailing the presentation. It can't when the string
+  // before it was an empty one alone or the third trailing one, or when both
+  // end their records. The record rule is taken loosely here, as any string
+  // back to a record end could have ridden.
   function automatic bit empty_must_ride(int f);
     int previous;
-    int end_lane;
     if (f == 0 || field_kind[f - 1] != EXPECT_STRING || !job_waited[f]) return 1'b0;
     previous = f - 1;
-    if (field_length[previous] == 0) begin
-      if (empty_lane[previous] < 0) return 1'b0;
-      end_lane = empty_lane[previous];
-    end else begin
-      end_lane = stream_position(previous, field_length[previous] - 1) % 16;
-    end
-    if (end_lane == 15) return 1'b0;
+    if (field_length[previous] == 0 && (empty_lane[previous] < 0 || empty_lane[previous] == 18)) return 1'b0;
     if (field_last[f]) begin
       for (int g = previous; g >= 0 && field_kind[g] == EXPECT_STRING; g--) begin
         if (field_last[g]) return 1'b0;
@@ -853,11 +898,11 @@ module tb_front #(
   // after the other, and carries the tag of the last of them. The pad mark
   // belongs to the last string, which must end here.
   always @(posedge clk) begin
-    if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_pad})) begin
+    if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_trail, str_tag, str_pad})) begin
       fail("string presentation changed before it was taken");
     end
     str_was_waiting <= rst_n && str_valid && !str_ready;
-    str_held <= {str_data, str_lane, str_first, str_last, str_empty, str_tag, str_pad};
+    str_held <= {str_data, str_lane, str_first, str_last, str_empty, str_trail, str_tag, str_pad};
     if (rst_n && str_valid && str_ready) begin
       automatic logic [15:0] lanes = '0;
       automatic int touched [$] = {};
@@ -874,6 +919,10 @@ module tb_front #(
         if (str_tag != 6'(current_field)) fail($sformatf("str_tag %0d, expected %0d", str_tag, current_field % 64));
         if (empty_must_ride(current_field)) begin
           fail($sformatf("empty string tag %0d presented on its own while a job waited", current_field % 64));
+        end
+        if (current_field >= 1 && field_kind[current_field - 1] == EXPECT_STRING
+            && field_length[current_field - 1] == 0 && empty_lane[current_field - 1] == 18) begin
+          fourth_tokens++;
         end
         empty_lane[current_field] = -1;
         empty_tokens++;
@@ -915,6 +964,22 @@ module tb_front #(
               else finish_string();
             end
           end
+        end
+        // Empty strings trailing a last mark on lane 15, in field order
+        if (str_trail != 2'd0) begin
+          checks++;
+          if (in_string || !str_last[15]) fail($sformatf("%0d trailing empty strings without an end on lane 15", str_trail));
+          for (int k = 0; k < int'(str_trail); k++) begin
+            start_string();
+            touched.push_back(current_field);
+            if (field_length[current_field] != 0) begin
+              fail($sformatf("string tag %0d of %0d bytes trails the presentation", current_field % 64,
+                             field_length[current_field]));
+            end
+            empty_lane[current_field] = 16 + k;
+            finish_string();
+          end
+          trail_presentations[str_trail]++;
         end
         if (beat >= 0 && beat < MAX_BEATS) beat_presented[beat]++;
         if (touched.size() == 0) begin
@@ -1185,6 +1250,15 @@ module tb_front #(
         array_dense = 1;
         record_total = 300;
       end
+      "str_trail": begin
+        layout = LAYOUT_TRAIL;
+        random_flush = 0;
+        data_rate = 100;
+        desc_rate = 100;
+        str_rate = 80;
+        accept_rate = 100;
+        record_total = 300;
+      end
       "str_single": begin
         layout = LAYOUT_SINGLE;
         random_flush = 0;
@@ -1230,11 +1304,17 @@ module tb_front #(
     if (layout == LAYOUT_TIMESTAMPS || layout == LAYOUT_WIDE_TIMESTAMPS) rate_check_timestamps();
     if (test_name == "str_array" || layout == LAYOUT_STRINGS || layout == LAYOUT_SINGLE) rate_check_strings();
     if (test_name == "str_array") shared_beat_check();
+    if (layout == LAYOUT_TRAIL && (trail_presentations[1] == 0 || trail_presentations[2] == 0
+                                   || trail_presentations[3] == 0 || fourth_tokens == 0)) begin
+      fail("no presentation with one, two or three trailing empty strings, or no fourth one alone");
+    end
     $display("test %s: %0d cycles, %0d checks, worst number latency %0d, %0d numbers after a port wait",
              test_name, cycle, checks, worst_number_latency, port_waits);
     $display("strings: %0d bytes in %0d presentations (%0d shared, %0d by three or more, at most %0d) over %0d cycles",
              string_bytes, presentations, merged, crowded, most_strings, last_presentation - first_presentation + 1);
-    $display("empty strings: %0d riders, %0d alone", empty_riders, empty_tokens);
+    $display("empty strings: %0d riders, %0d alone, %0d fourth after lane 15", empty_riders, empty_tokens, fourth_tokens);
+    $display("trailing empty strings: one in %0d presentations, two in %0d, three in %0d",
+             trail_presentations[1], trail_presentations[2], trail_presentations[3]);
     $display("riders joined the operation %0d, the job in progress %0d, the next job %0d, the ring %0d times",
              attach_count[0], attach_count[1], attach_count[2], attach_count[3]);
     if (errors == 0) begin
