@@ -626,14 +626,6 @@ module tb_front #(
     end
   end
 
-  // Consumer handshakes
-  always @(posedge clk) begin
-    str_ready <= pick(100) < str_rate;
-    ts_ready <= pick(100) < ts_rate && !(ts_valid && ts_ready);
-    derr_ready <= pick(100) < derr_rate;
-    accept_ok <= pick(100) < accept_rate;
-  end
-
   task automatic fail(string message);
     errors++;
     if (errors <= 20) $display("ERROR %0d: %s", cycle, message);
@@ -648,15 +640,32 @@ module tb_front #(
   int expect_error [$];
   int accepted_last = -1;
 
-  // Column table as the compactor keeps it, written a cycle after each string
-  // acceptance. Whether a job waited or was in progress then decides whether
-  // an empty string after a string rides on it.
-  logic [5:0] column_table [64];
-  logic       column_written [64];
+  // Consumer handshakes
+  // accept_ok also keeps every accepted field fewer than 32 younger than the
+  // oldest one not yet handed on, as the result unit does. The count may be a
+  // cycle stale, so one place is kept spare.
+  logic field_done [MAX_FIELDS];
+  int   oldest_open = 0;
+  int   most_in_flight = 0;
+
+  always @(posedge clk) begin
+    while (oldest_open < accepted && field_done[oldest_open]) oldest_open++;
+    if (accepted - oldest_open > most_in_flight) most_in_flight = accepted - oldest_open;
+    str_ready <= pick(100) < str_rate;
+    ts_ready <= pick(100) < ts_rate && !(ts_valid && ts_ready);
+    derr_ready <= pick(100) < derr_rate;
+    accept_ok <= pick(100) < accept_rate && accepted - oldest_open < 31;
+  end
+
+  // Column table as the compactor keeps it, 32 rows by tag[4:0], written a
+  // cycle after each string acceptance. Whether a job waited or was in
+  // progress then decides whether an empty string after a string rides on it.
+  logic [5:0] column_table [32];
+  logic       column_written [32];
   logic       job_waited [MAX_FIELDS];
 
   initial begin
-    for (int t = 0; t < 64; t++) column_written[t] = 1'b0;
+    for (int t = 0; t < 32; t++) column_written[t] = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -693,8 +702,8 @@ module tb_front #(
           fail($sformatf("str_accept_column %0d for tag %0d, expected %0d", str_accept_column,
                          accepted_last % 64, field_column[accepted_last]));
         end
-        column_table[str_accept_tag] = str_accept_column;
-        column_written[str_accept_tag] = 1'b1;
+        column_table[str_accept_tag[4:0]] = str_accept_column;
+        column_written[str_accept_tag[4:0]] = 1'b1;
         job_waited[accepted_last] = u_fetch.current_valid || u_fetch.pending_valid[0];
       end
     end
@@ -749,6 +758,7 @@ module tb_front #(
         if (cycle - accept_cycle[f] > (port_wait[f] ? 8 : 7)) begin
           fail($sformatf("number tag %0d late: %0d cycles", f % 64, cycle - accept_cycle[f]));
         end
+        field_done[f] = 1'b1;
         if (num_tag != 6'(f)) fail($sformatf("num_tag %0d, expected %0d", num_tag, f % 64));
         if (num_column != 6'(field_column[f])) fail("num_column");
         if (num_long != (length > 32)) fail("num_long");
@@ -780,6 +790,7 @@ module tb_front #(
         fail("unexpected timestamp");
       end else begin
         f = expect_time.pop_front();
+        field_done[f] = 1'b1;
         length = field_length[f];
         if (ts_tag != 6'(f)) fail("ts_tag");
         if (ts_column != 6'(field_column[f])) fail("ts_column");
@@ -800,8 +811,9 @@ module tb_front #(
       checks++;
       if (expect_error.size() == 0) begin
         fail("unexpected descriptor error");
-      end else if (derr_tag != 6'(expect_error.pop_front())) begin
-        fail("derr_tag");
+      end else begin
+        field_done[expect_error[0]] = 1'b1;
+        if (derr_tag != 6'(expect_error.pop_front())) fail("derr_tag");
       end
     end
   end
@@ -872,11 +884,12 @@ module tb_front #(
       end
     end
     checks++;
-    if (!column_written[f % 64] || column_table[f % 64] != 6'(field_column[f])) begin
+    if (!column_written[f % 32] || column_table[f % 32] != 6'(field_column[f])) begin
       fail($sformatf("string tag %0d ends with column %0d in the table, expected %0d", f % 64,
-                     column_table[f % 64], field_column[f]));
+                     column_table[f % 32], field_column[f]));
     end
-    column_written[f % 64] = 1'b0;
+    column_written[f % 32] = 1'b0;
+    field_done[f] = 1'b1;
     string_bytes += field_length[f];
     collected.delete();
     in_string = 1'b0;
@@ -1317,6 +1330,7 @@ module tb_front #(
              trail_presentations[1], trail_presentations[2], trail_presentations[3]);
     $display("riders joined the operation %0d, the job in progress %0d, the next job %0d, the ring %0d times",
              attach_count[0], attach_count[1], attach_count[2], attach_count[3]);
+    $display("fields in flight: at most %0d", most_in_flight);
     if (errors == 0) begin
       $display("%s: 1 passed, 0 failed", test_name);
     end else begin
