@@ -16,10 +16,24 @@ verilator --binary --timing -j 4 --unroll-count 2 -Wno-WIDTH --Mdir "$out" --top
   "$root"/tests/unit/string_path/tb_string_path.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 
-# Full-rate run without stalls, then mixed runs with random stalls
-"$out/tb_string_path" +mode=rate > "$out/rate.log" || { cat "$out/rate.log"; exit 1; }
-grep -E 'from cycle|PASS' "$out/rate.log"
+# Full-rate run without stalls, then mixed runs with random stalls. A failing
+# run does not stop the others.
+status=0
+check() {
+  if grep -qx PASS "$out/$1.log"; then
+    echo "$1: PASS"
+  else
+    tail -n 14 "$out/$1.log"
+    echo "$1: FAIL"
+    status=1
+  fi
+}
+
+"$out/tb_string_path" +mode=rate > "$out/rate.log" 2>&1 || true
+grep -E 'from cycle' "$out/rate.log" || true
+check rate
 for seed in ${*:-1 2 3 4}; do
-  "$out/tb_string_path" +seed="$seed" > "$out/seed$seed.log" || { tail -n 30 "$out/seed$seed.log"; exit 1; }
-  grep -qx PASS "$out/seed$seed.log" && echo "seed $seed: PASS" || { echo "seed $seed: FAIL"; exit 1; }
+  "$out/tb_string_path" +seed="$seed" > "$out/seed$seed.log" 2>&1 || true
+  check "seed$seed"
 done
+exit $status

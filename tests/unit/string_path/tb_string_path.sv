@@ -9,6 +9,7 @@ module tb_string_path;
     logic [15:0]  first;
     logic [15:0]  last;
     logic         empty;
+    logic [1:0]   trail;
     logic [5:0]   tag;
     logic         pad;
   } present_t;
@@ -42,7 +43,9 @@ module tb_string_path;
   logic [15:0]  dec_first;
   logic [15:0]  dec_last;
   logic         dec_empty;
+  logic [1:0]   dec_trail;
   logic [15:0]  dec_bad_end;
+  logic [15:0]  dec_drop;
   logic [15:0]  dec_void_end;
   logic [15:0]  dec_void_split;
   logic [5:0]   dec_tag;
@@ -74,6 +77,7 @@ module tb_string_path;
     .str_first  (str.first),
     .str_last   (str.last),
     .str_empty  (str.empty),
+    .str_trail  (str.trail),
     .str_tag    (str.tag),
     .str_pad    (str.pad),
     .dec_valid  (dec_valid),
@@ -83,7 +87,9 @@ module tb_string_path;
     .dec_first  (dec_first),
     .dec_last   (dec_last),
     .dec_empty  (dec_empty),
+    .dec_trail  (dec_trail),
     .dec_bad_end (dec_bad_end),
+    .dec_drop   (dec_drop),
     .dec_void_end (dec_void_end),
     .dec_void_split (dec_void_split),
     .dec_tag    (dec_tag),
@@ -104,7 +110,9 @@ module tb_string_path;
     .dec_first      (dec_first),
     .dec_last       (dec_last),
     .dec_empty      (dec_empty),
+    .dec_trail      (dec_trail),
     .dec_bad_end    (dec_bad_end),
+    .dec_drop       (dec_drop),
     .dec_void_end   (dec_void_end),
     .dec_void_split (dec_void_split),
     .dec_tag        (dec_tag),
@@ -737,6 +745,89 @@ module tb_string_path;
     ride_share = 100;
   endfunction
 
+  // Gap that puts the next string's first byte on the given lane of the
+  // current beat, for cases that must stay in one beat
+  function automatic int gap_in_beat(int lane);
+    int gap;
+    gap = lane - record.size() % 16;
+    if (gap < 0) $fatal(1, "lane %0d is behind byte %0d of the beat", lane, record.size() % 16);
+    return gap;
+  endfunction
+
+  // Pad after the last string, so that the next case starts on a beat
+  function automatic void end_case();
+    fields[fields.size() - 1].pad = 1'b1;
+    pad_stream();
+  endfunction
+
+  // A string from lane 0 of a new beat to lane end_lane of the next one, so
+  // that the accumulator is empty when that beat comes. A malformed one
+  // breaks in its first beat.
+  function automatic void add_lead(int end_lane, bit malformed);
+    bytes_t text;
+    text = {};
+    if (malformed) push_fault(text, 7);
+    push_plain(text, 17 + end_lane - text.size());
+    add_string(text, gap_to_lane(0), 1'b0);
+  endfunction
+
+  // A string that adds no bytes, ending on the given lane: an empty rider
+  // (kind 0) on the lane after the last mark, or a malformed one of one byte
+  // with a raw control byte (kind 1) or a bare backslash (kind 2)
+  function automatic void add_void(int kind, int lane);
+    bytes_t text;
+    text = {};
+    if (kind == 0) begin
+      add_string(text, 0, 1'b0);
+    end else begin
+      if (kind == 1) push_fault(text, 7);
+      else push_bad_end(text, 0);
+      add_string(text, gap_in_beat(lane), 1'b0);
+    end
+  endfunction
+
+  // Empty strings after an end on lane 15: one to three trail the
+  // presentation, and a fourth or fifth is presented alone. The lane 15 end
+  // is an ok string whose bytes stop short of a beat boundary, an empty rider,
+  // a malformed string, or a string after a void in the same beat.
+  function automatic void trail_cases();
+    bytes_t text;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int count = 1; count <= 5; count++) begin
+        case (kind)
+          0: begin
+            text = {};
+            push_escape(text, 0);
+            push_plain(text, 30);
+            add_string(text, gap_to_lane(0), 1'b0);
+          end
+          1: begin
+            add_string(plain_text(3), gap_to_lane(2), 1'b1);
+            add_string(plain_text(6), gap_to_lane(10), 1'b0);
+          end
+          2: begin
+            add_lead(14, 1'b0);
+            add_void(0, 0);
+          end
+          3: begin
+            add_lead(10, 1'b0);
+            text = plain_text(2);
+            push_fault(text, 0);
+            add_string(text, gap_in_beat(12), 1'b0);
+          end
+          default: begin
+            add_lead(3, 1'b0);
+            add_void(count % 3, 5);
+            add_string(plain_text(16 - (record.size() + 1) % 16), 1, 1'b0);
+          end
+        endcase
+        for (int k = 0; k < count; k++) add_string(plain_text(0), $urandom_range(0, 3), k == count - 1 && count % 2 == 0);
+        if (count % 2 == 1) add_string(plain_text($urandom_range(1, 30)), $urandom_range(2, 20), 1'b0);
+        end_case();
+      end
+    end
+  endfunction
+
   function automatic void random_cases(int count);
     ride_share = 90;
     for (int n = 0; n < count; n++) begin
@@ -767,12 +858,17 @@ module tb_string_path;
   // before it is presented again on its own (share clear). An empty string
   // rides in the same way wherever it lies, on the lane after the last mark
   // and with no lane of bytes, so a later string shares the beat only if it
-  // starts past that lane. The presentation carries the tag of its last
+  // starts past that lane. After a last mark on lane 15 up to three empty
+  // strings trail the presentation instead, counted on str_trail, and a
+  // fourth is presented alone. The presentation carries the tag of its last
   // string, and the decoder marks the last lane of each malformed string that
-  // ends there and, as void ends, those of empty riders as well.
+  // ends there and, as void ends, those of empty riders as well. It drops
+  // every lane of such a malformed string in this beat, from its first lane
+  // or from lane 0 when it began earlier.
   typedef struct {
     present_t    port;
     logic [15:0] bad_end;
+    logic [15:0] drop;
     logic [15:0] void_end;
     logic [15:0] void_split;
     int          need;
@@ -787,6 +883,7 @@ module tb_string_path;
   int            crowded_ends = 0;
   int            most_strings = 0;
   int            empty_ride_count = 0;
+  int            fourth_alone = 0;
 
   // Highest lane that holds a mark, or -1
   function automatic int top_mark(presentation_t p);
@@ -805,6 +902,7 @@ module tb_string_path;
       p.port.data[8*k +: 8] = at < record.size() ? record[at] : 8'h00;
     end
     p.bad_end = '0;
+    p.drop = '0;
     p.void_end = '0;
     p.void_split = '0;
     p.need = field + 1;
@@ -841,6 +939,19 @@ module tb_string_path;
       int last_beat;
       f = fields[n];
 
+      // Empty strings after an end on lane 15 trail the presentation
+      if (f.length == 0 && have_current && open_end && f.direct && f.share && top_mark(current) == 15
+          && current.port.trail < 2'd3) begin
+        current.port.trail++;
+        current.port.tag = f.tag;
+        current.port.pad = f.pad;
+        current.need = n + 1;
+        current.strings++;
+        current.ends++;
+        open_end = !f.pad;
+        continue;
+      end
+
       // An empty string rides on the lane after the last mark, with no lane
       // of bytes, unless the string before it ends on lane 15
       if (f.length == 0 && have_current && open_end && f.direct && f.share && top_mark(current) < 15) begin
@@ -860,6 +971,7 @@ module tb_string_path;
         continue;
       end
       if (f.length == 0) begin
+        if (have_current && open_end && f.direct && f.share && current.port.trail == 2'd3) fourth_alone++;
         if (have_current) push_present(current);
         have_current = 1'b0;
         open_end = 1'b0;
@@ -901,6 +1013,7 @@ module tb_string_path;
           current.port.last[hi] = 1'b1;
           current.port.pad = f.pad;
           current.bad_end[hi] = !f.ok;
+          for (int k = lo; k <= hi; k++) current.drop[k] = !f.ok;
           current.ends++;
           open_end = !f.pad;
         end else begin
@@ -915,6 +1028,7 @@ module tb_string_path;
 
   // Stimulus and checks
   int errors = 0;
+  int drop_errors = 0;
   int stream_errors = 0;
   int result_errors = 0;
   int decoder_errors = 0;
@@ -929,6 +1043,7 @@ module tb_string_path;
   int beats_seen = 0;
   int decoded_seen = 0;
   int columns_written = 0;
+  int most_columns_ahead = 0;
   int dec_stall_cycles = 0;
   int largest_present = 0;
   int first_present_cycle = -1;
@@ -960,9 +1075,10 @@ module tb_string_path;
   end
 
   // Column writes
-  // One acceptance every two cycles at most. A tag is written again only
-  // after the result of its previous field has left, which is as late as the
-  // compactor's table allows (the acceptance limit keeps it to 32).
+  // One acceptance every two cycles at most. A field is written only while it
+  // is fewer than 32 younger than the oldest string without a result, as the
+  // acceptance limit allows, which is as far ahead as the compactor's table
+  // of 32 rows by tag[4:0] can hold.
   initial begin
     col_valid = 1'b0;
     col_tag = '0;
@@ -972,11 +1088,14 @@ module tb_string_path;
     forever begin
       col_valid = 1'b0;
       if (columns_written < fields.size()
-          && (results_seen >= fields.size() || fields[columns_written].index < fields[results_seen].index + 64)
+          && (results_seen >= fields.size() || fields[columns_written].index < fields[results_seen].index + 32)
           && $urandom_range(0, 99) < column_rate) begin
         col_valid = 1'b1;
         col_tag = fields[columns_written].tag;
         col_column = fields[columns_written].column;
+        if (results_seen < fields.size() && fields[columns_written].index - fields[results_seen].index > most_columns_ahead) begin
+          most_columns_ahead = fields[columns_written].index - fields[results_seen].index;
+        end
         columns_written++;
         @(negedge clk);
         col_valid = 1'b0;
@@ -1003,12 +1122,12 @@ module tb_string_path;
         int at;
         at = 16 * beats_seen + k;
         if (at >= expected_stream.size()) begin
-          if (errors < 20) $display("beat %0d: unexpected beat", beats_seen);
+          if (errors - drop_errors < 20) $display("beat %0d: unexpected beat", beats_seen);
           errors++;
           stream_errors++;
           break;
         end else if (east_str_data[8*k +: 8] !== expected_stream[at]) begin
-          if (errors < 20) $display("beat %0d byte %0d: got %02x, expected %02x", beats_seen, k,
+          if (errors - drop_errors < 20) $display("beat %0d byte %0d: got %02x, expected %02x", beats_seen, k,
                                     east_str_data[8*k +: 8], expected_stream[at]);
           errors++;
           stream_errors++;
@@ -1020,11 +1139,11 @@ module tb_string_path;
       result_t got;
       got = {sres_tag, sres_column, sres_status, sres_data};
       if (results_seen >= expected_results.size()) begin
-        if (errors < 20) $display("result %0d: unexpected", results_seen);
+        if (errors - drop_errors < 20) $display("result %0d: unexpected", results_seen);
         errors++;
         result_errors++;
       end else if (got !== expected_results[results_seen]) begin
-        if (errors < 20) $display("result %0d: got tag %0d column %0d status %0d data %016x, expected tag %0d column %0d status %0d data %016x",
+        if (errors - drop_errors < 20) $display("result %0d: got tag %0d column %0d status %0d data %016x, expected tag %0d column %0d status %0d data %016x",
                                   results_seen, sres_tag, sres_column, sres_status, sres_data,
                                   expected_results[results_seen].tag, expected_results[results_seen].column,
                                   expected_results[results_seen].status, expected_results[results_seen].data);
@@ -1035,43 +1154,70 @@ module tb_string_path;
     end
   end
 
-  // Decoder output against the presentations: marks, tag, pad and the
-  // malformed and void ends, which must hold while the compactor takes its
-  // passes
+  // Decoder output against the presentations: marks, tag, pad, trailing
+  // empty strings, the malformed and void ends and the dropped lanes, which
+  // must hold while the compactor takes its passes
   logic         dec_waiting = 1'b0;
-  logic [647:0] dec_held;
+  logic [665:0] dec_held;
   int           split_presents = 0;
   int           double_splits = 0;
   int           whole_then_new = 0;
   int           empty_splits = 0;
+  int           drop_started = 0;
+  int           drop_earlier = 0;
+  int           trail_seen [4];
 
   always @(posedge string_clk) begin
-    automatic logic [647:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_tag, dec_pad,
-                                     dec_bad_end, dec_void_end, dec_void_split};
+    automatic logic [665:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_trail, dec_tag, dec_pad,
+                                     dec_bad_end, dec_drop, dec_void_end, dec_void_split};
     if (rst_n && dec_waiting && !(dec_valid && marks == dec_held)) begin
-      if (errors < 20) $display("decoder output %0d changed before it was taken", decoded_seen);
+      if (errors - drop_errors < 20) $display("decoder output %0d changed before it was taken", decoded_seen);
       errors++;
       decoder_errors++;
     end
     dec_waiting <= rst_n && dec_valid && !dec_ready;
     dec_held <= marks;
     if (rst_n && dec_valid && dec_ready) begin
+      trail_seen[dec_trail]++;
+      for (int i = 0; i < 16; i++) begin
+        if (dec_bad_end[i] && dec_drop[i]) begin
+          bit started;
+          started = 1'b0;
+          for (int j = i; j >= 0; j--) begin
+            if (j < i && dec_last[j]) break;
+            if (dec_first[j]) begin
+              started = 1'b1;
+              break;
+            end
+          end
+          if (started) drop_started++;
+          else drop_earlier++;
+        end
+      end
       if (decoded_seen >= presents.size()) begin
-        if (errors < 20) $display("decoder output %0d: unexpected", decoded_seen);
+        if (errors - drop_errors < 20) $display("decoder output %0d: unexpected", decoded_seen);
         errors++;
         decoder_errors++;
       end else begin
         presentation_t p;
         p = presents[decoded_seen];
         if (dec_first !== p.port.first || dec_last !== p.port.last || dec_empty !== p.port.empty
-            || dec_tag !== p.port.tag || dec_pad !== p.port.pad
+            || dec_trail !== p.port.trail || dec_tag !== p.port.tag || dec_pad !== p.port.pad
             || dec_bad_end !== p.bad_end || dec_void_end !== p.void_end || dec_void_split !== p.void_split) begin
-          if (errors < 20) $display("decoder output %0d: first %h last %h empty %0d tag %0d pad %0d bad end %h void end %h split %h, expected %h %h %0d %0d %0d %h %h %h",
-                                    decoded_seen, dec_first, dec_last, dec_empty, dec_tag, dec_pad, dec_bad_end,
-                                    dec_void_end, dec_void_split, p.port.first, p.port.last, p.port.empty, p.port.tag,
-                                    p.port.pad, p.bad_end, p.void_end, p.void_split);
+          if (errors - drop_errors < 20) $display("decoder output %0d: first %h last %h empty %0d trail %0d tag %0d pad %0d bad end %h void end %h split %h, expected %h %h %0d %0d %0d %0d %h %h %h",
+                                    decoded_seen, dec_first, dec_last, dec_empty, dec_trail, dec_tag, dec_pad, dec_bad_end,
+                                    dec_void_end, dec_void_split, p.port.first, p.port.last, p.port.empty,
+                                    p.port.trail, p.port.tag, p.port.pad, p.bad_end, p.void_end, p.void_split);
           errors++;
           decoder_errors++;
+        end
+        // Dropped lanes are counted apart, so that a miss here leaves the
+        // other reports readable
+        if (dec_drop !== p.drop) begin
+          if (drop_errors < 5) $display("decoder output %0d: drop %h, expected %h (first %h last %h lanes %h bad end %h)",
+                                        decoded_seen, dec_drop, p.drop, dec_first, dec_last, p.port.lane, dec_bad_end);
+          errors++;
+          drop_errors++;
         end
       end
       if (dec_void_split != '0) split_presents++;
@@ -1160,7 +1306,7 @@ module tb_string_path;
       if (u_compact.collide) collisions++;
       // A store write wins a bank collision, and the read goes next cycle
       if (u_compact.collide && (!u_compact.write_en || u_compact.read_en)) begin
-        if (errors < 20) $display("collision at cycle %0d: write %0d, read %0d", cycle, u_compact.write_en, u_compact.read_en);
+        if (errors - drop_errors < 20) $display("collision at cycle %0d: write %0d, read %0d", cycle, u_compact.write_en, u_compact.read_en);
         errors++;
       end
       if (u_compact.pad_now) pad_count++;
@@ -1191,6 +1337,7 @@ module tb_string_path;
       for (int n = 0; n < 40; n++) add_string(plain_text(200), 3, n == 39);
     end else begin
       directed_cases();
+      trail_cases();
       multi_string_cases();
       random_cases(count);
       // Hold the string stream long enough to fill the store
@@ -1236,16 +1383,24 @@ module tb_string_path;
              merged_count, ride_count, crowded_count, crowded_ends, most_strings);
     $display("split passes %0d (after the first split of a presentation %0d), presentations with a void end before a start %0d (two or more %0d, after an empty string %0d)",
              split_count, second_split_count, split_presents, double_splits, empty_splits);
-    $display("empty strings riding on the string before them %0d", empty_ride_count);
+    $display("empty strings riding on the string before them %0d, trailing one in %0d presentations, two in %0d, three in %0d, fourth alone %0d",
+             empty_ride_count, trail_seen[1], trail_seen[2], trail_seen[3], fourth_alone);
+    $display("dropped malformed strings that started in the presentation %0d, earlier %0d", drop_started, drop_earlier);
     $display("whole string then a new one %0d, records of two or more results %0d (three or more %0d), record queue full %0d cycles",
              whole_then_new, two_result_records, three_result_records, records_full_cycles);
     $display("decoder stall cycles %0d, largest %0d bytes, presentations from cycle %0d to %0d",
              dec_stall_cycles, largest_present, first_present_cycle, last_present_cycle);
+    $display("column writes up to %0d tags ahead of the oldest string without a result", most_columns_ahead);
     $display("rollbacks in the accumulator %0d, from the saved beat %0d (bypass %0d), pads %0d",
              rollback_in_acc, rollback_restored, restore_bypass, pad_count);
     $display("store full %0d cycles, collisions %0d, no room %0d cycles, 19 bytes onto 15 %0d times",
              store_full_cycles, collisions, no_room_cycles, full_partial_cases);
     // The directed cases must have reached the compactor's rarer paths
+    if (mode != "rate" && (trail_seen[1] == 0 || trail_seen[2] == 0 || trail_seen[3] == 0 || fourth_alone == 0
+                           || drop_started == 0 || drop_earlier == 0)) begin
+      $display("a directed case of trailing empty strings or dropped lanes missed its event");
+      errors++;
+    end
     if (mode != "rate" && (split_count == 0 || second_split_count == 0 || rollback_in_acc == 0
                            || rollback_restored == 0 || restore_bypass == 0 || store_full_cycles == 0
                            || full_partial_cases == 0 || largest_present != 19 || whole_then_new == 0
@@ -1259,8 +1414,8 @@ module tb_string_path;
     if (errors == 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL: %0d errors (%0d stream bytes, %0d results, %0d at the decoder output)",
-               errors, stream_errors, result_errors, decoder_errors);
+      $display("FAIL: %0d errors (%0d stream bytes, %0d results, %0d at the decoder output, %0d dropped lanes)",
+               errors, stream_errors, result_errors, decoder_errors, drop_errors);
       $fatal(1, "string path test failed");
     end
     $finish;
