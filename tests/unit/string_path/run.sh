@@ -16,8 +16,9 @@ verilator --binary --timing -j 4 --unroll-count 2 -Wno-WIDTH --Mdir "$out" --top
   "$root"/tests/unit/string_path/tb_string_path.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 
-# Full-rate run without stalls, then mixed runs with random stalls. A failing
-# run does not stop the others.
+# Full-rate run without stalls, a run of one presentation at a time with
+# room, then mixed runs with random stalls. A failing run does not stop the
+# others.
 status=0
 check() {
   if grep -qx PASS "$out/$1.log"; then
@@ -32,6 +33,9 @@ check() {
 "$out/tb_string_path" +mode=rate > "$out/rate.log" 2>&1 || true
 grep -E 'from cycle' "$out/rate.log" || true
 check rate
+"$out/tb_string_path" +mode=passes > "$out/passes.log" 2>&1 || true
+grep -E '^outputs by passes' "$out/passes.log" || true
+check passes
 for seed in ${*:-1 2 3 4}; do
   "$out/tb_string_path" +seed="$seed" > "$out/seed$seed.log" 2>&1 || true
   check "seed$seed"

@@ -786,6 +786,82 @@ module tb_string_path;
     end
   endfunction
 
+  // Strings that add no bytes ahead of a later start, which the compactor
+  // takes in one pass, then a second split point that bytes part from the
+  // first, which takes two, and the lane 14 and 15 case
+  function automatic void split_cases();
+    bytes_t text;
+
+    // Tail, void, later start (...xyz","","ab), for voids of each kind at
+    // each lane, the later string whole or going on
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int lane = 0; lane < (kind == 1 || kind == 2 ? 11 : 13); lane++) begin
+        for (int later = 0; later < 2; later++) begin
+          add_lead(lane, kind == 3);
+          if (kind < 3) add_void(kind, lane + 2);
+          text = plain_text(later == 0 ? 15 - (record.size() + 1) % 16 : $urandom_range(17, 40));
+          add_string(text, 1, 1'b0);
+          end_case();
+        end
+      end
+    end
+
+    // Without a lead: a whole string, a void and a later start
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int lane = 1; lane < 10; lane++) begin
+        add_string(plain_text(lane), gap_to_lane(1), 1'b0);
+        add_void(kind, lane + 2);
+        add_string(plain_text($urandom_range(1, 30)), 1, 1'b0);
+        end_case();
+      end
+    end
+
+    // Runs of voids before the next byte move the split point along
+    for (int lane = 0; lane < 8; lane++) begin
+      add_lead(lane, lane % 2);
+      add_void(0, 0);
+      add_void(1 + lane % 2, lane + 3);
+      add_void(0, 0);
+      add_void(2 - lane % 2, lane + 5);
+      add_string(plain_text($urandom_range(1, 30)), 1, 1'b0);
+      end_case();
+    end
+
+    // Two, three and four split points with bytes between them
+    for (int points = 2; points <= 4; points++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        add_lead(kind, 1'b0);
+        for (int k = 0; k < points; k++) begin
+          add_void(kind, record.size() % 16);
+          add_string(plain_text(k == points - 1 ? $urandom_range(1, 20) : 1), kind == 0, 1'b0);
+        end
+        end_case();
+      end
+    end
+
+    // A first split point on lane 14 with bytes on lane 15 takes two passes,
+    // and one without bytes there (an escape going on), or a point on lane 13,
+    // takes one
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int later = 0; later < 4; later++) begin
+        add_lead(kind == 0 ? (later == 3 ? 12 : 13) : 11, 1'b0);
+        add_void(kind, later == 3 ? 13 : 14);
+        text = {};
+        case (later)
+          0: push_plain(text, 1);
+          1: push_plain(text, $urandom_range(2, 20));
+          2: begin
+            push_escape(text, 0);
+            push_plain(text, 3);
+          end
+          default: push_plain(text, $urandom_range(2, 20));
+        endcase
+        add_string(text, gap_in_beat(later == 3 ? 14 : 15), 1'b0);
+        end_case();
+      end
+    end
+  endfunction
+
   // Empty strings after an end on lane 15: one to three trail the
   // presentation, and a fourth or fifth is presented alone. The lane 15 end
   // is an ok string whose bytes stop short of a beat boundary, an empty rider,
@@ -874,6 +950,7 @@ module tb_string_path;
     int          need;
     int          strings;
     int          ends;
+    int          results_before;
   } presentation_t;
 
   presentation_t presents[$];
@@ -884,6 +961,7 @@ module tb_string_path;
   int            most_strings = 0;
   int            empty_ride_count = 0;
   int            fourth_alone = 0;
+  int            results_presented = 0;
 
   // Highest lane that holds a mark, or -1
   function automatic int top_mark(presentation_t p);
@@ -922,6 +1000,8 @@ module tb_string_path;
     if (p.strings >= 3) crowded_count++;
     if (p.ends >= 3) crowded_ends++;
     if (p.strings > most_strings) most_strings = p.strings;
+    p.results_before = results_presented;
+    results_presented += p.ends;
     presents.push_back(p);
   endfunction
 
@@ -1028,7 +1108,10 @@ module tb_string_path;
 
   // Stimulus and checks
   int errors = 0;
+  int pass_errors = 0;
   int drop_errors = 0;
+  bit quiet = 1'b0;
+  int quiet_gap = 4;
   int stream_errors = 0;
   int result_errors = 0;
   int decoder_errors = 0;
@@ -1053,16 +1136,23 @@ module tb_string_path;
 
   // Fetch side
   // A presentation waits for the column writes of its strings, which the
-  // fetch makes at acceptance
+  // fetch makes at acceptance. In quiet runs it also waits until the results
+  // of every string ended before it have left, and a few cycles more, so that
+  // the compactor starts it with room.
   initial begin
     str_valid = 1'b0;
     str = '0;
     wait (rst_n === 1'b1);
     @(negedge clk);
     foreach (presents[n]) begin
-      while ($urandom_range(0, 99) < valid_gaps || columns_written < presents[n].need) begin
+      while ($urandom_range(0, 99) < valid_gaps || columns_written < presents[n].need
+             || (quiet && results_seen < presents[n].results_before)) begin
         str_valid = 1'b0;
         @(negedge clk);
+      end
+      if (quiet) begin
+        str_valid = 1'b0;
+        repeat (quiet_gap) @(negedge clk);
       end
       str = presents[n].port;
       str_valid = 1'b1;
@@ -1154,15 +1244,67 @@ module tb_string_path;
     end
   end
 
+  // Passes of one decoder output. A pass keeps its first split point, where
+  // a string that adds no bytes ends ahead of a later start, and ends at the
+  // next point that bytes of kept lanes part from it, or at the first point
+  // when that is on lane 14 and lane 15 holds bytes. The exact count of
+  // cycles is known only while each pass finds room: the first one must have
+  // at most 17 bytes up to its split point (the fill can be 15), and later
+  // ones no split point before bytes.
+  function automatic int passes_of(logic [15:0] split_lanes, logic [15:0] drop, logic [47:0] count,
+                                   output bit exact);
+    int passes;
+    int low;
+    passes = 1;
+    low = 0;
+    exact = 1'b1;
+    forever begin
+      int point;
+      int split_at;
+      int ahead;
+      bit bytes_after;
+      point = -1;
+      for (int i = 15; i >= low; i--) if (split_lanes[i]) point = i;
+      if (point < 0) break;
+      ahead = 0;
+      for (int i = low; i <= point; i++) if (!drop[i]) ahead += count[3*i +: 3];
+      bytes_after = 1'b0;
+      for (int i = point + 1; i < 16; i++) if (!drop[i] && count[3*i +: 3] != 3'd0) bytes_after = 1'b1;
+      if (bytes_after && (passes > 1 || ahead > 17)) exact = 1'b0;
+      split_at = -1;
+      if (point == 14 && !drop[15] && count[45 +: 3] != 3'd0) begin
+        split_at = 14;
+      end else begin
+        bit seen;
+        seen = 1'b0;
+        for (int i = point + 1; i < 16 && split_at < 0; i++) begin
+          if (!drop[i] && count[3*i +: 3] != 3'd0) seen = 1'b1;
+          if (seen && split_lanes[i]) split_at = i;
+        end
+      end
+      if (split_at < 0) break;
+      passes++;
+      low = split_at + 1;
+    end
+    return passes;
+  endfunction
+
   // Decoder output against the presentations: marks, tag, pad, trailing
   // empty strings, the malformed and void ends and the dropped lanes, which
-  // must hold while the compactor takes its passes
+  // must hold while the compactor takes its passes. Each output takes a cycle
+  // a pass, exactly so when the compactor has room.
   logic         dec_waiting = 1'b0;
   logic [665:0] dec_held;
+  int           dec_wait_cycles = 0;
   int           split_presents = 0;
   int           double_splits = 0;
   int           whole_then_new = 0;
   int           empty_splits = 0;
+  int           one_pass_splits = 0;
+  int           two_pass_presents = 0;
+  int           three_pass_presents = 0;
+  int           lane_14_splits = 0;
+  int           exact_pass_checks = 0;
   int           drop_started = 0;
   int           drop_earlier = 0;
   int           trail_seen [4];
@@ -1177,7 +1319,25 @@ module tb_string_path;
     end
     dec_waiting <= rst_n && dec_valid && !dec_ready;
     dec_held <= marks;
+    if (rst_n && dec_valid && !dec_ready) dec_wait_cycles++;
     if (rst_n && dec_valid && dec_ready) begin
+      int passes;
+      bit exact;
+      passes = passes_of(dec_void_split, dec_drop, dec_count, exact);
+      if (dec_wait_cycles < passes - 1 || (quiet && exact && dec_wait_cycles != passes - 1)) begin
+        if (pass_errors < 10) $display("decoder output %0d taken after %0d cycles, %0d passes expected (exact %0d)",
+                                       decoded_seen, dec_wait_cycles + 1, passes, quiet && exact);
+        errors++;
+        pass_errors++;
+      end
+      // In quiet runs only the outputs whose cycles were checked exactly count
+      if (!quiet || exact) begin
+        if (quiet) exact_pass_checks++;
+        if (passes == 1 && dec_void_split != '0) one_pass_splits++;
+        if (passes == 2) two_pass_presents++;
+        if (passes >= 3) three_pass_presents++;
+        if (passes >= 2 && dec_void_split[14] && (dec_void_split & 16'h3fff) == '0) lane_14_splits++;
+      end
       trail_seen[dec_trail]++;
       for (int i = 0; i < 16; i++) begin
         if (dec_bad_end[i] && dec_drop[i]) begin
@@ -1194,6 +1354,7 @@ module tb_string_path;
           else drop_earlier++;
         end
       end
+      dec_wait_cycles = 0;
       if (decoded_seen >= presents.size()) begin
         if (errors - drop_errors < 20) $display("decoder output %0d: unexpected", decoded_seen);
         errors++;
@@ -1335,8 +1496,22 @@ module tb_string_path;
       east_stalls = 0;
       result_stalls = 0;
       for (int n = 0; n < 40; n++) add_string(plain_text(200), 3, n == 39);
+    end else if (mode == "passes") begin
+      // One presentation at a time, each started with room, so that every
+      // one takes exactly a cycle a pass
+      quiet = 1'b1;
+      valid_gaps = 0;
+      column_rate = 100;
+      east_stalls = 0;
+      result_stalls = 0;
+      split_cases();
+      trail_cases();
+      directed_cases();
+      multi_string_cases();
+      add_string(plain_text(3), 3, 1'b1);
     end else begin
       directed_cases();
+      split_cases();
       trail_cases();
       multi_string_cases();
       random_cases(count);
@@ -1385,6 +1560,8 @@ module tb_string_path;
              split_count, second_split_count, split_presents, double_splits, empty_splits);
     $display("empty strings riding on the string before them %0d, trailing one in %0d presentations, two in %0d, three in %0d, fourth alone %0d",
              empty_ride_count, trail_seen[1], trail_seen[2], trail_seen[3], fourth_alone);
+    $display("outputs by passes (%0d with cycles checked exactly): one pass with a split point %0d, two passes %0d, three or more %0d, two at a lane 14 point %0d",
+             exact_pass_checks, one_pass_splits, two_pass_presents, three_pass_presents, lane_14_splits);
     $display("dropped malformed strings that started in the presentation %0d, earlier %0d", drop_started, drop_earlier);
     $display("whole string then a new one %0d, records of two or more results %0d (three or more %0d), record queue full %0d cycles",
              whole_then_new, two_result_records, three_result_records, records_full_cycles);
@@ -1397,11 +1574,12 @@ module tb_string_path;
              store_full_cycles, collisions, no_room_cycles, full_partial_cases);
     // The directed cases must have reached the compactor's rarer paths
     if (mode != "rate" && (trail_seen[1] == 0 || trail_seen[2] == 0 || trail_seen[3] == 0 || fourth_alone == 0
-                           || drop_started == 0 || drop_earlier == 0)) begin
-      $display("a directed case of trailing empty strings or dropped lanes missed its event");
+                           || one_pass_splits == 0 || two_pass_presents == 0 || (!quiet && three_pass_presents == 0)
+                           || lane_14_splits == 0 || drop_started == 0 || drop_earlier == 0)) begin
+      $display("a directed case of split points, trailing empty strings or dropped lanes missed its event");
       errors++;
     end
-    if (mode != "rate" && (split_count == 0 || second_split_count == 0 || rollback_in_acc == 0
+    if (mode == "mixed" && (split_count == 0 || second_split_count == 0 || rollback_in_acc == 0
                            || rollback_restored == 0 || restore_bypass == 0 || store_full_cycles == 0
                            || full_partial_cases == 0 || largest_present != 19 || whole_then_new == 0
                            || two_result_records == 0 || three_result_records == 0
@@ -1414,8 +1592,8 @@ module tb_string_path;
     if (errors == 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL: %0d errors (%0d stream bytes, %0d results, %0d at the decoder output, %0d dropped lanes)",
-               errors, stream_errors, result_errors, decoder_errors, drop_errors);
+      $display("FAIL: %0d errors (%0d stream bytes, %0d results, %0d at the decoder output, %0d dropped lanes, %0d in cycles a pass)",
+               errors, stream_errors, result_errors, decoder_errors, drop_errors, pass_errors);
       $fatal(1, "string path test failed");
     end
     $finish;
