@@ -191,6 +191,7 @@ module tb_front #(
   localparam int LAYOUT_WIDE_TIMESTAMPS = 4;
   localparam int LAYOUT_ARRAY = 5;
   localparam int LAYOUT_TRAIL = 6;
+  localparam int LAYOUT_SHORT = 7;
 
   // Records, beats and fields
   byte         stream [];
@@ -385,6 +386,24 @@ module tb_front #(
         position += length;
       end
       record_length[record] = 16 * ((position + 2 + 15) / 16);
+    end else if (layout == LAYOUT_SHORT) begin
+      // Short records of one or two short strings or numbers, back to back,
+      // so that a pair of skid beats often ends one record and starts the
+      // next
+      position = 1;
+      count = 1 + pick(2);
+      for (int f = 0; f < count; f++) begin
+        kind = pick(4) == 0 ? EXPECT_NUMBER : EXPECT_STRING;
+        length = kind == EXPECT_NUMBER ? 1 + pick(12) : pick(40);
+        position += 4 + pick(3);
+        field_record[fields] = record;
+        field_offset[fields] = position;
+        field_length[fields] = length;
+        field_column[fields] = column_of(kind);
+        position += length;
+        fields++;
+      end
+      record_length[record] = position + 1 + pick(16);
     end else if (layout == LAYOUT_SINGLE) begin
       // {"abcd":"...49 characters..."}
       field_record[fields] = record;
@@ -710,9 +729,25 @@ module tb_front #(
   end
 
   // Window checks
+  // A pair of skid beats may end one record with its first beat and start
+  // the next with its second, but never ends two
+  int pairs_across = 0;
+  int pairs_across_whole = 0;
+  int skid_most = 0;
+  int skid_full_cycles = 0;
+  int input_waits = 0;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      if (u_window.skid_count > 3'd4) fail("write skid overflow");
+      if (u_window.skid_count > 4'd6) fail("write skid overflow");
+      if (int'(u_window.skid_count) > skid_most) skid_most = int'(u_window.skid_count);
+      if (u_window.skid_count == 4'd6) skid_full_cycles++;
+      if (west_data_valid && !west_data_ready && !loading) input_waits++;
+      if (u_window.retire_two && !u_window.head_load && u_window.head_last) begin
+        pairs_across++;
+        if (u_window.head_flush || u_window.head_end == 4'd15) pairs_across_whole++;
+        if (u_window.second_last) fail("a pair of skid beats ends two records");
+      end
       if ((u_window.write0 && u_window.read0) || (u_window.write1 && u_window.read1)) fail("read and write in one bank");
       if (west_desc_ready && table_load) fail("descriptor ready during table load");
     end
@@ -1272,6 +1307,14 @@ module tb_front #(
         accept_rate = 100;
         record_total = 300;
       end
+      "short_records": begin
+        layout = LAYOUT_SHORT;
+        data_rate = 100;
+        desc_rate = 100;
+        str_rate = 100;
+        accept_rate = 100;
+        record_total = 600;
+      end
       "str_single": begin
         layout = LAYOUT_SINGLE;
         random_flush = 0;
@@ -1317,6 +1360,10 @@ module tb_front #(
     if (layout == LAYOUT_TIMESTAMPS || layout == LAYOUT_WIDE_TIMESTAMPS) rate_check_timestamps();
     if (test_name == "str_array" || layout == LAYOUT_STRINGS || layout == LAYOUT_SINGLE) rate_check_strings();
     if (test_name == "str_array") shared_beat_check();
+    if (layout == LAYOUT_SHORT && (pairs_across - pairs_across_whole == 0 || pairs_across_whole == 0)) begin
+      fail("no pair of skid beats ending a record in a beat it shares, or in a beat of its own");
+    end
+    if (test_name == "strings" && skid_most < 5) fail("the write skid never held more than four beats");
     if (layout == LAYOUT_TRAIL && (trail_presentations[1] == 0 || trail_presentations[2] == 0
                                    || trail_presentations[3] == 0 || fourth_tokens == 0)) begin
       fail("no presentation with one, two or three trailing empty strings, or no fourth one alone");
@@ -1331,6 +1378,8 @@ module tb_front #(
     $display("riders joined the operation %0d, the job in progress %0d, the next job %0d, the ring %0d times",
              attach_count[0], attach_count[1], attach_count[2], attach_count[3]);
     $display("fields in flight: at most %0d", most_in_flight);
+    $display("window: %0d pairs ending a record (%0d with its last beat whole), skid at most %0d beats, full %0d cycles, %0d input cycles waited",
+             pairs_across, pairs_across_whole, skid_most, skid_full_cycles, input_waits);
     if (errors == 0) begin
       $display("%s: 1 passed, 0 failed", test_name);
     end else begin
