@@ -29,7 +29,7 @@ for run in 2:mixed 2:after 2:ahead 2:full 2:big 2:strings 2:numbers 2:load 1:num
   while [ "$seed" -le "$seeds" ]; do
     log="$out/$test.c$casters.$seed.log"
     "$out/obj$casters/tb_front" +test="$test" +seed="$seed" > "$log" 2>&1 || true
-    grep -E "^(test $test:|strings:|empty strings:|trailing empty strings:|window:|rate:|shared beats:|$test:)" "$log" || tail -n 5 "$log"
+    grep -E "^(test $test:|strings:|empty strings:|trailing empty strings|window:|rate:|shared beats:|$test:)" "$log" || tail -n 5 "$log"
     grep -q ': 1 passed, 0 failed$' "$log" || status=1
     seed=$((seed + 1))
   done

@@ -58,7 +58,7 @@ module tb_front #(
   logic [15:0]  str_first;
   logic [15:0]  str_last;
   logic         str_empty;
-  logic [1:0]   str_trail;
+  logic [2:0]   str_trail;
   logic [5:0]   str_tag;
   logic         str_pad;
   logic [N_CASTERS-1:0] num_valid;
@@ -343,13 +343,16 @@ module tb_front #(
       record_length[record] = position + length + 2;
     end else if (layout == LAYOUT_TRAIL) begin
       // A long string, a short one that ends on lane 15 (or on lane 14 with
-      // an empty rider after it), then one to five empty strings and now and
-      // then a string in a later beat. Records are whole beats, so every one
-      // starts on lane 0 and offsets give lanes.
+      // an empty rider after it), then a run of empty strings, now and then
+      // a descriptor error and more empty strings, and now and then a string
+      // in a later beat. Runs of four to eight cover the longest trail after
+      // lane 15, and longer ones a token with empty strings behind it.
+      // Records are whole beats, so every one starts on lane 0 and offsets
+      // give lanes.
       int end_at;
       int last_byte;
       position = 2;
-      length = 60 + pick(120);
+      length = 60 + pick(240);
       field_record[fields] = record;
       field_offset[fields] = position;
       field_length[fields] = length;
@@ -366,7 +369,12 @@ module tb_front #(
       field_column[fields] = column_of(EXPECT_STRING);
       fields++;
       position = last_byte + 3;
-      count = (end_at == 14 ? 2 : 1) + pick(5);
+      case (pick(3))
+        0: count = 1 + pick(3);
+        1: count = 4 + pick(5);
+        default: count = 9 + pick(8);
+      endcase
+      if (end_at == 14) count++;
       for (int f = 0; f < count; f++) begin
         field_record[fields] = record;
         field_offset[fields] = position;
@@ -374,6 +382,23 @@ module tb_front #(
         field_column[fields] = column_of(EXPECT_STRING);
         fields++;
         position += 3;
+      end
+      if (pick(3) == 0) begin
+        field_record[fields] = record;
+        field_offset[fields] = position;
+        field_length[fields] = 0;
+        field_column[fields] = 64 + pick(100);
+        fields++;
+        position += 3;
+        count = 1 + pick(10);
+        for (int f = 0; f < count; f++) begin
+          field_record[fields] = record;
+          field_offset[fields] = position;
+          field_length[fields] = 0;
+          field_column[fields] = column_of(EXPECT_STRING);
+          fields++;
+          position += 3;
+        end
       end
       if (pick(2) == 0) begin
         position += 2;
@@ -858,7 +883,7 @@ module tb_front #(
   int          current_field;
   byte         collected [$];
   logic        str_was_waiting = 1'b0;
-  logic [185:0] str_held;
+  logic [186:0] str_held;
   longint      string_bytes = 0;
   longint      presentations = 0;
   longint      merged = 0;
@@ -871,12 +896,17 @@ module tb_front #(
   int          beat_reads [MAX_BEATS];
 
   // Empty strings on the lane after the string before them, or alone. Those
-  // that trail a presentation after lane 15 are kept as lanes 16 to 18.
+  // that trail a presentation after lane 15, or trail a token, are kept as
+  // lanes 16 to 22.
+  localparam int SEVENTH_TRAIL = 22;
+
   int          empty_lane [MAX_FIELDS];
   int          empty_riders = 0;
   int          empty_tokens = 0;
-  int          trail_presentations [4];
-  int          fourth_tokens = 0;
+  int          trail_presentations [8];
+  int          token_trails [8];
+  int          eighth_tokens = 0;
+  int          other_field_tokens = 0;
 
   // Position in the beat stream of byte p of string field f
   function automatic int stream_position(int f, int p);
@@ -886,16 +916,16 @@ module tb_front #(
   endfunction
 
   // An empty string after a string rides on that string's job when a job
-  // waited or was in progress a cycle after its acceptance, after lane 15 as
-  // one of up to three trailing the presentation. It can't when the string
-  // before it was an empty one alone or the third trailing one, or when both
-  // end their records. The record rule is taken loosely here, as any string
-  // back to a record end could have ridden.
+  // waited or was in progress a cycle after its acceptance. After lane 15,
+  // or behind an empty string alone (a token), it is one of up to seven
+  // trailing the presentation. It can't when the string before it was the
+  // seventh trailing one, or when both end their records. The record rule is
+  // taken loosely here, as any string back to a record end could have ridden.
   function automatic bit empty_must_ride(int f);
     int previous;
     if (f == 0 || field_kind[f - 1] != EXPECT_STRING || !job_waited[f]) return 1'b0;
     previous = f - 1;
-    if (field_length[previous] == 0 && (empty_lane[previous] < 0 || empty_lane[previous] == 18)) return 1'b0;
+    if (field_length[previous] == 0 && empty_lane[previous] == SEVENTH_TRAIL) return 1'b0;
     if (field_last[f]) begin
       for (int g = previous; g >= 0 && field_kind[g] == EXPECT_STRING; g--) begin
         if (field_last[g]) return 1'b0;
@@ -944,7 +974,39 @@ module tb_front #(
 
   // A presentation holds the strings of one beat, which were accepted one
   // after the other, and carries the tag of the last of them. The pad mark
-  // belongs to the last string, which must end here.
+  // belongs to the last string, which must end here. Empty strings trailing
+  // a token or an end on lane 15 are its last strings.
+  task automatic take_trail(ref int touched [$]);
+    checks++;
+    for (int k = 0; k < int'(str_trail); k++) begin
+      start_string();
+      touched.push_back(current_field);
+      if (field_length[current_field] != 0) begin
+        fail($sformatf("string tag %0d of %0d bytes trails the presentation", current_field % 64,
+                       field_length[current_field]));
+      end
+      empty_lane[current_field] = 16 + k;
+      finish_string();
+    end
+  endtask
+
+  task automatic check_order(const ref int touched [$]);
+    if (touched.size() == 0) begin
+      fail("presentation outside a string");
+    end else begin
+      checks++;
+      if (touched.size() >= 2) merged++;
+      if (touched.size() >= 3) crowded++;
+      if (touched.size() > most_strings) most_strings = touched.size();
+      for (int k = 1; k < touched.size(); k++) begin
+        if (touched[k] != touched[k - 1] + 1) fail($sformatf("strings %0d and %0d share a presentation", touched[k - 1], touched[k]));
+      end
+      if (str_tag != 6'(touched[touched.size() - 1])) begin
+        fail($sformatf("str_tag %0d, expected %0d", str_tag, touched[touched.size() - 1] % 64));
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && str_was_waiting && !(str_valid && str_held == {str_data, str_lane, str_first, str_last, str_empty, str_trail, str_tag, str_pad})) begin
       fail("string presentation changed before it was taken");
@@ -963,18 +1025,27 @@ module tb_front #(
         if (in_string) fail("empty token inside a string");
         if (str_lane != 16'd0 || str_first != 16'd0 || str_last != 16'd0) fail("empty token marks");
         start_string();
-        checks++;
-        if (str_tag != 6'(current_field)) fail($sformatf("str_tag %0d, expected %0d", str_tag, current_field % 64));
+        touched.push_back(current_field);
+        if (field_length[current_field] != 0) begin
+          fail($sformatf("string tag %0d of %0d bytes presented as an empty token", current_field % 64,
+                         field_length[current_field]));
+        end
         if (empty_must_ride(current_field)) begin
           fail($sformatf("empty string tag %0d presented on its own while a job waited", current_field % 64));
         end
         if (current_field >= 1 && field_kind[current_field - 1] == EXPECT_STRING
-            && field_length[current_field - 1] == 0 && empty_lane[current_field - 1] == 18) begin
-          fourth_tokens++;
+            && field_length[current_field - 1] == 0 && empty_lane[current_field - 1] == SEVENTH_TRAIL) begin
+          eighth_tokens++;
         end
         empty_lane[current_field] = -1;
         empty_tokens++;
         finish_string();
+        if (str_trail != 3'd0) begin
+          if (current_field >= 1 && field_kind[current_field - 1] != EXPECT_STRING) other_field_tokens++;
+          take_trail(touched);
+          token_trails[str_trail]++;
+        end
+        check_order(touched);
       end else begin
         if (in_string) touched.push_back(current_field);
         for (int i = 0; i < 16; i++) begin
@@ -1014,36 +1085,13 @@ module tb_front #(
           end
         end
         // Empty strings trailing a last mark on lane 15, in field order
-        if (str_trail != 2'd0) begin
-          checks++;
+        if (str_trail != 3'd0) begin
           if (in_string || !str_last[15]) fail($sformatf("%0d trailing empty strings without an end on lane 15", str_trail));
-          for (int k = 0; k < int'(str_trail); k++) begin
-            start_string();
-            touched.push_back(current_field);
-            if (field_length[current_field] != 0) begin
-              fail($sformatf("string tag %0d of %0d bytes trails the presentation", current_field % 64,
-                             field_length[current_field]));
-            end
-            empty_lane[current_field] = 16 + k;
-            finish_string();
-          end
+          take_trail(touched);
           trail_presentations[str_trail]++;
         end
         if (beat >= 0 && beat < MAX_BEATS) beat_presented[beat]++;
-        if (touched.size() == 0) begin
-          fail("presentation outside a string");
-        end else begin
-          checks++;
-          if (touched.size() >= 2) merged++;
-          if (touched.size() >= 3) crowded++;
-          if (touched.size() > most_strings) most_strings = touched.size();
-          for (int k = 1; k < touched.size(); k++) begin
-            if (touched[k] != touched[k - 1] + 1) fail($sformatf("strings %0d and %0d share a presentation", touched[k - 1], touched[k]));
-          end
-          if (str_tag != 6'(touched[touched.size() - 1])) begin
-            fail($sformatf("str_tag %0d, expected %0d", str_tag, touched[touched.size() - 1] % 64));
-          end
-        end
+        check_order(touched);
         if (str_pad && (in_string || str_last == 16'd0)) fail("pad without a string end");
         if (str_lane != lanes) fail($sformatf("str_lane %h, expected %h", str_lane, lanes));
       end
@@ -1364,17 +1412,25 @@ module tb_front #(
       fail("no pair of skid beats ending a record in a beat it shares, or in a beat of its own");
     end
     if (test_name == "strings" && skid_most < 5) fail("the write skid never held more than four beats");
-    if (layout == LAYOUT_TRAIL && (trail_presentations[1] == 0 || trail_presentations[2] == 0
-                                   || trail_presentations[3] == 0 || fourth_tokens == 0)) begin
-      fail("no presentation with one, two or three trailing empty strings, or no fourth one alone");
+    if (layout == LAYOUT_TRAIL) begin
+      for (int k = 1; k < 8; k++) begin
+        if (trail_presentations[k] == 0) fail($sformatf("no presentation with %0d empty strings trailing lane 15", k));
+      end
+      if (token_trails[1] == 0 || token_trails[7] == 0) fail("no token with one or with seven empty strings trailing it");
+      if (other_field_tokens == 0) fail("no token after another field with empty strings trailing it");
+      if (eighth_tokens == 0) fail("no eighth empty string presented alone");
     end
     $display("test %s: %0d cycles, %0d checks, worst number latency %0d, %0d numbers after a port wait",
              test_name, cycle, checks, worst_number_latency, port_waits);
     $display("strings: %0d bytes in %0d presentations (%0d shared, %0d by three or more, at most %0d) over %0d cycles",
              string_bytes, presentations, merged, crowded, most_strings, last_presentation - first_presentation + 1);
-    $display("empty strings: %0d riders, %0d alone, %0d fourth after lane 15", empty_riders, empty_tokens, fourth_tokens);
-    $display("trailing empty strings: one in %0d presentations, two in %0d, three in %0d",
-             trail_presentations[1], trail_presentations[2], trail_presentations[3]);
+    $display("empty strings: %0d riders, %0d alone, %0d eighth after a trail of seven", empty_riders, empty_tokens, eighth_tokens);
+    $display("trailing empty strings after lane 15, presentations with 1 to 7: %0d %0d %0d %0d %0d %0d %0d",
+             trail_presentations[1], trail_presentations[2], trail_presentations[3], trail_presentations[4],
+             trail_presentations[5], trail_presentations[6], trail_presentations[7]);
+    $display("trailing empty strings behind a token, tokens with 1 to 7: %0d %0d %0d %0d %0d %0d %0d (%0d after another field)",
+             token_trails[1], token_trails[2], token_trails[3], token_trails[4],
+             token_trails[5], token_trails[6], token_trails[7], other_field_tokens);
     $display("riders joined the operation %0d, the job in progress %0d, the next job %0d, the ring %0d times",
              attach_count[0], attach_count[1], attach_count[2], attach_count[3]);
     $display("fields in flight: at most %0d", most_in_flight);
