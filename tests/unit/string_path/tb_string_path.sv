@@ -9,7 +9,7 @@ module tb_string_path;
     logic [15:0]  first;
     logic [15:0]  last;
     logic         empty;
-    logic [1:0]   trail;
+    logic [2:0]   trail;
     logic [5:0]   tag;
     logic         pad;
   } present_t;
@@ -43,7 +43,7 @@ module tb_string_path;
   logic [15:0]  dec_first;
   logic [15:0]  dec_last;
   logic         dec_empty;
-  logic [1:0]   dec_trail;
+  logic [2:0]   dec_trail;
   logic [15:0]  dec_bad_end;
   logic [15:0]  dec_drop;
   logic [15:0]  dec_void_end;
@@ -862,14 +862,16 @@ module tb_string_path;
     end
   endfunction
 
-  // Empty strings after an end on lane 15: one to three trail the
-  // presentation, and a fourth or fifth is presented alone. The lane 15 end
-  // is an ok string whose bytes stop short of a beat boundary, an empty rider,
-  // a malformed string, or a string after a void in the same beat.
+  // Empty strings after an end on lane 15: one to seven trail the
+  // presentation, an eighth is presented alone and those after it trail
+  // that token. The lane 15 end is an ok string whose bytes stop short of a
+  // beat boundary, an empty rider, a malformed string from the same beat or
+  // from an earlier one, or a string after a void in the same beat. Then
+  // runs of empty strings after another field, where the first is a token.
   function automatic void trail_cases();
     bytes_t text;
-    for (int kind = 0; kind < 5; kind++) begin
-      for (int count = 1; count <= 5; count++) begin
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int count = 1; count <= 10; count++) begin
         case (kind)
           0: begin
             text = {};
@@ -891,6 +893,7 @@ module tb_string_path;
             push_fault(text, 0);
             add_string(text, gap_in_beat(12), 1'b0);
           end
+          4: add_lead(15, 1'b1);
           default: begin
             add_lead(3, 1'b0);
             add_void(count % 3, 5);
@@ -901,6 +904,13 @@ module tb_string_path;
         if (count % 2 == 1) add_string(plain_text($urandom_range(1, 30)), $urandom_range(2, 20), 1'b0);
         end_case();
       end
+    end
+    for (int count = 1; count <= 10; count++) begin
+      add_string(plain_text($urandom_range(1, 30)), $urandom_range(2, 20), 1'b0);
+      add_other_fields($urandom_range(1, 3));
+      for (int k = 0; k < count; k++) add_string(plain_text(0), $urandom_range(0, 3), k == count - 1 && count % 2 == 0);
+      if (count % 2 == 1) add_string(plain_text($urandom_range(1, 30)), $urandom_range(2, 20), 1'b0);
+      end_case();
     end
   endfunction
 
@@ -934,13 +944,15 @@ module tb_string_path;
   // before it is presented again on its own (share clear). An empty string
   // rides in the same way wherever it lies, on the lane after the last mark
   // and with no lane of bytes, so a later string shares the beat only if it
-  // starts past that lane. After a last mark on lane 15 up to three empty
-  // strings trail the presentation instead, counted on str_trail, and a
-  // fourth is presented alone. The presentation carries the tag of its last
-  // string, and the decoder marks the last lane of each malformed string that
-  // ends there and, as void ends, those of empty riders as well. It drops
-  // every lane of such a malformed string in this beat, from its first lane
-  // or from lane 0 when it began earlier.
+  // starts past that lane. After a last mark on lane 15 up to seven empty
+  // strings trail the presentation instead, counted on str_trail, and an
+  // eighth is presented alone. An empty string presented alone is a token,
+  // and up to seven empty strings after it trail it in the same way. The
+  // presentation carries the tag of its last string, and the decoder marks
+  // the last lane of each malformed string that ends there and, as void ends,
+  // those of empty riders as well. It drops every lane of such a malformed
+  // string in this beat, from its first lane or from lane 0 when it began
+  // earlier.
   typedef struct {
     present_t    port;
     logic [15:0] bad_end;
@@ -960,7 +972,7 @@ module tb_string_path;
   int            crowded_ends = 0;
   int            most_strings = 0;
   int            empty_ride_count = 0;
-  int            fourth_alone = 0;
+  int            eighth_alone = 0;
   int            results_presented = 0;
 
   // Highest lane that holds a mark, or -1
@@ -1019,9 +1031,10 @@ module tb_string_path;
       int last_beat;
       f = fields[n];
 
-      // Empty strings after an end on lane 15 trail the presentation
-      if (f.length == 0 && have_current && open_end && f.direct && f.share && top_mark(current) == 15
-          && current.port.trail < 2'd3) begin
+      // Empty strings after an end on lane 15, or behind a token, trail the
+      // presentation
+      if (f.length == 0 && have_current && open_end && f.direct && f.share
+          && (top_mark(current) == 15 || current.port.empty) && current.port.trail < 3'd7) begin
         current.port.trail++;
         current.port.tag = f.tag;
         current.port.pad = f.pad;
@@ -1034,7 +1047,8 @@ module tb_string_path;
 
       // An empty string rides on the lane after the last mark, with no lane
       // of bytes, unless the string before it ends on lane 15
-      if (f.length == 0 && have_current && open_end && f.direct && f.share && top_mark(current) < 15) begin
+      if (f.length == 0 && have_current && open_end && f.direct && f.share && top_mark(current) < 15
+          && !current.port.empty) begin
         int lane;
         lane = top_mark(current) + 1;
         current.port.first[lane] = 1'b1;
@@ -1051,10 +1065,8 @@ module tb_string_path;
         continue;
       end
       if (f.length == 0) begin
-        if (have_current && open_end && f.direct && f.share && current.port.trail == 2'd3) fourth_alone++;
+        if (have_current && open_end && f.direct && f.share && current.port.trail == 3'd7) eighth_alone++;
         if (have_current) push_present(current);
-        have_current = 1'b0;
-        open_end = 1'b0;
         current = new_present(0, n);
         current.port.data = '0;
         current.port.empty = 1'b1;
@@ -1062,7 +1074,9 @@ module tb_string_path;
         current.port.pad = f.pad;
         current.strings = 1;
         current.ends = 1;
-        push_present(current);
+        current_beat = -1;
+        have_current = 1'b1;
+        open_end = !f.pad;
         continue;
       end
       first_beat = f.start / 16;
@@ -1294,7 +1308,7 @@ module tb_string_path;
   // must hold while the compactor takes its passes. Each output takes a cycle
   // a pass, exactly so when the compactor has room.
   logic         dec_waiting = 1'b0;
-  logic [665:0] dec_held;
+  logic [666:0] dec_held;
   int           dec_wait_cycles = 0;
   int           split_presents = 0;
   int           double_splits = 0;
@@ -1307,10 +1321,14 @@ module tb_string_path;
   int           exact_pass_checks = 0;
   int           drop_started = 0;
   int           drop_earlier = 0;
-  int           trail_seen [4];
+  int           trail_seen [8];
+  int           token_trail_seen [8];
+  int           trail_after_rider = 0;
+  int           trail_after_bad = 0;
+  int           trail_after_bad_earlier = 0;
 
   always @(posedge string_clk) begin
-    automatic logic [665:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_trail, dec_tag, dec_pad,
+    automatic logic [666:0] marks = {dec_bytes, dec_count, dec_first, dec_last, dec_empty, dec_trail, dec_tag, dec_pad,
                                      dec_bad_end, dec_drop, dec_void_end, dec_void_split};
     if (rst_n && dec_waiting && !(dec_valid && marks == dec_held)) begin
       if (errors - drop_errors < 20) $display("decoder output %0d changed before it was taken", decoded_seen);
@@ -1338,7 +1356,23 @@ module tb_string_path;
         if (passes >= 3) three_pass_presents++;
         if (passes >= 2 && dec_void_split[14] && (dec_void_split & 16'h3fff) == '0) lane_14_splits++;
       end
-      trail_seen[dec_trail]++;
+      if (dec_empty) begin
+        token_trail_seen[dec_trail]++;
+      end else begin
+        trail_seen[dec_trail]++;
+      end
+      // Trailing empty strings after a lane 15 end that adds no bytes
+      if (!dec_empty && dec_trail != 3'd0 && dec_void_end[15]) begin
+        if (!dec_bad_end[15]) begin
+          trail_after_rider++;
+        end else begin
+          bit started;
+          started = 1'b0;
+          for (int j = 15; j >= 0 && !(j < 15 && dec_last[j]); j--) if (dec_first[j]) started = 1'b1;
+          if (started) trail_after_bad++;
+          else trail_after_bad_earlier++;
+        end
+      end
       for (int i = 0; i < 16; i++) begin
         if (dec_bad_end[i] && dec_drop[i]) begin
           bit started;
@@ -1558,8 +1592,14 @@ module tb_string_path;
              merged_count, ride_count, crowded_count, crowded_ends, most_strings);
     $display("split passes %0d (after the first split of a presentation %0d), presentations with a void end before a start %0d (two or more %0d, after an empty string %0d)",
              split_count, second_split_count, split_presents, double_splits, empty_splits);
-    $display("empty strings riding on the string before them %0d, trailing one in %0d presentations, two in %0d, three in %0d, fourth alone %0d",
-             empty_ride_count, trail_seen[1], trail_seen[2], trail_seen[3], fourth_alone);
+    $display("empty strings riding on the string before them %0d, eighth alone %0d", empty_ride_count, eighth_alone);
+    $display("presentations with 1 to 7 empty strings trailing lane 15: %0d %0d %0d %0d %0d %0d %0d",
+             trail_seen[1], trail_seen[2], trail_seen[3], trail_seen[4], trail_seen[5], trail_seen[6], trail_seen[7]);
+    $display("tokens with 1 to 7 empty strings trailing them: %0d %0d %0d %0d %0d %0d %0d",
+             token_trail_seen[1], token_trail_seen[2], token_trail_seen[3], token_trail_seen[4],
+             token_trail_seen[5], token_trail_seen[6], token_trail_seen[7]);
+    $display("trailing after a lane 15 end without bytes: empty rider %0d, malformed string %0d (begun earlier %0d)",
+             trail_after_rider, trail_after_bad, trail_after_bad_earlier);
     $display("outputs by passes (%0d with cycles checked exactly): one pass with a split point %0d, two passes %0d, three or more %0d, two at a lane 14 point %0d",
              exact_pass_checks, one_pass_splits, two_pass_presents, three_pass_presents, lane_14_splits);
     $display("dropped malformed strings that started in the presentation %0d, earlier %0d", drop_started, drop_earlier);
@@ -1573,7 +1613,10 @@ module tb_string_path;
     $display("store full %0d cycles, collisions %0d, no room %0d cycles, 19 bytes onto 15 %0d times",
              store_full_cycles, collisions, no_room_cycles, full_partial_cases);
     // The directed cases must have reached the compactor's rarer paths
-    if (mode != "rate" && (trail_seen[1] == 0 || trail_seen[2] == 0 || trail_seen[3] == 0 || fourth_alone == 0
+    if (mode != "rate" && (trail_seen[1] == 0 || trail_seen[2] == 0 || trail_seen[3] == 0 || trail_seen[4] == 0
+                           || trail_seen[5] == 0 || trail_seen[6] == 0 || trail_seen[7] == 0 || eighth_alone == 0
+                           || token_trail_seen[1] == 0 || token_trail_seen[7] == 0
+                           || trail_after_rider == 0 || trail_after_bad == 0 || trail_after_bad_earlier == 0
                            || one_pass_splits == 0 || two_pass_presents == 0 || (!quiet && three_pass_presents == 0)
                            || lane_14_splits == 0 || drop_started == 0 || drop_earlier == 0)) begin
       $display("a directed case of split points, trailing empty strings or dropped lanes missed its event");
