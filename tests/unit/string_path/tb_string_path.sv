@@ -1488,6 +1488,7 @@ module tb_string_path;
   int two_result_records = 0;
   int three_result_records = 0;
   int records_full_cycles = 0;
+  int records_four_cycles = 0;
 
   always @(posedge string_clk) begin
     if (rst_n) begin
@@ -1510,6 +1511,12 @@ module tb_string_path;
       if (u_compact.result_load && !u_compact.record_done && u_compact.unpacked == '0) two_result_records++;
       if (u_compact.result_load && !u_compact.record_done && u_compact.unpacked != '0) three_result_records++;
       if (!u_compact.result_room) records_full_cycles++;
+      // The record queue is four deep
+      if (u_compact.record_count == 4) records_four_cycles++;
+      if (u_compact.record_count > 4) begin
+        if (errors - drop_errors < 20) $display("record queue holds %0d records at cycle %0d", u_compact.record_count, cycle);
+        errors++;
+      end
     end
   end
 
@@ -1603,8 +1610,8 @@ module tb_string_path;
     $display("outputs by passes (%0d with cycles checked exactly): one pass with a split point %0d, two passes %0d, three or more %0d, two at a lane 14 point %0d",
              exact_pass_checks, one_pass_splits, two_pass_presents, three_pass_presents, lane_14_splits);
     $display("dropped malformed strings that started in the presentation %0d, earlier %0d", drop_started, drop_earlier);
-    $display("whole string then a new one %0d, records of two or more results %0d (three or more %0d), record queue full %0d cycles",
-             whole_then_new, two_result_records, three_result_records, records_full_cycles);
+    $display("whole string then a new one %0d, records of two or more results %0d (three or more %0d), record queue full %0d cycles, four records held %0d cycles",
+             whole_then_new, two_result_records, three_result_records, records_full_cycles, records_four_cycles);
     $display("decoder stall cycles %0d, largest %0d bytes, presentations from cycle %0d to %0d",
              dec_stall_cycles, largest_present, first_present_cycle, last_present_cycle);
     $display("column writes up to %0d tags ahead of the oldest string without a result", most_columns_ahead);
@@ -1626,7 +1633,7 @@ module tb_string_path;
                            || rollback_restored == 0 || restore_bypass == 0 || store_full_cycles == 0
                            || full_partial_cases == 0 || largest_present != 19 || whole_then_new == 0
                            || two_result_records == 0 || three_result_records == 0
-                           || records_full_cycles == 0 || double_splits == 0 || most_strings != 16
+                           || records_full_cycles == 0 || records_four_cycles == 0 || double_splits == 0 || most_strings != 16
                            || collisions == 0 || empty_ride_count == 0 || empty_splits == 0)) begin
       $display("a directed case missed its event");
       errors++;
