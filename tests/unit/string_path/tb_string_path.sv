@@ -950,9 +950,8 @@ module tb_string_path;
   // and up to seven empty strings after it trail it in the same way. The
   // presentation carries the tag of its last string, and the decoder marks
   // the last lane of each malformed string that ends there and, as void ends,
-  // those of empty riders as well. It drops every lane of such a malformed
-  // string in this beat, from its first lane or from lane 0 when it began
-  // earlier.
+  // those of empty riders as well. It drops every lane from such a string's
+  // end back to the end of the string before it, or to lane 0.
   typedef struct {
     present_t    port;
     logic [15:0] bad_end;
@@ -1107,7 +1106,9 @@ module tb_string_path;
           current.port.last[hi] = 1'b1;
           current.port.pad = f.pad;
           current.bad_end[hi] = !f.ok;
-          for (int k = lo; k <= hi; k++) current.drop[k] = !f.ok;
+          if (!f.ok) begin
+            for (int k = hi; k >= 0 && !(k < hi && current.port.last[k]); k--) current.drop[k] = 1'b1;
+          end
           current.ends++;
           open_end = !f.pad;
         end else begin
