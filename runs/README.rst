@@ -18,7 +18,10 @@ DEFs byte for byte and its figures. Runs 23 to 28 are of release 1.6, the
 repairs of the string path and the register crossing, at every level. Runs 24
 to 26 were judged by the flow's final report and the utilization check alone. Runs 33
 to 36 are of release 1.8, the string rate on beats of many strings, and run
-33's WNS is that of placement.
+33's WNS is that of placement. Runs 37 to 40 are of release 1.8 with the
+strings that add no bytes mended, and runs 37 to 39 were judged by the
+flow's final report and the utilization check alone, with the cells' area
+from that check.
 Run 19 is timed at placement, once without SLVT and once
 with it. Run 14 is timed by the flow's own final report, since it ran only part
 of the sign-off. At jce2_rev the overflow is that of the change's own global
@@ -534,4 +537,70 @@ the patched RTL; the layout keeps 1.3's cells.
      - 0
      - 78,210
      - 12,831
+     - 42,132
+   * - ``r37_release_1_8_voids.rst``
+     - 540a000
+     - run 37, jce: routed, smaller string path, utilization 60.75% (FAIL)
+     - +10.4
+     - 0
+     - +10.4
+     - 198
+     - 0
+     - 66,717
+     - 10,974
+     - 38,616
+   * - ``r37_release_1_8_voids.rst``
+     - 00f51a1
+     - run 38, jce: routed, the same RTL at high effort, utilization 60.47% (FAIL)
+     - +12.6
+     - 0
+     - +13.0
+     - 227
+     - 0
+     - 64,745
+     - 10,869
+     - 38,616
+   * - ``r37_release_1_8_voids.rst``
+     - 88d12f9
+     - run 39, jce: routed, four records and six-beat skid, utilization 61.06% (FAIL)
+     - +16.5
+     - 0
+     - +7.3
+     - 165
+     - 0
+     - 65,595
+     - 11,087
+     - 38,616
+   * - ``r37_release_1_8_voids.rst``
+     - 1161ba3
+     - run 40, jce: clean checkout, SIGNOFF PASS, utilization 61.14% (FAIL)
+     - +20.4
+     - 0
+     - +6.9
+     - 153
+     - 0
+     - 66,000
+     - 11,118
+     - 38,616
+   * - ``r37_release_1_8_voids.rst``
+     - 1161ba3
+     - run 40, jce2: clean checkout, SIGNOFF PASS, utilization 60.85% (FAIL)
+     - +17.7
+     - 0
+     - +13.3
+     - 64
+     - 0
+     - 80,113
+     - 13,094
+     - 42,132
+   * - ``r37_release_1_8_voids.rst``
+     - 1161ba3
+     - run 40, jce2_fast: clean checkout, SIGNOFF PASS, utilization 60.34% (FAIL)
+     - +26.6
+     - 0
+     - +12.2
+     - 56
+     - 0
+     - 77,742
+     - 12,892
      - 42,132

@@ -169,11 +169,13 @@ added 6,513 synthesized cells at jce and 1,465 um2 of cell area, and the
 outline, frozen with the RTL so that every release keeps its pins and its
 place in the chip, left 77 um2 of room under 57% in release 1.6. The layouts
 route clean and close timing at about 60%, and sign-off passes on them, but
-release 1.8 is not signed off until the outline or the target is decided
-again (``signoff/pending``, rows ``utilization/...``).
+the check fails (``signoff/pending``, rows ``utilization/...``).
+``r37_release_1_8_voids.rst`` records the two further layouts of different
+design that missed it.
 
 Two empty strings in a row still split a compactor pass, because the padding
 after the first moves the second. A probe of ``{"k":"","k":"","k":"<120>"}``
-outside the testbench gave 15,425 record bytes per 1,000 cycles. No release
+outside the testbench gave 15,425 record bytes per 1,000 cycles. Runs 37 to
+40 mend it. No release
 run without ``--record`` was made for release 1.8, so the record check
 against an earlier run of the same release did not run.
