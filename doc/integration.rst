@@ -2013,14 +2013,17 @@ Release 1.8 (string rate)
 
 Release 1.8 holds the string rate of 16 record bytes a cycle wherever every 12
 consecutive string fields hold at least 384 record bytes, however many
-strings a beat holds. A beat of short strings such as ``["a","b","c","d"]``
-is read and presented once, and an empty string costs no cycle when it
-follows a string (``spec.rst``, Fetch). Ports, pins, outlines, macros, bumps,
-grid, reserved tracks, scan ports and the register map are those of the
-releases before, and the string results, their offsets and the padding of
-the string stream follow the same rules, but every level is placed and routed
-again, so a chip must time release 1.8 with its own views, as for release
-1.6. The figures are those of run 36 (``runs/r33_release_1_8.rst``).
+strings a beat holds and whether or not they add bytes. A beat of short
+strings such as ``["a","b","c","d"]`` is read and presented once, an empty
+string costs no cycle of its own wherever it stands, and the strings after an
+empty or malformed one in the same beat are placed past its pad in the same
+cycle (``spec.rst``, Fetch and Compactor). Ports, pins, outlines, macros,
+bumps, grid, reserved tracks, scan ports and the register map are those of
+the releases before, and the string results, their offsets and the padding
+of the string stream follow the same rules, but every level is placed and
+routed again, so a chip must time release 1.8 with its own views, as for
+release 1.6. The figures are those of run 40
+(``runs/r37_release_1_8_voids.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -2030,29 +2033,32 @@ again, so a chip must time release 1.8 with its own views, as for release
      - jce2
      - jce2_fast
    * - Setup at SS (func), hold at FF
-     - +10.9 ps, +13.1 ps
-     - +15.9 ps, +9.7 ps
-     - +9.8 ps at 855 ps, +8.7 ps
+     - +20.4 ps, +6.9 ps
+     - +17.7 ps, +13.3 ps
+     - +26.6 ps at 855 ps, +12.2 ps
    * - Utilization in the frozen outline
-     - 60.76%
-     - 59.98%
-     - 60.19%
+     - 61.14%
+     - 60.85%
+     - 60.34%
    * - Power at the workload (*estimate*)
-     - 64.9 mW
-     - 66.3 mW
-     - 73.0 mW
+     - 65.0 mW
+     - 66.9 mW
+     - 73.5 mW
    * - Static IR drop, worst rail (*estimate*)
+     - 1.77%
      - 1.76%
-     - 1.76%
-     - 1.93%
+     - 1.94%
 
 Release 1.8 is not signed off, because the own utilization check holds the
-frozen outlines to 56% within one point, and the new string path raised the
-cell area by about 15%. Sign-off itself passes at every level listed above,
-and jce2_fast's abstract, reserved tracks and model tables equal jce2's, so
-the two still swap. Two empty strings in a row cost a cycle (15,425 record
-bytes per 1,000 cycles on records of two empty strings and one of 120
-letters).
+frozen outlines to 56% within one point, and the string path raised the cell
+area by about 17% over release 1.6. Three layouts of different design (run
+36, and runs 37 and 38 with a smaller string path) missed it, the best by
+3.5 points, so the release goes on from the routed layouts of run 40 with the
+target listed as missed (``README.rst``, Status). Sign-off itself passes at
+every level listed above, and jce2_fast's abstract, reserved tracks and model
+tables equal jce2's, so the two still swap. jce2_fast's setup into the
+window's W1 at SS is 68.0 ps, short of the grade's goal of 80 ps for paths
+into and out of the SRAMs, whose view is typical only.
 
 Known limits
 ------------

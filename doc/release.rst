@@ -5,10 +5,11 @@ Each release hands a routed ``jce_top`` block to the chip. All are the flat
 ASAP7 block described in ``spec.rst``, closed at 943 ps at the SS corner,
 but for the grade ``jce2_fast``, closed at 855 ps in jce2's outline, which
 drops into jce2's place (``integration.rst``, Release 1.5). Release 1.8
-presents every string of a beat at once, so that the string rate holds
-however many strings a beat holds, and lays out every level again
-(``integration.rst``, Release 1.8). It is not signed off, because its
-utilization check fails at every level, though sign-off passes. Release 1.7 makes
+presents every string of a beat at once and places the strings that follow a
+string adding no bytes in the same cycle, so that the string rate holds
+however many strings a beat holds and whatever they add, and lays out every
+level again (``integration.rst``, Release 1.8). It is not signed off, because
+its utilization check fails at every level, though sign-off passes. Release 1.7 makes
 jce2_rev again on release 1.6 of jce2 (``integration.rst``, Release 1.7 of
 jce2_rev). Release 1.6
 repairs three faults of the string path and the register crossing in the RTL
@@ -24,9 +25,9 @@ jce2, and its sections Release 1.2 to Release 1.6 what changes from the
 releases before. An ECO team finds in Release 1.3 where the spares stand,
 and in Release 1.4 of jce2 which of them the ``REVISION`` change took.
 
-Release 1.8 gives ``SIGNOFF PASS`` at jce, jce2 and jce2_fast, but the own
-utilization check fails there (60.76%, 59.98% and 60.19% against 56% +- 1
-point), so it is not signed off (section Open items). Release 1.7 is signed
+Release 1.8 gives ``SIGNOFF PASS`` at jce, jce2, jce2_fast and jce2_rev, but
+the own utilization check fails there (61.14%, 60.85%, 60.34% and 60.85%
+against 56% +- 1 point), so it is not signed off (section Open items). Release 1.7 is signed
 off at jce2_rev and release 1.6 at jce, jce2 and jce2_fast, each with SIGNOFF PASS, under the release bars too, and every own
 check passed. Releases 1.5, 1.4, 1.3 and 1.2 are signed off at every level
 they hold: their release runs gave SIGNOFF PASS, under the release bars too, and every own
@@ -47,15 +48,18 @@ Release 1.8 (string rate, not signed off)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.8 mends the string rate on beats that hold parts of three or more
-strings and on records with empty strings (``runs/r33_release_1_8.rst``). A
-string that lies wholly in the last beat of the string before it joins that
-string's job wherever it waits and is read and presented with it, an empty
-string that follows a string rides in the same way, and the compactor
-unpacks the results of a presentation one a cycle. Every level keeps its
+strings and on strings that add no bytes (``runs/r33_release_1_8.rst`` and
+``runs/r37_release_1_8_voids.rst``). A string that lies wholly in the last
+beat of the string before it joins that string's job wherever it waits and
+is read and presented with it, and an empty string rides in the same way or
+trails the presentation. The compactor drops a malformed string's lanes
+before the merge and places the strings after an empty or malformed one past
+its pad in the same cycle, and it unpacks the results of a presentation one a
+cycle. The window's write skid holds six beats. Every level keeps its
 outline, pins, macros, grid and scan ports and is placed and routed again, so
 a chip must time release 1.8 with its own views. ``ID`` still reads version 1.
 
-Run 36 built jce, jce2 and jce2_fast from one clean checkout of b27cffd with
+Run 40 built jce, jce2 and jce2_fast from one clean checkout of 1161ba3 with
 an empty build folder and ``SIGNOFF_FLAGS=--record``::
 
     SIGNOFF PASS jce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
@@ -64,9 +68,9 @@ an empty build folder and ``SIGNOFF_FLAGS=--record``::
 
 jce2_rev, the ``REVISION`` change made again on that jce2, gave ``SIGNOFF
 PASS jce2_rev: 30 passed`` in the same checkout, with the frozen check at 17
-of 17 items. Every own check passed there but utilization, and jce2_fast's abstract,
-reserved tracks and model tables equal jce2's. The commits after b27cffd
-change documents and run records only.
+of 17 items. jce2_fast's abstract, reserved tracks and model tables equal
+jce2's. The own checks that miss are listed under Open items. The commits after 1161ba3 change documents,
+run records, the unit testbenches and CI's netlist guard only.
 
 Release 1.7 (jce2_rev)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -515,16 +519,23 @@ Derivative jce2 of ``spec.rst`` gives the derivation.
 Known weaknesses
 ----------------
 
-- In release 1.8 two empty strings in a row still split a compactor pass,
-  because the padding after the first moves the second, and each such pair
-  costs a cycle. A probe of ``{"k":"","k":"","k":"<120>"}`` outside the
-  testbench gave 15,425 record bytes per 1,000 cycles. A rider that is
-  accepted when no job waits or is in progress is read again as a field of
-  its own, and a job takes at most 15 riders.
-- The testbench's string rate check runs twelve streams of plain letters at
-  full readies, with no escapes and no back-pressure. The string path unit
-  testbench fills the four-entry record queue and splits passes, but how
-  often the top-level testbench does so was not measured.
+- In release 1.8 a presentation is still taken in two compactor passes when
+  a second string that adds no bytes ends ahead of a later start with bytes
+  between the two, or when the first such end is on lane 14 and lane 15 holds
+  bytes. An eighth empty string in a row after lane 15 or behind a token is a
+  token again, and a rider that is accepted when no job waits or is in
+  progress is read again as a field of its own. Each costs a cycle where it
+  occurs. Probes of the void rate streams outside the testbench counted no
+  second pass.
+- The window's write skid of six beats was sized on ``rate_void_random`` at
+  seeds 1 to 8, where five beats still lost an input cycle at seed 8. A
+  stream whose reads take the head's bank twice in a row more often than the
+  read port rests can still fill it.
+- The testbench's string rate check runs twenty streams at full readies with
+  no back-pressure. Streams of one record shape are timed by acceptance and
+  at the data port, and ``rate_void_random`` at the data port only, because
+  acceptance lags its data by a varying amount at the two ends of the span
+  (``tb/README.rst``).
 - The core reset sweep runs at four ``reg_clk`` phases and places the switch
   between "performed after the reset" and "before it" only to within a
   cycle. That ``xrdata`` is still when captured is checked by an assertion
@@ -583,11 +594,31 @@ Open items
 ----------
 
 Release 1.8 is not signed off. Its own utilization check fails at every
-level, because the new string path added about 1,465 um2 of cell area at jce
-(1,360 at jce2) in outlines that were frozen with the RTL at 56%, and so
-that every release keeps its pins and its place in the chip. The layouts
-route clean and meet timing at about 60%. Either the outline or the target
-must be decided again (``signoff/pending``, rows ``utilization/...``).
+level: 61.14% at jce, 60.85% at jce2 and jce2_rev and 60.34% at jce2_fast in
+run 40, against 56% within one point. The outlines are frozen with the RTL
+and no target is relaxed, so three layouts of different design were made
+(``runs/r37_release_1_8_voids.rst``). Run 36 laid out the first string path
+of release 1.8 (60.76% at jce). Run 37 laid out a smaller string path, with
+three records, a column table of 32 rows, no flops for the rider bits of a
+just-accepted field and no column in the job ring, synthesized as before
+(60.75%). Run 38 synthesized the same RTL at high effort (60.47%, the best).
+That RTL still lost cycles on ``rate_void_random``, and the four records and
+six-beat window skid that keep the rate there bring jce to 61.14%. The cause
+is the cell area that the frozen outline leaves no room for. The outline was
+derived from 8,010 um2 of synthesized cells with 15% for scan, tree and
+repair, and it has room for 9,590 um2 of cells at 57%. Release 1.8
+synthesizes to 9,378 um2 of cells at jce, and the scan versions of its flops
+add about 940 um2, so the cells exceed that room before any layout. The
+release goes on from run 40's routed layouts, and ``signoff/pending`` lists
+the target with its best figure and cause (rows ``utilization/...``). The
+floorplan check's utilization item fails at jce and jce2_rev for the same
+cause, and jce's
+SS timing model misses the 10 ps tolerance of its check at one input by
+0.5 ps, on the pessimistic side (rows ``floorplan/...`` and
+``models/jce:ss_slew``). At jce2_fast the setup into the window's W1 at SS
+has 68.0 ps against the grade's goal of 80 ps, because the six-beat skid
+picks the beats to write through a longer choice (row
+``sram_timing/jce2_fast``).
 Nothing is open in release 1.7 of jce2_rev or in release 1.6 of jce, jce2
 and jce2_fast. The pending list holds three rows of the early check that CI runs on
 synthesized netlists, a fault of the sign-off command that the whole runs
