@@ -157,7 +157,10 @@ which gave::
 
 with the frozen check at 17 of 17 items against run 40's jce2 (no cell
 added, removed, moved or resized). Its figures are jce2's: setup +17.7 ps,
-hold +13.3 ps, 60.85% utilization, mutants 28 of 30 and 19 of 20. The
+hold +13.3 ps, 60.85% utilization, mutants 28 of 30 and 19 of 20. Its
+abstract and reserved tracks equal jce2's, its models differ from jce2's by
+at most 0.08 ps (``make release-compare``), and the setup slack into
+``xrdata[0]`` at SS is 99.1 ps (171.7 ps on jce2). The
 floorplan check reads its database after the clock tree and repair and
 gives 60.8% there, outside the 4 points it allows
 (``floorplan/jce2_rev:utilization``).
